@@ -295,8 +295,9 @@ shared-memory byte address *a* itself, not of an offset from ``smem_base``.
 Only bits 6:4 change, so a 32-byte logical sector lies in exactly one physical
 sector. Its two 16-byte halves appear swapped in that sector when bit 7 of *a*
 is set in modes 1 to 3. For example, in 128-byte mode the logical sector at
-0x080 is read from physical sector 0x0A0, and its bytes 0 to 15 are physical
-bytes 16 to 31 of that read.
+0x100 (row bits 010) is read from physical sector 0x120 with its halves in
+order, and the logical sector at 0x180 (row bits 011) from physical sector
+0x1A0 with its bytes 0 to 15 in physical bytes 16 to 31 of that read.
 
 Shared-memory read port
 -----------------------
@@ -400,10 +401,13 @@ Each lane keeps a credit counter that starts at zero after every core reset
 and counts only the L2 port's pulses. The L2 port grants its buffer depth as
 pulses after reset (see `Resets`_ for the earliest pulse) and returns one
 pulse for each write that it drains. A write uses one credit. The L2 port must
-grant no more than 255 credits in total outstanding. Full throughput needs a
-depth of at least 12, which covers the round trip from the lane's credit check
-through the write at the engine port and a credit returned in the following
-cycle back to the counter.
+grant no more than 255 credits in total outstanding. The credit loop is 8
+cycles when the L2 port returns a credit in the cycle after it receives the
+write: the credit is taken at the staging read (edge 4 of the latency table),
+the write leaves the engine at edge 7, and the returned pulse passes the
+east-edge register and the lane's pin register before the counter. A depth of
+12 with every credit returned within 4 cycles of its write sustains one write
+per cycle.
 
 Writes of one lane leave in walk order. Acks may return in any order and one
 per cycle per lane. An ack is counted against the slot in its tag. The L2 port

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The table lists the faults that were found in the plan before design work
+began, each with a case that fails under the plan as it then stood. Rows R1 to
+R12 come from the design review of the plan, and rows S1 to S4 from a second
+reading of it. The fix is the one now in the specification, and the last
+column names the testbench run or the flow step that shows the case handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The credit counter was loaded with 16 from a register, and the L2 port
+       then granted its own 16, so 32 writes went out to 16 buffers. A core
+       reset with writes outstanding overcounted the same way.
+     - high
+     - The counter starts at zero after every core reset and changes only by
+       the L2 port's pulses and the lane's own reservations. Nothing loads
+       it.
+     - credits
+   * - R2
+     - A 20-cycle core reset with 30 reads and 16 unacknowledged writes
+       outstanding let stale responses fill the next command's slots, stale
+       acks complete or overshoot a reused slot and returning credits
+       overflow the counter. Registered ready and valid outputs also stayed
+       high for the edge at which the reset struck.
+     - high
+     - ``core_rst_n`` also resets the SM's shared-memory port and the L2
+       port's credit and ack logic. The lane ignores responses, credits and
+       acks in reset, its handshake outputs fall with the reset, and the
+       minimum reset length covers the synchronisers, the pipelines and the
+       neighbours.
+     - core_reset
+   * - R3
+     - The SM had sent two beats of a command when a reset struck, and after
+       the release the lane took beat 3 as a header. Every later command was
+       two beats off.
+     - high
+     - ``last`` marks beat 5, and an early or a late ``last`` makes the
+       command malformed. After a reset the lane waits for the start of a
+       command, which S1 settles.
+     - framing
+   * - R4
+     - A toggle crossing lost its edge when one domain was reset alone. After
+       an even number of configuration writes a core reset saw no change, so
+       the lanes ran on defaults while ``LANE_ENABLE`` read back the written
+       value. After an odd number of error events a fabric reset replayed an
+       error that had been cleared.
+     - high
+     - Four-phase handshakes whose flops are also cleared by the other
+       domain's synchronised reset. After a reset of either domain the core
+       pulls the whole configuration and holds ``sm_cmd_ready`` low until it
+       lands. AHB-Lite writes to ``LANE_ENABLE`` wait while a transfer is
+       pending or the core is in reset.
+     - resets
+   * - R5
+     - Slot 0's last ack and slot 1's zero-byte operation finished in the
+       same cycle. The barrier port has no ready and carried only one of them,
+       so the SM waited for the other forever.
+     - medium
+     - A done flag per slot, one completion per lane per cycle with the
+       lowest done slot first, and the slot freed when its completion is
+       sent.
+     - completions
+   * - R6
+     - In the 128-byte mode, logical sector 0 of row 2 lies in physical
+       sector 1. Reading the unswizzled address and reordering the response
+       wrote the wrong 32 bytes in six rows of eight, and in half the rows in
+       the 64-byte mode.
+     - high
+     - The walker swizzles the read address, so it reads the physical sector
+       that holds the logical one. The crossbar then restores the order of
+       the words inside it, from a select kept for each outstanding read.
+     - swizzle
+   * - R7
+     - The kit's ``fakeram_256x64`` model ORs a write into the stored word.
+       The 513th sector reused slot 0 and read back the OR of two sectors, in
+       data and in metadata, while short tests passed.
+     - medium
+     - The project's own model, in which a write replaces the word and the
+       output is valid only in the cycle after a read, is the macro's model
+       in every simulation.
+     - reuse
+   * - R8
+     - For an fp32 tensor 100 elements wide (rows 400 bytes apart), row 1 of a
+       box began 16 bytes into a global sector. Its bytes needed strobe lanes
+       16 to 31 while the data sat in lanes 0 to 15.
+     - medium
+     - The global base, the strides, the dimension-0 origin times the element
+       size and the box's dimension-0 bytes must be multiples of 32. Any
+       other descriptor is malformed, flagged and completed with an error.
+     - descriptors
+   * - R9
+     - Outstanding reads were bounded only by the 512 reserved slots, so the
+       deswizzle state per read needed 512 entries (2,560 flops and a 512:1
+       mux) that no estimate included.
+     - medium
+     - At most 32 reads outstanding per lane, with a 32-entry in-flight
+       queue. Full throughput needs a shared-memory latency under the cap,
+       which the interface states.
+     - latency_cap
+   * - R10
+     - The 2,864 L2 nets cross the spine's east end. A 100 um spine has 3,645
+       tracks on M4 and M6, 2,734 after the global router's derating, so the
+       first global route would overflow.
+     - medium
+     - A spine of about 125 um and an engine outline of 787 x 373 um.
+     - first global route of the top
+   * - R11
+     - On a trunk fed from the west edge, the east column is about 660 um
+       further along than lane 0. Balanced at SS, the wire part of that delay
+       does not scale at FF, leaving lane 0's port registers about 58 ps early
+       against a limit of 30 ps.
+     - medium
+     - A buffered trunk to the spine's centre, then branches of matched wire
+       length to every lane's clock pin and to the east column, checked at SS
+       and FF.
+     - clock tree report at SS and FF
+   * - R12
+     - Four descriptors of about 630 bits, with the walker's state, muxes and
+       adders, come to about 1,640 um2. That fills 65% of a 30 x 84 um walker
+       column before growth, and 88% at six operations.
+     - medium
+     - The operation table takes the free tier of macro column 2 above the
+       metadata pair, and the outline is derived at the chosen
+       ``TRACKED_OPS``.
+     - placed lane at the first synthesis outline
+   * - S1
+     - After a reset the lane discarded beats up to the next ``last``. An SM
+       that restarts cleanly sends a whole command, so the lane threw away
+       the first complete command after every reset and its barrier never
+       came.
+     - high
+     - The header beat carries ``first``, and after a reset the lane discards
+       beats only until a beat with ``first``. The first command after a
+       reset is executed.
+     - framing
+   * - S2
+     - When the L2 port left reset a cycle or two before the lane, its first
+       credit pulses reached a synchroniser or register that was still in
+       reset and were lost for good. With all of them lost the lane could
+       never write.
+     - high
+     - The first credit pulse comes no earlier than 8 cycles after
+       ``core_rst_n`` rises. That covers one cycle of skew between the
+       synchronisers, their two stages and the two credit registers.
+     - credits
+   * - S3
+     - Whether the swizzle's row bits come from the final address or from the
+       offset to ``smem_base`` was left open, and so was the base's
+       alignment. The SM's writer and the lane could pick differently, and a
+       base of 0x010 put every logical sector across two physical sectors.
+     - high
+     - Row bits are bits of the final shared-memory address (9:7 in the
+       128-byte mode). A base that is not a multiple of 32 bytes is
+       malformed.
+     - swizzle, descriptors
+   * - S4
+     - The M6 tracks kept free for the cluster buses stopped at the lane
+       edges. In the lane channels and the west and east columns the top was
+       free to route, place pins and drop supply vias, so no bus could cross
+       the engine.
+     - medium
+     - The bands continue through the channels and both columns to the
+       engine's edges, with no top routing, pin or supply via in them, and
+       are unobstructed in the lane's LEF.
+     - floorplan check in CI
