@@ -1,0 +1,62 @@
+// East-column retiming of one lane's L2 write link, credit and ack
+module engine_l2_retime (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         lane_wr_valid,
+    input  wire [48:0]  lane_wr_addr,
+    input  wire [255:0] lane_wr_data,
+    input  wire [31:0]  lane_wr_strb,
+    input  wire [8:0]   lane_wr_tag,
+    output reg          lane_credit,
+
+    output wire         l2x_wr_valid,
+    output reg  [48:0]  l2x_wr_addr,
+    output reg  [255:0] l2x_wr_data,
+    output reg  [31:0]  l2x_wr_strb,
+    output reg  [8:0]   l2x_wr_tag,
+    input  wire         l2x_credit,
+    input  wire         l2x_ack_valid,
+    input  wire [8:0]   l2x_ack_tag,
+
+    output reg          ack_valid,
+    output reg  [8:0]   ack_tag
+);
+
+    reg wr_valid;
+
+    // Write toward the L2 port
+    always @(posedge clk) begin
+        if (!rst_n)
+            wr_valid <= 1'b0;
+        else
+            wr_valid <= lane_wr_valid;
+    end
+
+    always @(posedge clk) begin
+        l2x_wr_addr <= lane_wr_addr;
+        l2x_wr_data <= lane_wr_data;
+        l2x_wr_strb <= lane_wr_strb;
+        l2x_wr_tag  <= lane_wr_tag;
+    end
+
+    // The synchroniser output falls with the reset pin, so the valid drops
+    // before the next clock edge.
+    assign l2x_wr_valid = wr_valid & rst_n;
+
+    // Credit and ack from the L2 port, dropped in reset
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane_credit <= 1'b0;
+            ack_valid   <= 1'b0;
+        end else begin
+            lane_credit <= l2x_credit;
+            ack_valid   <= l2x_ack_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        ack_tag <= l2x_ack_tag;
+    end
+
+endmodule
