@@ -223,7 +223,9 @@ Framing
 * A ``first`` while a command is open closes the open command as malformed,
   and the flagged beat opens a new command if a table entry is free. If none is
   free the flagged beat is discarded too, and the lane discards up to the next
-  ``first``. A conforming SM never does this; the rule only keeps the lane
+  ``first``. The same holds for a header that follows an early ``last`` when
+  the table has just filled, because ``sm<i>_cmd_ready`` is decided a beat
+  ahead. A conforming SM never does either; the rules only keep the lane
   consistent.
 * Each discarded beat and each malformed command sets the lane's framing error
   bit in ``ERROR_STATUS``.
@@ -270,6 +272,10 @@ follow, and element coordinates ``c_k = origin_k + j_k``.
   with no written byte is skipped: it takes a walk cycle but issues no read and
   no write.
 * The operation's byte total is the sum of written bytes over its sectors.
+* Logical and physical shared-memory addresses wrap modulo 2^18.
+
+Because of the alignment rules the first written byte of a sector is always
+byte 0, and only the upper edge of dimension 0 clips inside a sector.
 
 Swizzle
 ~~~~~~~
@@ -401,7 +407,9 @@ Each lane keeps a credit counter that starts at zero after every core reset
 and counts only the L2 port's pulses. The L2 port grants its buffer depth as
 pulses after reset (see `Resets`_ for the earliest pulse) and returns one
 pulse for each write that it drains. A write uses one credit. The L2 port must
-grant no more than 255 credits in total outstanding. The credit loop is 8
+grant no more than 255 credits in total outstanding. After a core reset the L2
+port treats its buffer as empty: writes from before the reset get no ack and no
+credit, and the full depth is granted again. The credit loop is 8
 cycles when the L2 port returns a credit in the cycle after it receives the
 write: the credit is taken at the staging read (edge 4 of the latency table),
 the write leaves the engine at edge 7, and the returned pulse passes the
@@ -409,9 +417,18 @@ east-edge register and the lane's pin register before the counter. A depth of
 12 with every credit returned within 4 cycles of its write sustains one write
 per cycle.
 
-Writes of one lane leave in walk order. Acks may return in any order and one
-per cycle per lane. An ack is counted against the slot in its tag. The L2 port
-never acks a write that it did not receive.
+Writes of one lane leave in walk order. While ``l2x<i>_wr_valid`` is low the
+other write outputs carry no meaning. Acks may return in any order and one per
+cycle per lane. An ack is counted against the slot in its tag; an ack for a
+slot at or above ``TRACKED_OPS`` is ignored. The L2 port never acks a write
+that it did not receive. A completion reaches the lane four ``core_clk`` edges
+after the last ack of its operation is sampled at the engine port, and
+``sm<i>_bar_valid`` follows two edges later.
+
+Full rate holds whenever credits keep up. If credits are withheld until all
+512 staging slots are held, the rate after they resume can settle a few
+percent below one write per cycle (0.94 to 0.97 in the lane's directed runs),
+because a bank collision then recurs every few tens of sectors.
 
 Latency
 ~~~~~~~
@@ -463,9 +480,11 @@ AHB-Lite slave
      - out
      - read data
 
-A transfer that is not 32 bits wide, is not word aligned, or addresses no
-register below ends with an ERROR response and has no effect. Reads of
-reserved bits return 0.
+Every transfer has one wait state, so a write has landed before the next read
+samples. SEQ is taken like NONSEQ. A transfer that is not 32 bits wide, is not
+word aligned, or addresses no register below ends with the two-cycle ERROR
+response and has no effect. Writes to the read-only registers end OKAY and
+change nothing. Reads of reserved bits return 0.
 
 .. list-table::
    :header-rows: 1
@@ -492,8 +511,9 @@ reserved bits return 0.
      - ``CONFIG_STATUS``
      - read only
      - 0
-     - bit 0 a configuration transfer is pending; bit 1 the core domain is in
-       reset.
+     - bit 0 a configuration transfer is pending, from a ``LANE_ENABLE``
+       write or a reset of either domain until the handshake is idle again;
+       bit 1 the core domain is in reset.
    * - 0x0C
      - ``PARAMETERS``
      - read only
@@ -505,7 +525,12 @@ transfer is pending or the core domain is in reset, then taken, and starts a
 new transfer to the core domain. The register reads back the written value at
 once. A write of 1 to an ``ERROR_STATUS`` bit in the same cycle as a new error
 event for that bit leaves the bit set. Error events from the core domain reach
-``ERROR_STATUS`` within 8 ``fab_clk`` cycles when the crossing is idle.
+``ERROR_STATUS`` within 8 ``fab_clk`` cycles when the crossing is idle. An
+error event in the first two ``core_clk`` cycles after ``fab_rst_n`` rises may
+still be reported, because the core copy of the fabric reset can release
+before the fabric side does; events while ``fab_rst_n`` is low are dropped.
+A reset of either domain clears ``cfg_valid`` and the lanes' enables together
+until the configuration has arrived again.
 
 Lane partition ports
 --------------------
