@@ -6,7 +6,7 @@
 // transfer. An illegal transfer gets the two-cycle ERROR response and has no
 // effect.
 module engine_ahb_regs #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -4,7 +4,7 @@
 // the count equals it. Each cycle the lowest done slot is sent to the lane
 // and cleared at the same edge, so it cannot be sent twice.
 module engine_tracker #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,

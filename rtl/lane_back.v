@@ -17,6 +17,7 @@ module lane_back (
     input  wire         meta_write,
     input  wire [8:0]   meta_slot,
     input  wire [61:0]  meta_word,
+    input  wire         rsp_expected,
     input  wire         rsp_swap,
     output wire         rsp_pop,
     output wire         slot_release
@@ -54,7 +55,7 @@ module lane_back (
     lane_crossbar u_crossbar (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_valid  (rsp_valid),
+        .in_valid  (rsp_valid & rsp_expected),
         .swap      (rsp_swap),
         .in_data   (rsp_data),
         .out_valid (write_valid),

@@ -2,7 +2,7 @@
 // cycle later the entry's barrier id and error flag leave through the barrier
 // register while the entry is freed.
 module lane_completion #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire                      clk,
     input  wire                      rst_n,

@@ -4,7 +4,7 @@
 // The back end gets the metadata of each sector as its request is issued and
 // the half-swap bit of each read as the response arrives.
 module lane_front #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -40,6 +40,7 @@ module lane_front #(
     output wire [8:0]   meta_slot,
     output wire [61:0]  meta_word,
 
+    output wire         rsp_expected,
     output wire         rsp_swap,
     input  wire         rsp_pop,
     input  wire         slot_release
@@ -228,6 +229,7 @@ module lane_front #(
         .meta_write       (meta_write),
         .meta_slot        (meta_slot),
         .meta_word        (meta_word),
+        .rsp_expected     (rsp_expected),
         .rsp_swap         (rsp_swap),
         .rsp_pop          (rsp_pop),
         .slot_release     (slot_release)

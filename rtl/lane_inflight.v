@@ -6,6 +6,7 @@ module lane_inflight (
     input  wire push_swap,
     input  wire pop_request,
     output wire pop,
+    output wire head_valid,
     output wire head_swap
 );
 
@@ -14,7 +15,8 @@ module lane_inflight (
     reg [5:0]  read_pointer;
 
     // A response with no read outstanding must not move the pointers.
-    assign pop = pop_request & (write_pointer != read_pointer);
+    assign head_valid = write_pointer != read_pointer;
+    assign pop = pop_request & head_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin

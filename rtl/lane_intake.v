@@ -5,7 +5,7 @@
 // registered and looks one beat ahead, so the header of a well-framed command
 // always finds a free entry.
 module lane_intake #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -6,7 +6,7 @@
 // enter every cycle. The one carry-propagate add follows the last beat and
 // feeds the table entry directly.
 module lane_multiplier #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -4,7 +4,7 @@
 // queues it for the walker in arrival order. The walker takes the head once
 // the command is complete, and the entry is freed when its completion is sent.
 module lane_op_table #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire                      clk,
     input  wire                      rst_n,

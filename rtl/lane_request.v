@@ -24,6 +24,7 @@ module lane_request (
     output wire [8:0]  meta_slot,
     output wire [61:0] meta_word,
 
+    output wire        rsp_expected,
     output wire        rsp_swap,
     input  wire        rsp_pop,
     input  wire        slot_release
@@ -93,6 +94,7 @@ module lane_request (
         .push_swap   (out_swap),
         .pop_request (rsp_pop),
         .pop         (pop),
+        .head_valid  (rsp_expected),
         .head_swap   (rsp_swap)
     );
 

@@ -2,7 +2,7 @@
 // holds the L2 retiming, the completion trackers, the AHB-Lite registers and
 // the crossings between fab_clk and core_clk.
 module store_engine #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     // Clocks, resets and test
     input  wire           core_clk,

@@ -3,7 +3,7 @@
 // the L2 writes. Scan is stitched after synthesis, so the scan outputs are tied
 // low here.
 module store_lane #(
-    parameter TRACKED_OPS = 4
+    parameter TRACKED_OPS = 3
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
@@ -52,6 +52,7 @@ module store_lane #(
     wire        meta_write;
     wire [8:0]  meta_slot;
     wire [61:0] meta_word;
+    wire        rsp_expected;
     wire        rsp_swap;
     wire        rsp_pop;
     wire        slot_release;
@@ -94,6 +95,7 @@ module store_lane #(
         .meta_write      (meta_write),
         .meta_slot       (meta_slot),
         .meta_word       (meta_word),
+        .rsp_expected    (rsp_expected),
         .rsp_swap        (rsp_swap),
         .rsp_pop         (rsp_pop),
         .slot_release    (slot_release)
@@ -113,6 +115,7 @@ module store_lane #(
         .meta_write   (meta_write),
         .meta_slot    (meta_slot),
         .meta_word    (meta_word),
+        .rsp_expected (rsp_expected),
         .rsp_swap     (rsp_swap),
         .rsp_pop      (rsp_pop),
         .slot_release (slot_release)
