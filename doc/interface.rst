@@ -223,9 +223,7 @@ Framing
 * A ``first`` while a command is open closes the open command as malformed,
   and the flagged beat opens a new command if a table entry is free. If none is
   free the flagged beat is discarded too, and the lane discards up to the next
-  ``first``. The same holds for a header that follows an early ``last`` when
-  the table has just filled, because ``sm<i>_cmd_ready`` is decided a beat
-  ahead. A conforming SM never does either; the rules only keep the lane
+  ``first``. A conforming SM never does this; the rule only keeps the lane
   consistent.
 * Each discarded beat and each malformed command sets the lane's framing error
   bit in ``ERROR_STATUS``.

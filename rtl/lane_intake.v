@@ -146,9 +146,14 @@ module lane_intake #(
     wire [4:0] expected_next = take ? 5'b00001 : (body ? {expected[3:0], 1'b0} : expected);
     wire       free_after    = free_many | (free_any & ~take);
 
-    // Ready stays up without a free entry only while the next two beats
-    // cannot start a well-framed command.
-    wire       ready_next    = config_valid & config_enable & ((open_next & ~expected_next[4]) | free_after);
+    // The next beat to be taken comes after the beat in the register and after
+    // the one taken at this edge. Ready stays up without a free entry only
+    // while that beat belongs to a started command.
+    wire       accept        = sm_cmd_valid & ready;
+    wire       accept_opens  = sm_cmd_first & free_after & ~sm_cmd_last;
+    wire       accept_inside = ~sm_cmd_first & open_next & ~expected_next[4] & ~sm_cmd_last;
+    wire       next_body     = accept ? (accept_opens | accept_inside) : open_next;
+    wire       ready_next    = config_valid & config_enable & (next_body | free_after);
 
     always @(posedge clk) begin
         if (!rst_n) begin

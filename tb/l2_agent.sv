@@ -89,6 +89,8 @@ module l2_agent #(
             entry.tag = wr_tag;
             entry.op = op;
             entry.due = core_cycle + longint'(random_range(lane.knobs.ack_min, lane.knobs.ack_max));
+            if (lane.knobs.ack_plan.size() > 0)
+              entry.due = core_cycle + longint'(lane.knobs.ack_plan.pop_front());
             acks.push_back(entry);
           end
         end

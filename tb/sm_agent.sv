@@ -19,6 +19,12 @@ module sm_agent #(
   import store_engine_ref::*;
   import store_engine_bench::*;
 
+  bit     held_first;
+  bit     held_last;
+  beat_t  held_data;
+  longint held_edge;
+  int     held_epoch;
+
   initial begin
     cmd_valid = 0;
     cmd_first = 0;
@@ -35,12 +41,29 @@ module sm_agent #(
         lane.driver_busy = 0;
       end
 
-      // Completions first, so that a freed entry may take a header in the same cycle
+      // Completions first, then the beat taken at the previous edge
       if (core_rst_n) begin
         if (bar_valid)
           completion_seen(LANE, bar_id, bar_error);
+        if (lane.beat_held && held_epoch == lane.epoch)
+          beat_taken(LANE, held_first, held_last, held_data, held_edge);
+        lane.beat_held = 0;
+
+        // Beats 1 to 5 of a started command need no free table entry
+        if (cmd_valid && !cmd_first && !cmd_ready && lane.framer.open && lane.enable_known && lane.enable_value &&
+            !core_reset_active && !fab_reset_active)
+          fail($sformatf("lane %0d held back beat %0d of a started command", LANE, lane.framer.current.count));
         if (cmd_valid && cmd_ready && lane.driver_busy) begin
-          beat_taken(LANE, cmd_first, cmd_last, cmd_data);
+          lane.beats_taken++;
+          lane.last_beat_edge = core_cycle;
+          if (lane.enable_known && !lane.enable_value)
+            fail($sformatf("lane %0d took a command beat while disabled in LANE_ENABLE", LANE));
+          held_first = cmd_first;
+          held_last = cmd_last;
+          held_data = cmd_data;
+          held_edge = core_cycle;
+          held_epoch = lane.epoch;
+          lane.beat_held = 1;
           void'(lane.send_queue.pop_front());
           lane.driver_busy = 0;
         end

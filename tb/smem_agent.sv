@@ -23,6 +23,7 @@ module smem_agent #(
   bit         waiting;
   bit [17:0]  waiting_addr;
   int         epoch_seen;
+  int         stall_left;
 
   initial begin
     req_ready = 0;
@@ -33,6 +34,7 @@ module smem_agent #(
     waiting = 0;
     waiting_addr = 0;
     epoch_seen = 0;
+    stall_left = 0;
   end
 
   always @(posedge core_clk) begin
@@ -48,6 +50,7 @@ module smem_agent #(
         data.delete();
         last_due = 0;
         waiting = 0;
+        stall_left = 0;
         epoch_seen = lane.epoch;
       end
 
@@ -59,6 +62,8 @@ module smem_agent #(
         if (req_valid && req_ready) begin
           longint when;
           read_seen(LANE, req_addr);
+          if (lane.knobs.req_budget > 0)
+            lane.knobs.req_budget--;
           when = core_cycle + longint'(lane.knobs.smem_latency);
           if (when <= last_due)
             when = last_due + 1;
@@ -97,7 +102,13 @@ module smem_agent #(
           rsp_valid <= 0;
           real_response = 0;
         end
-        req_ready <= random_range(0, 99) < lane.knobs.req_ready_percent;
+        // Stalls of several cycles, with a request waiting on the port
+        if (stall_left > 0)
+          stall_left--;
+        else if (lane.knobs.req_stall_percent > 0 && random_range(0, 99) < lane.knobs.req_stall_percent)
+          stall_left = random_range(4, lane.knobs.req_stall_max);
+        req_ready <= random_range(0, 99) < lane.knobs.req_ready_percent && stall_left == 0 && !lane.knobs.req_hold &&
+                     lane.knobs.req_budget != 0;
       end
     end
   end

@@ -21,6 +21,7 @@ package store_engine_bench;
   bit     fab_reset_active;
   longint core_release_edge = -1;
   longint fab_release_edge = -1;
+  longint fab_assert_edge = -1;
 
   int errors;
   int tracked_ops = 2;
@@ -54,6 +55,10 @@ package store_engine_bench;
   class lane_knobs;
     int smem_latency = 4;
     int req_ready_percent = 100;
+    int req_stall_percent;
+    int req_stall_max = 30;
+    bit req_hold;
+    int req_budget = -1;
     int credit_depth = 16;
     int credit_start = 8;
     int drain_min = 1;
@@ -64,6 +69,7 @@ package store_engine_bench;
     bit stale_in_reset;
     bit sm_keeps_beats;
     bit hold_final_acks;
+    int ack_plan[$];
   endclass
 
   // Sticky error bits as the AHB side should show them
@@ -129,6 +135,13 @@ package store_engine_bench;
         end
       end
       events = kept;
+    endfunction
+
+    // An event framed after a fabric reset began, from a beat taken before it
+    function void lose(error_event e);
+      e.lossy = 1;
+      if (e.deadline == 64'h7fff_ffff_ffff_ffff)
+        e.deadline = core_cycle + error_window_cycles;
     endfunction
 
     function void make_lossy(bit [15:0] mask);
@@ -206,6 +219,7 @@ package store_engine_bench;
     int             slot = -1;
     bit             completed;
     bit             lost;
+    bit             discarded;
     bit             hold_final;
     longint         release_edge = -1;
     int             release_barrier = -1;
@@ -245,6 +259,9 @@ package store_engine_bench;
     beat_item      send_queue[$];
     bit            driver_busy;
     bit            driver_flush;
+    bit            beat_held;
+    longint        early_close_edge = -1;
+    longint        lost_header_edge = -1;
 
     // Scoreboard
     operation      open_op;
@@ -276,6 +293,7 @@ package store_engine_bench;
     int            latency_samples;
     int            completions;
     int            error_completions;
+    int            bar_pulses;
 
     // Shared-memory space and barrier ids
     int            smem_next;
@@ -317,7 +335,7 @@ package store_engine_bench;
   function automatic bit lane_idle(int lane);
     lane_record l;
     l = lanes[lane];
-    return l.send_queue.size() == 0 && !l.driver_busy && l.live.size() == 0 &&
+    return l.send_queue.size() == 0 && !l.driver_busy && !l.beat_held && l.live.size() == 0 &&
            l.expected_writes.size() == 0 && l.expected_reads.size() == 0 &&
            l.l2_acks_pending == 0 && !l.framer.open;
   endfunction
@@ -336,38 +354,52 @@ package store_engine_bench;
     return text;
   endfunction
 
-  // Command channel
-  function automatic void beat_taken(int lane, bit first, bit last, beat_t data);
+  // Command channel. The bench frames a beat one edge after its transfer, as
+  // the lane's pin register does, so that an entry freed with the completion
+  // seen at that edge counts as free.
+  function automatic void beat_taken(int lane, bit first, bit last, beat_t data, longint taken_edge);
     lane_record l;
     framed_command previous;
     operation opened;
     int framing_events;
+    bit no_entry;
+    bit fab_overlap;
     l = lanes[lane];
-    l.beats_taken++;
-    l.last_beat_edge = core_cycle;
-    if (l.enable_known && !l.enable_value)
-      fail($sformatf("lane %0d took a command beat while disabled in LANE_ENABLE", lane));
+    fab_overlap = fab_reset_active || fab_assert_edge >= taken_edge;
 
     previous = l.framer.open ? l.framer.current : null;
     opened = null;
+    no_entry = 0;
     if (first) begin
-      // The open command, if any, is closed first and keeps its table entry
-      if (l.live.size() >= tracked_ops)
-        fail($sformatf("lane %0d took a header with all %0d operation-table entries in use", lane, tracked_ops));
       opened = new;
       opened.lane = lane;
       opened.epoch = l.epoch;
       opened.barrier_id = decode_header(data).barrier_id;
-      opened.header_edge = core_cycle;
+      opened.header_edge = taken_edge;
       opened.hold_final = l.knobs.hold_final_acks;
       if (l.by_id.exists(int'(opened.barrier_id)) && !l.by_id[int'(opened.barrier_id)].completed &&
-          !l.by_id[int'(opened.barrier_id)].lost)
+          !l.by_id[int'(opened.barrier_id)].lost && !l.by_id[int'(opened.barrier_id)].discarded)
         fail($sformatf("bench reused barrier id %h on lane %0d", opened.barrier_id, lane));
       l.by_id[int'(opened.barrier_id)] = opened;
-      l.live.push_back(opened);
+
+      // cmd_ready is decided a beat ahead, so a header may meet a full table
+      // only when it cuts an open command, or follows at once an early last
+      // or a header that found the table full
+      no_entry = l.live.size() >= tracked_ops;
+      if (no_entry) begin
+        if (!l.framer.open && l.early_close_edge != taken_edge - 1 && l.lost_header_edge != taken_edge - 1)
+          fail($sformatf("lane %0d took a header with all %0d operation-table entries in use", lane, tracked_ops));
+        note($sformatf("lane %0d: header of barrier %h found the table full and is discarded", lane, opened.barrier_id));
+        opened.discarded = 1;
+        l.lost_header_edge = taken_edge;
+      end else begin
+        l.live.push_back(opened);
+      end
     end
 
-    l.framer.take(first, last, data);
+    l.framer.take(first, last, data, no_entry);
+    if (l.framer.early)
+      l.early_close_edge = taken_edge;
     framing_events = l.framer.discarded;
     foreach (l.framer.closed[i]) begin
       framed_command command;
@@ -379,11 +411,14 @@ package store_engine_bench;
         continue;
       end
       op.outcome = predict(command, l.memory);
-      op.close_edge = core_cycle;
+      op.close_edge = taken_edge;
       if (op.outcome.framing_error)
         framing_events++;
-      if (op.outcome.descriptor_error)
+      if (op.outcome.descriptor_error) begin
         op.descriptor_event = error_status.raise(lane, 0);
+        if (fab_overlap)
+          error_status.lose(op.descriptor_event);
+      end
       foreach (op.outcome.sectors[k]) begin
         l.expected_reads.push_back(op.outcome.sectors[k]);
         l.expected_writes.push_back(op.outcome.sectors[k]);
@@ -394,8 +429,12 @@ package store_engine_bench;
       l.open_op = null;
     else if (l.framer.current != previous)
       l.open_op = opened;
-    if (framing_events > 0)
-      void'(error_status.raise(8 + lane, 1));
+    if (framing_events > 0) begin
+      error_event e;
+      e = error_status.raise(8 + lane, 1);
+      if (fab_overlap)
+        error_status.lose(e);
+    end
   endfunction
 
   // Barrier completions
@@ -404,11 +443,16 @@ package store_engine_bench;
     operation op;
     int position;
     l = lanes[lane];
+    l.bar_pulses++;
     if (!l.by_id.exists(int'(id))) begin
       fail($sformatf("lane %0d completed barrier %h, which it was never sent", lane, id));
       return;
     end
     op = l.by_id[int'(id)];
+    if (op.discarded) begin
+      fail($sformatf("lane %0d completed barrier %h, whose header was discarded", lane, id));
+      return;
+    end
     if (op.lost) begin
       fail($sformatf("lane %0d completed barrier %h, which a core reset discarded", lane, id));
       return;
@@ -544,6 +588,7 @@ package store_engine_bench;
         l.live[k].lost = 1;
       l.live.delete();
       l.open_op = null;
+      l.beat_held = 0;
       l.framer.reset();
       l.expected_reads.delete();
       l.expected_writes.delete();
@@ -563,6 +608,7 @@ package store_engine_bench;
   endfunction
 
   function automatic void fab_reset_asserted();
+    fab_assert_edge = core_cycle;
     lane_enable_register = 8'hff;
     for (int i = 0; i < LANES; i++)
       lanes[i].enable_known = 0;

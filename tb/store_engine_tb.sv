@@ -344,7 +344,7 @@ module store_engine_tb;
           fail($sformatf("lane %0d raised cmd_ready while disabled in LANE_ENABLE", i));
       end
     end
-    if (core_judged && fab_judged && !core_reset_active && !fab_reset_active && scan_out != 0)
+    if (core_judged && fab_judged && !core_reset_active && !fab_reset_active && !test_mode && scan_out != 0)
       fail($sformatf("scan_out %h in functional mode", scan_out));
   end
 
@@ -646,27 +646,17 @@ module store_engine_tb;
     int b4;
     elem_log2 = random_range(0, 4);
     per_sector = 32 >> elem_log2;
-    row_sectors = 1 << random_range(1, 3);
+    row_sectors = random_range(1, 8);
     rows = (sectors + row_sectors - 1) / row_sectors;
     dims = random_range(2, 5);
-    b1 = rows;
-    b2 = 1;
-    b3 = 1;
-    b4 = 1;
-    if (dims >= 3) begin
-      b2 = random_range(2, 4);
-      b1 = (rows + b2 - 1) / b2;
-    end
-    if (dims >= 4) begin
-      b3 = 2;
-      b1 = (b1 + 1) / 2;
-    end
-    if (dims == 5)
-      b4 = 1;
+    b2 = dims >= 3 ? random_range(2, 4) : 1;
+    b3 = dims >= 4 ? random_range(2, 3) : 1;
+    b4 = dims == 5 ? random_range(2, 3) : 1;
+    b1 = (rows + b2 * b3 * b4 - 1) / (b2 * b3 * b4);
     if (b1 > 256)
       b1 = 256;
     t = inside_tile(lane, elem_log2, dims, row_sectors * per_sector, b1, b2, b3, b4, swizzle, pattern);
-    if (random_range(0, 1) == 1)
+    if (random_range(0, 1) == 1 && per_sector > 1)
       t.size[0] = t.origin[0] + 32'(row_sectors * per_sector - random_range(1, per_sector - 1));
     return t;
   endfunction
@@ -868,6 +858,25 @@ module store_engine_tb;
     end
     wait_idle("credit starvation", 20000);
 
+    // The whole grant of 255 credits banked before a command arrives, then used up
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.credit_depth = 255;
+      lanes[i].knobs.drain_min = 1;
+      lanes[i].knobs.drain_max = 4;
+      lanes[i].knobs.drain_hold = 1;
+    end
+    reset_core();
+    wait_cycles(300);
+    for (int i = 0; i < LANES; i++)
+      send_tile(i, long_tile(i, 36), 0, 0);
+    wait_cycles(500);
+    for (int i = 0; i < LANES; i++) begin
+      if (lanes[i].writes_since_reset != 255)
+        fail($sformatf("lane %0d issued %0d writes on 255 banked credits", i, lanes[i].writes_since_reset));
+      lanes[i].knobs.drain_hold = 0;
+    end
+    wait_idle("255 banked credits", 4000);
+
     // R1: writes outstanding at a core reset, stale pulses in it, then four credits
     for (int i = 0; i < LANES; i++) begin
       lanes[i].knobs.credit_depth = 16;
@@ -999,7 +1008,98 @@ module store_engine_tb;
     for (int i = 0; i < LANES; i++)
       send_tile(i, small_tile(i, 4), 0, 0);
     wait_idle("after both resets", 3000);
+
+    // Resets that strike while a handshake or valid output is high
+    reset_while_high("cmd_ready", -1);
+
+    // Requests held on the port with more waiting behind them; none may be
+    // offered again after the reset
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.req_hold = 1;
+      send_tile(i, small_tile(i, 4), 0, 0);
+    end
+    for (int i = 0; i < LANES; i++)
+      wait_reads_expected(i, 4, 1000);
+    wait_cycles(20);
+    reset_while_high("req_valid", -1);
+    for (int i = 0; i < LANES; i++)
+      lanes[i].knobs.req_hold = 0;
+    wait_cycles(60);
+    for (int i = 0; i < LANES; i++)
+      send_tile(i, small_tile(i, 3), 0, 0);
+    wait_idle("after a reset with requests held", 3000);
+
+    for (int i = 0; i < LANES; i++)
+      send_tile(i, stream_tile(i, 200, i % 4, FILL_RANDOM), 0, 0);
+    for (int i = 0; i < LANES; i++)
+      wait_writes(i, 20, 3000);
+    reset_while_high("wr_valid", -1);
+    wait_idle("after a reset with writes issuing", 3000);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < LANES; i++)
+        for (int n = 0; n < 3; n++)
+          send_tile(i, small_tile(i, 1), random_range(0, 8), 0);
+      reset_while_high("bar_valid", lane);
+      wait_idle($sformatf("after a reset with a completion on lane %0d", lane), 3000);
+    end
+
+    // Test mode, in which the reset ports drive the logic without synchronisers
+    test_mode = 1;
+    reset_both();
+    settle_configuration();
+    for (int i = 0; i < LANES; i++)
+      send_tile(i, stream_tile(i, 40, i % 4, FILL_RANDOM), 0, 0);
+    wait_idle("in test mode", 3000);
+    test_mode = 0;
+    reset_both();
+    settle_configuration();
     check_error_status();
+  endtask
+
+  function automatic bit output_high(string what, int lane);
+    case (what)
+      "cmd_ready": return cmd_ready[lane];
+      "req_valid": return req_valid[lane];
+      "wr_valid": return wr_valid[lane];
+      default: return bar_valid[lane];
+    endcase
+  endfunction
+
+  // A core reset asserted between edges once the output is high on the lane,
+  // or on every lane for -1
+  task automatic reset_while_high(string what, int lane);
+    int waited;
+    bit high;
+    waited = 0;
+    forever begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.3);
+      high = 1;
+      for (int i = 0; i < LANES; i++)
+        if ((lane < 0 || lane == i) && !output_high(what, i))
+          high = 0;
+      if (high)
+        break;
+      if (++waited > 3000) begin
+        fail($sformatf("%s never high on %s", what, lane < 0 ? "every lane at once" : $sformatf("lane %0d", lane)));
+        finish_run();
+      end
+    end
+    assert_resets(1, 0, core_reset_cycles, 0);
+    release_resets();
+  endtask
+
+  task automatic wait_reads_expected(int lane, int count, int timeout);
+    int waited;
+    waited = 0;
+    while (lanes[lane].expected_reads.size() < count) begin
+      if (++waited > timeout) begin
+        fail($sformatf("lane %0d: command of %0d sectors not taken", lane, count));
+        finish_run();
+      end
+      @(posedge core_clk);
+    end
   endtask
 
   // A configuration write, then a reset k core cycles after the write ends
@@ -1147,6 +1247,17 @@ module store_engine_tb;
       end
       7: send_stray(lane, 1, 0);
       8: send_tile(lane, t, 0, 6);
+      10, 11: begin
+        // A one-beat command in place of beat 5; only framing errors may follow
+        t = inside_tile(lane, 2, 5, 8, 2, 2, 2, 2, 1, FILL_RANDOM);
+        if (kind == 11)
+          t.global_base[4] = 1;
+        for (int b = 0; b < 5; b++)
+          send_beat(lane, b == 0, 0, t.beat(b), 0);
+        t = small_tile(lane, 1);
+        t.global_base[36:32] = 5'(random_range(1, 31));
+        send_beat(lane, 1, 1, t.beat(0), 0);
+      end
       default: begin
         send_tile(lane, t, 0, 0);
         send_tile(lane, small_tile(lane, 3), 0, 0);
@@ -1166,8 +1277,19 @@ module store_engine_tb;
     wait_idle("discard until first", 3000);
     for (int round = 0; round < 20; round++) begin
       for (int i = 0; i < LANES; i++)
-        framing_case(i, (round + i) % 10, round);
+        framing_case(i, (round + i) % 12, round);
       wait_idle($sformatf("framing round %0d", round), 4000);
+    end
+
+    // Each case again with a single free table entry, in every slot
+    for (int slot = 0; slot < tracked_ops; slot++) begin
+      pin_slots(slot);
+      for (int kind = 0; kind < 12; kind++)
+        for (int i = 0; i < LANES; i++)
+          framing_case(i, kind, 10 * (slot + kind));
+      wait_pinned($sformatf("framing cases in slot %0d", slot), 8000);
+      unpin_slots();
+      wait_idle($sformatf("framing cases in slot %0d", slot), 2000);
     end
     check_error_status();
     write(8'h04, 32'hff00);
@@ -1348,6 +1470,252 @@ module store_engine_tb;
     note($sformatf("same-cycle completions: %0d with the zero-byte slot lower, %0d with it higher", ties_below, ties_above));
     if (ties_below == 0 || ties_above == 0)
       fail("no two operations of a lane finished in the same cycle in both slot orders");
+
+    case_idle_completion();
+    case_ack_with_total();
+    case_full_table();
+    case_one_beat_then_header();
+    case_second_ack_first();
+    case_reset_in_flight();
+  endtask
+
+  // Completion and credit protocol cases, each with exactly one sm<i>_bar_valid per operation
+  int pulses_before [LANES];
+
+  function automatic void count_pulses();
+    for (int i = 0; i < LANES; i++)
+      pulses_before[i] = lanes[i].bar_pulses;
+  endfunction
+
+  function automatic void check_pulses(string what, int lane, int expected);
+    int seen;
+    seen = lanes[lane].bar_pulses - pulses_before[lane];
+    if (seen != expected)
+      fail($sformatf("%s: lane %0d gave %0d completions for %0d operations", what, lane, seen, expected));
+  endfunction
+
+  task automatic wait_operations(string what, bit [15:0] ids [LANES][$], int writes, int acks, int timeout);
+    int waited;
+    bit ready;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      ready = 1;
+      for (int i = 0; i < LANES; i++)
+        foreach (ids[i][n]) begin
+          operation op;
+          op = find_operation(i, ids[i][n]);
+          if (op == null || op.writes_seen < writes || op.acks_seen < acks)
+            ready = 0;
+        end
+      if (++waited > timeout) begin
+        fail($sformatf("%s: operations did not reach %0d writes and %0d acks", what, writes, acks));
+        finish_run();
+      end
+    end while (!ready);
+  endtask
+
+  // A zero-byte, a one-beat and a malformed command, each into an idle lane
+  task automatic case_idle_completion();
+    count_pulses();
+    for (int i = 0; i < LANES; i++)
+      send_tile(i, zero_byte_tile(i), 0, 0);
+    wait_idle("zero-byte command into an idle lane", 2000);
+    for (int i = 0; i < LANES; i++)
+      send_beat(i, 1, 1, small_tile(i, 1).beat(0), 0);
+    wait_idle("one-beat command into an idle lane", 2000);
+    for (int i = 0; i < LANES; i++) begin
+      tile bad;
+      bad = small_tile(i, 2);
+      bad.global_base[4] = 1;
+      send_tile(i, bad, 0, 0);
+    end
+    wait_idle("malformed descriptor into an idle lane", 2000);
+    for (int i = 0; i < LANES; i++)
+      check_pulses("commands into an idle lane", i, 3);
+  endtask
+
+  // Two writes, then a walk over out-of-bounds sectors while the second read
+  // is held; the first write's ack is swept over the cycles around the total
+  task automatic case_ack_with_total();
+    for (int round = 0; round < 2; round++) begin
+      bit [15:0] ids [LANES][$];
+      count_pulses();
+      for (int i = 0; i < LANES; i++) begin
+        tile t;
+        t = inside_tile(i, 2, 3, 8, 2, 12, 1, 1, i % 4, FILL_RANDOM);
+        t.size[1] = t.origin[1] + 2;
+        t.size[2] = t.origin[2] + 1;
+        lanes[i].knobs.req_budget = 1;
+        lanes[i].knobs.ack_plan = '{4 + 2 * i + round, 1};
+        ids[i].push_back(t.barrier_id);
+        send_tile(i, t, 0, 0);
+      end
+      wait_operations("first write before the total", ids, 1, 0, 1000);
+      wait_cycles(25);
+      for (int i = 0; i < LANES; i++)
+        lanes[i].knobs.req_budget = -1;
+      wait_idle($sformatf("ack with the total, round %0d", round), 2000);
+      for (int i = 0; i < LANES; i++)
+        check_pulses("ack with the total", i, 1);
+    end
+  endtask
+
+  // A full table, one completion, and a waiting header taken in the next cycle
+  task automatic case_full_table();
+    bit [15:0] ids [LANES][$];
+    tile waiting [LANES];
+    operation freed [LANES];
+    int waited;
+    bit ready;
+    count_pulses();
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.hold_final_acks = 1;
+      for (int n = 0; n < tracked_ops; n++) begin
+        tile t;
+        t = small_tile(i, 2);
+        ids[i].push_back(t.barrier_id);
+        send_tile(i, t, 0, 0);
+      end
+      waiting[i] = small_tile(i, 1);
+      send_tile(i, waiting[i], 0, 0);
+    end
+    wait_operations("full table", ids, 2, 1, 3000);
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.hold_final_acks = 0;
+      freed[i] = null;
+      foreach (ids[i][n]) begin
+        operation op;
+        op = find_operation(i, ids[i][n]);
+        if (op.slot == i % tracked_ops)
+          freed[i] = op;
+      end
+      if (freed[i] == null) begin
+        fail($sformatf("lane %0d: no operation of a full table in slot %0d", i, i % tracked_ops));
+        finish_run();
+      end
+      freed[i].release_edge = core_cycle;
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      ready = 1;
+      for (int i = 0; i < LANES; i++)
+        if (!freed[i].completed || find_operation(i, waiting[i].barrier_id) == null)
+          ready = 0;
+      if (++waited > 1000) begin
+        fail("full table: the completion or the waiting header did not come");
+        finish_run();
+      end
+    end while (!ready);
+    for (int i = 0; i < LANES; i++) begin
+      operation op;
+      op = find_operation(i, waiting[i].barrier_id);
+      if (op.header_edge != freed[i].completion_edge + 1)
+        fail($sformatf("lane %0d: header waiting on a full table taken at %0d, completion of slot %0d seen at %0d",
+                       i, op.header_edge, freed[i].slot, freed[i].completion_edge));
+      foreach (ids[i][n])
+        find_operation(i, ids[i][n]).release_edge = core_cycle;
+    end
+    wait_idle("full table", 3000);
+    for (int i = 0; i < LANES; i++)
+      check_pulses("full table", i, tracked_ops + 1);
+  endtask
+
+  // One entry free, taken by a one-beat command, and a header right behind it
+  task automatic case_one_beat_then_header();
+    bit [15:0] ids [LANES][$];
+    tile follower [LANES];
+    count_pulses();
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.hold_final_acks = 1;
+      for (int n = 0; n < tracked_ops - 1; n++) begin
+        tile t;
+        t = small_tile(i, 2);
+        ids[i].push_back(t.barrier_id);
+        send_tile(i, t, 0, 0);
+      end
+    end
+    wait_operations("one entry free", ids, 2, 1, 3000);
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.hold_final_acks = 0;
+      send_beat(i, 1, 1, small_tile(i, 1).beat(0), 0);
+      follower[i] = small_tile(i, 2);
+      send_tile(i, follower[i], 0, 0);
+    end
+    wait_cycles(80);
+    for (int i = 0; i < LANES; i++) begin
+      foreach (ids[i][n])
+        find_operation(i, ids[i][n]).release_edge = core_cycle;
+      send_tile(i, small_tile(i, 1), 0, 0);
+    end
+    wait_idle("one-beat command and a header behind it", 3000);
+    for (int i = 0; i < LANES; i++) begin
+      operation op;
+      op = find_operation(i, follower[i].barrier_id);
+      if (op == null) begin
+        fail($sformatf("lane %0d did not take the header behind a one-beat command", i));
+        continue;
+      end
+      if (i == 0)
+        note($sformatf("header behind a one-beat command into the last entry: %s", op.discarded ? "discarded" : "executed"));
+      check_pulses("one-beat command and a header behind it", i, tracked_ops + (op.discarded ? 1 : 2));
+    end
+  endtask
+
+  // Two full-sector writes, the second acked first, both after the total
+  task automatic case_second_ack_first();
+    count_pulses();
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.ack_plan = '{14, 2};
+      send_tile(i, small_tile(i, 2), 0, 0);
+    end
+    wait_idle("second write acked first", 2000);
+    for (int i = 0; i < LANES; i++)
+      check_pulses("second write acked first", i, 1);
+  endtask
+
+  // A core reset with writes, credits and acks in flight, the first credit
+  // pulse 8 cycles after the release and a command offered in the first cycle
+  task automatic case_reset_in_flight();
+    longint base [LANES];
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.drain_min = 4;
+      lanes[i].knobs.drain_max = 8;
+      lanes[i].knobs.ack_min = 10;
+      lanes[i].knobs.ack_max = 30;
+      base[i] = lanes[i].writes_since_reset;
+      send_tile(i, stream_tile(i, 120, i % 4, FILL_RANDOM), 0, 0);
+    end
+    for (int i = 0; i < LANES; i++)
+      wait_writes(i, base[i] + 30, 3000);
+    for (int i = 0; i < LANES; i++)
+      lanes[i].knobs.stale_in_reset = 1;
+    to_core_phase();
+    assert_resets(1, 0, core_reset_cycles, 0);
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.credit_depth = 6;
+      lanes[i].knobs.credit_start = 8;
+      lanes[i].knobs.drain_hold = 1;
+      send_tile(i, long_tile(i, 3), 0, 0);
+    end
+    release_resets();
+    count_pulses();
+    for (int i = 0; i < LANES; i++)
+      lanes[i].knobs.stale_in_reset = 0;
+    wait_cycles(300);
+    for (int i = 0; i < LANES; i++) begin
+      if (lanes[i].writes_since_reset != 6)
+        fail($sformatf("lane %0d issued %0d writes on a grant of 6 after a core reset", i, lanes[i].writes_since_reset));
+      lanes[i].knobs.drain_hold = 0;
+    end
+    wait_idle("after a core reset with traffic in flight", 3000);
+    for (int i = 0; i < LANES; i++) begin
+      check_pulses("after a core reset with traffic in flight", i, 1);
+      lanes[i].knobs.credit_depth = 16;
+      lanes[i].knobs.drain_min = 1;
+      lanes[i].knobs.drain_max = 1;
+    end
   endtask
 
   // Every swizzle mode in every row phase, smem_base at row offsets (R6)
@@ -1400,7 +1768,30 @@ module store_engine_tb;
     wait_idle("staging reuse", 30000);
   endtask
 
-  localparam int DESCRIPTOR_CASES = 44;
+  localparam int DESCRIPTOR_CASES = 78;
+
+  // A well-formed box of random shape, with the tensor's edges anywhere around it
+  function automatic tile random_case(int lane);
+    tile t;
+    int elem_log2;
+    int per_sector;
+    int dims;
+    elem_log2 = random_range(0, 4);
+    per_sector = 32 >> elem_log2;
+    dims = random_range(1, 5);
+    t = tensor_tile(lane, elem_log2, dims, per_sector * random_range(1, 4), random_range(1, 4), random_range(1, 3),
+                    random_range(1, 3), random_range(1, 3), random_range(0, 3));
+    t.origin[0] = 32'(per_sector * random_range(-5, 3));
+    t.size[0] = 32'(random_range(0, 8 * per_sector));
+    for (int k = 1; k < dims; k++) begin
+      t.origin[k] = 32'(random_range(-3, 3));
+      t.size[k] = 32'(random_range(0, 6));
+    end
+    for (int k = 1; k < 5; k++)
+      t.stride[k] = {8'($urandom), $urandom} & 40'hff_ffff_ffe0;
+    place_tile(lane, t, 32, 0, FILL_RANDOM);
+    return t;
+  endfunction
 
   // Malformed descriptors, clipping in each dimension, wrap-around and zero-byte boxes (R8)
   function automatic tile descriptor_case(int lane, int index);
@@ -1509,24 +1900,183 @@ module store_engine_tb;
         t = inside_tile(lane, 4, 3, 2, 3, 2, 1, 1, 2, FILL_RANDOM);
         t.size[0] = t.origin[0] + 1;
       end
-      default: begin
+      43: begin
         t = inside_tile(lane, 3, 4, 8, 3, 2, 2, 1, 0, FILL_RANDOM);
         t.size[0] = t.origin[0] + 5;
         t.origin[1] = -1;
       end
+      // Long boxes in each dimension, up to the 256-element limit
+      44: t = inside_tile(lane, 2, 5, 16, 1, 1, 1, 70, 1, FILL_RANDOM);
+      45: t = inside_tile(lane, 2, 5, 8, 150, 1, 1, 1, 2, FILL_RANDOM);
+      46: t = inside_tile(lane, 2, 5, 8, 1, 150, 1, 1, 3, FILL_RANDOM);
+      47: t = inside_tile(lane, 2, 5, 8, 1, 1, 150, 1, 0, FILL_RANDOM);
+      48: t = inside_tile(lane, 2, 5, 8, 1, 1, 1, 256, 1, FILL_RANDOM);
+      49: t = inside_tile(lane, 2, 2, 8, 256, 1, 1, 1, 2, FILL_RANDOM);
+      50: begin
+        t = inside_tile(lane, 2, 5, 16, 2, 1, 1, 3, 3, FILL_RANDOM);
+        t.origin[4] = -1;
+      end
+      51: begin
+        t = inside_tile(lane, 2, 5, 8, 2, 2, 2, 3, 0, FILL_RANDOM);
+        t.size[4] = t.origin[4] + 2;
+      end
+      // Dimension 0 clipped far below and far above, and rows of 128 sectors
+      52: begin
+        t = inside_tile(lane, 2, 2, 256, 2, 1, 1, 1, 1, FILL_RANDOM);
+        t.origin[0] = -128;
+        t.size[0] = 100;
+      end
+      53: t = inside_tile(lane, 4, 1, 256, 1, 1, 1, 1, 2, FILL_RANDOM);
+      54: begin
+        t = inside_tile(lane, 4, 1, 256, 1, 1, 1, 1, 3, FILL_RANDOM);
+        t.origin[0] = -200;
+        t.size[0] = 30;
+      end
+      55: begin
+        t = inside_tile(lane, 0, 2, 256, 2, 1, 1, 1, 0, FILL_RANDOM);
+        t.origin[0] = -224;
+        t.size[0] = 10;
+      end
+      // Coordinates and sizes with their high bits set
+      56: begin
+        t = inside_tile(lane, 0, 1, 64, 1, 1, 1, 1, 1, FILL_RANDOM);
+        t.origin[0] = 32'h7fff_ff00;
+        t.size[0] = 32'hffff_ffff;
+      end
+      57: begin
+        t = inside_tile(lane, 2, 5, 8, 2, 2, 2, 2, 2, FILL_RANDOM);
+        for (int d = 2; d < 5; d++) begin
+          t.origin[d] = 32'h7fff_fff0 + 32'(d);
+          t.size[d] = 32'hffff_ffff;
+        end
+      end
+      58: begin
+        t = inside_tile(lane, 2, 5, 8, 2, 2, 2, 2, 3, FILL_RANDOM);
+        t.origin[3] = 32'h8000_0000;
+        t.origin[4] = 32'h8000_0000;
+      end
+      59: begin
+        t = inside_tile(lane, 2, 5, 8, 2, 2, 2, 2, 0, FILL_RANDOM);
+        for (int d = 1; d < 5; d++)
+          t.stride[d] = {8'($urandom), $urandom} & 40'hff_ffff_ffe0;
+      end
+      60: begin
+        t = inside_tile(lane, 0, 2, 64, 2, 1, 1, 1, 1, FILL_RANDOM);
+        t.origin[0] = 32'h0002_0000 + 32'(32 * random_range(0, 63));
+        t.size[0] = t.origin[0] + 40;
+      end
+      default: t = random_case(lane);
     endcase
     return t;
   endfunction
 
+  // Every table entry but one holds a one-sector operation whose last ack is
+  // withheld, so that the headers that follow can only take the entry left free
+  operation pinned [LANES][$];
+
+  task automatic pin_slots(int free_slot);
+    bit [15:0] ids [LANES][$];
+    int waited;
+    bit ready;
+    for (int i = 0; i < LANES; i++) begin
+      pinned[i].delete();
+      ids[i].delete();
+      lanes[i].knobs.hold_final_acks = 1;
+      for (int n = 0; n < tracked_ops; n++) begin
+        tile t;
+        t = small_tile(i, 1);
+        ids[i].push_back(t.barrier_id);
+        send_tile(i, t, 0, 0);
+      end
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      ready = 1;
+      for (int i = 0; i < LANES; i++)
+        foreach (ids[i][n]) begin
+          operation op;
+          op = find_operation(i, ids[i][n]);
+          if (op == null || op.writes_seen != 1)
+            ready = 0;
+        end
+      if (waited > 3000) begin
+        fail("operations holding the table entries did not issue their writes");
+        finish_run();
+      end
+    end while (!ready);
+
+    for (int i = 0; i < LANES; i++) begin
+      operation released;
+      lanes[i].knobs.hold_final_acks = 0;
+      released = null;
+      foreach (ids[i][n]) begin
+        operation op;
+        op = find_operation(i, ids[i][n]);
+        if (op.slot == free_slot)
+          released = op;
+        else
+          pinned[i].push_back(op);
+      end
+      if (released == null) begin
+        fail($sformatf("lane %0d: no operation among %0d in flight used slot %0d", i, tracked_ops, free_slot));
+        finish_run();
+      end
+      released.release_edge = core_cycle;
+    end
+    wait_pinned($sformatf("freeing slot %0d", free_slot), 1000);
+  endtask
+
+  // Waits until only the pinned operations are left
+  task automatic wait_pinned(string what, int timeout);
+    int waited;
+    bit drained;
+    waited = 0;
+    forever begin
+      drained = 1;
+      for (int i = 0; i < LANES; i++)
+        if (lanes[i].send_queue.size() != 0 || lanes[i].driver_busy || lanes[i].beat_held || lanes[i].framer.open ||
+            lanes[i].expected_writes.size() != 0 || lanes[i].live.size() != pinned[i].size())
+          drained = 0;
+      if (drained)
+        break;
+      if (waited >= timeout) begin
+        fail($sformatf("%s: traffic still pending after %0d cycles", what, timeout));
+        for (int i = 0; i < LANES; i++)
+          $display("  %s", lane_summary(i));
+        finish_run();
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic unpin_slots();
+    for (int i = 0; i < LANES; i++) begin
+      foreach (pinned[i][n])
+        pinned[i][n].release_edge = core_cycle;
+      pinned[i].delete();
+    end
+  endtask
+
+  // Every case on every lane and in every slot of the operation table
   task automatic test_descriptor();
     start_up("together");
-    for (int index = 0; index < DESCRIPTOR_CASES; index++) begin
-      int lane;
-      lane = index % LANES;
-      send_tile(lane, descriptor_case(lane, index), random_range(0, 4), 2);
-      send_tile(lane, small_tile(lane, random_range(1, 4)), random_range(0, 4), 0);
+    for (int slot = 0; slot < tracked_ops; slot++) begin
+      pin_slots(slot);
+      for (int index = 0; index < DESCRIPTOR_CASES; index++)
+        for (int i = 0; i < LANES; i++) begin
+          tile t;
+          t = descriptor_case(i, index);
+          for (int k = 0; k < 6; k++)
+            send_beat(i, k == 0, k == 5, t.beat(k), k == 0 ? random_range(0, 4) : random_range(0, 2));
+          send_tile(i, small_tile(i, random_range(1, 4)), random_range(0, 4), 0);
+        end
+      wait_pinned($sformatf("descriptor cases in slot %0d", slot), 40000);
+      unpin_slots();
+      wait_idle($sformatf("descriptor cases in slot %0d", slot), 2000);
     end
-    wait_idle("descriptor cases", 10000);
     wait_cycles(error_window_cycles);
     check_error_status();
     write(8'h04, 32'hffff);
@@ -1559,13 +2109,16 @@ module store_engine_tb;
     // A shared memory that stalls requests, at mixed latencies
     for (int i = 0; i < LANES; i++) begin
       lanes[i].knobs.req_ready_percent = 60;
+      lanes[i].knobs.req_stall_percent = 3;
       lanes[i].knobs.smem_latency = random_range(1, 40);
     end
     for (int i = 0; i < LANES; i++)
       send_tile(i, stream_tile(i, 200, (i + 1) % 4, FILL_RANDOM), 0, 0);
     wait_idle("stalled shared memory", 20000);
-    for (int i = 0; i < LANES; i++)
+    for (int i = 0; i < LANES; i++) begin
       lanes[i].knobs.req_ready_percent = 100;
+      lanes[i].knobs.req_stall_percent = 0;
+    end
   endtask
 
   // Transfers that must end in an ERROR response and change nothing
@@ -1813,7 +2366,11 @@ module store_engine_tb;
   initial begin
     real limit_ns;
     #1;
-    limit_ns = test_name == "fab_reset" ? 150000.0 : 30000.0;
+    case (test_name)
+      "fab_reset": limit_ns = 150000.0;
+      "descriptor": limit_ns = 120000.0;
+      default: limit_ns = 40000.0;
+    endcase
     #(limit_ns);
     fail($sformatf("watchdog: the run did not finish in %.0f ns", limit_ns));
     finish_run();
