@@ -1,0 +1,188 @@
+# Store engine implementation: lane partition and engine top on ASAP7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.NOTPARALLEL:
+.DEFAULT_GOAL := lane-place
+
+include flow/common/designs.mk
+include flow/common/stage.mk
+-include mk/model.mk
+
+LANE_MAKE   = $(call ORFS_MAKE,store_lane)
+ENGINE_MAKE = $(call ORFS_MAKE,store_engine)
+
+COMMON_SETTINGS = flow/common/designs.mk flow/common/setup.mk flow/common/stage.mk
+COMMON_TCL      = $(addprefix flow/common/,setup.tcl bands.tcl macros.tcl pins.tcl scan.tcl checks.tcl check.tcl)
+
+.PHONY: build-folder
+build-folder:
+	@mkdir -p $(PROJECT_ROOT)/build
+	@test -f $(LANE_SDC) || { echo "no lane constraints: $(LANE_SDC)"; exit 1; }
+
+# Lane
+# ------------------------------------------------------------------------------
+
+LANE_SETTINGS = flow/store_lane/config.mk $(COMMON_SETTINGS)
+LANE_TCL      = $(COMMON_TCL) flow/store_lane/setup.tcl
+
+.PHONY: lane-synth
+lane-synth: build-folder
+	$(call stage,store_lane,synth,$(LANE_RTL) $(LANE_SDC) $(LANE_SETTINGS) $(MACRO_LEFS) $(MACRO_LIBS), \
+	  $(LANE_MAKE) do-yosys-canonicalize do-yosys do-1_synth, \
+	  $(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc)
+	@grep -E "Chip area|cells$$" $(LANE_REPORTS)/synth_stat.txt | tail -2
+
+# Links the lane's RTL against the kit's cells and the macro list alone, so an
+# instance of a withdrawn macro fails here. LANE_RTL can be given on the command
+# line to try another set of sources.
+.PHONY: lane-synth-check
+lane-synth-check:
+	@yosys -q -l $(PROJECT_ROOT)/build/lane_link.log -p " \
+	  $(foreach lib,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_*.lib*) $(MACRO_LIBS),read_liberty -lib $(lib);) \
+	  read_slang --top store_lane $(LANE_RTL); hierarchy -check -top store_lane" \
+	  || { grep -E "error:" $(PROJECT_ROOT)/build/lane_link.log; exit 1; }
+	@echo "store_lane links against $(words $(MACRO_LIBS)) macro views"
+
+.PHONY: lane-floorplan
+lane-floorplan: lane-synth
+	$(call stage,store_lane,floorplan,$(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc \
+	  $(LANE_SETTINGS) $(LANE_TCL) flow/store_lane/floorplan.tcl flow/store_lane/pdn.tcl, \
+	  $(LANE_MAKE) do-2_1_floorplan && \
+	  cp $(LANE_RESULTS)/2_1_floorplan.odb $(LANE_RESULTS)/2_2_floorplan_macro.odb && \
+	  $(LANE_MAKE) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
+	  $(MAKE) --no-print-directory lane-check CHECK_STAGE=floorplan, \
+	  $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc)
+
+# Pins are placed with the floorplan, so the pin placer's step and the
+# placement before it are copies. The stage checks run inside their stage, so
+# a stage whose checks failed leaves no hash and runs again.
+.PHONY: lane-gpl
+lane-gpl: lane-floorplan
+	$(call stage,store_lane,gpl,$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc \
+	  $(LANE_SETTINGS) $(LANE_TCL) flow/common/global_place.tcl, \
+	  cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/3_1_place_gp_skip_io.odb && \
+	  cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/3_2_place_iop.odb && \
+	  $(LANE_MAKE) do-3_3_place_gp && \
+	  $(MAKE) --no-print-directory lane-check CHECK_STAGE=gpl, \
+	  $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_RESULTS)/scan_chains.tsv)
+
+.PHONY: lane-place
+lane-place: lane-gpl
+	$(call stage,store_lane,place,$(LANE_RESULTS)/3_3_place_gp.odb $(LANE_RESULTS)/2_floorplan.sdc \
+	  $(LANE_SETTINGS) flow/common/resize.tcl, \
+	  $(LANE_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc, \
+	  $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc)
+	$(call stage,store_lane,report,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
+	  $(LANE_SETTINGS) flow/common/report.tcl, \
+	  $(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_report, \
+	  $(LANE_REPORTS)/placed.rpt)
+	@sed -n '/^Summary/,$$p' $(LANE_REPORTS)/placed.rpt
+
+.PHONY: lane-views
+lane-views: lane-place
+	$(call stage,store_lane,views,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
+	  $(LANE_SETTINGS) flow/common/views.tcl flow/common/bands.tcl, \
+	  $(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow LANE_VIEWS=1 VIEW_ODB=$(LANE_RESULTS)/3_place.odb && \
+	  $(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast LANE_VIEWS=1 VIEW_ODB=$(LANE_RESULTS)/3_place.odb, \
+	  $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB))
+
+# Stage checks; CHECK_ODB and CHECK_SDC may name other files to try them
+CHECK_STAGE ?= gpl
+.PHONY: lane-check
+lane-check:
+	$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check.tcl \
+	  RUN_LOG_NAME_STEM=check_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) \
+	  CHECK_ODB=$(or $(CHECK_ODB),$(LANE_RESULTS)/$(if $(filter floorplan,$(CHECK_STAGE)),2_floorplan,3_3_place_gp).odb) \
+	  CHECK_SDC=$(or $(CHECK_SDC),$(LANE_SDC))
+
+# The picture needs the GUI, drawn without a display
+PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui -exit \
+          $(PROJECT_ROOT)/flow/common/picture.tcl
+
+.PHONY: lane-picture
+lane-picture: lane-place
+	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_FILE=$(LANE_REPORTS)/store_lane_placed.png $(PICTURE)
+	@test -s $(LANE_REPORTS)/store_lane_placed.png
+
+# Engine top
+# ------------------------------------------------------------------------------
+
+ENGINE_SETTINGS = flow/store_engine/config.mk $(COMMON_SETTINGS)
+ENGINE_TCL      = $(COMMON_TCL) flow/store_engine/setup.tcl
+ENGINE_VIEWS    = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB)
+
+.PHONY: top-synth
+top-synth: lane-views
+	@test -f $(ENGINE_SDC) || { echo "no engine constraints: $(ENGINE_SDC)"; exit 1; }
+	$(call stage,store_engine,synth,$(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SETTINGS) $(ENGINE_VIEWS) \
+	  $(MACRO_LEFS) $(MACRO_LIBS), \
+	  $(ENGINE_MAKE) do-yosys-canonicalize do-yosys do-1_synth, \
+	  $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc)
+	@grep -E "Chip area|cells$$" $(ENGINE_REPORTS)/synth_stat.txt | tail -2
+
+.PHONY: top-floorplan
+top-floorplan: top-synth
+	$(call stage,store_engine,floorplan,$(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/store_engine/floorplan.tcl flow/store_engine/pdn.tcl, \
+	  $(ENGINE_MAKE) do-2_1_floorplan && \
+	  cp $(ENGINE_RESULTS)/2_1_floorplan.odb $(ENGINE_RESULTS)/2_2_floorplan_macro.odb && \
+	  $(ENGINE_MAKE) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
+	  $(MAKE) --no-print-directory top-check CHECK_STAGE=floorplan, \
+	  $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc)
+
+# The top's placement checks run in top-gpl; placement goes on from the stage alone
+.PHONY: top-gpl top-gpl-stage
+top-gpl: top-gpl-stage
+	$(MAKE) --no-print-directory top-check CHECK_STAGE=gpl
+
+top-gpl-stage: top-floorplan
+	$(call stage,store_engine,gpl,$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/common/global_place.tcl, \
+	  cp $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb && \
+	  cp $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/3_2_place_iop.odb && \
+	  $(ENGINE_MAKE) do-3_3_place_gp, \
+	  $(ENGINE_RESULTS)/3_3_place_gp.odb $(ENGINE_RESULTS)/scan_chains.tsv)
+
+.PHONY: top-place
+top-place: top-gpl-stage
+	$(call stage,store_engine,place,$(ENGINE_RESULTS)/3_3_place_gp.odb $(ENGINE_RESULTS)/2_floorplan.sdc \
+	  $(ENGINE_SETTINGS) flow/common/resize.tcl, \
+	  $(ENGINE_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc, \
+	  $(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc)
+	$(call stage,store_engine,report,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc \
+	  $(ENGINE_SETTINGS) flow/common/report.tcl, \
+	  $(ENGINE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_report, \
+	  $(ENGINE_REPORTS)/placed.rpt)
+	@sed -n '/^Summary/,$$p' $(ENGINE_REPORTS)/placed.rpt
+
+.PHONY: top-check
+top-check:
+	$(ENGINE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check.tcl \
+	  RUN_LOG_NAME_STEM=check_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) \
+	  CHECK_ODB=$(or $(CHECK_ODB),$(ENGINE_RESULTS)/$(if $(filter floorplan,$(CHECK_STAGE)),2_floorplan,3_3_place_gp).odb) \
+	  CHECK_SDC=$(or $(CHECK_SDC),$(ENGINE_SDC))
+
+.PHONY: top-picture
+top-picture: top-place
+	PICTURE_ODB=$(ENGINE_RESULTS)/3_place.odb PICTURE_FILE=$(ENGINE_REPORTS)/store_engine_placed.png $(PICTURE)
+	@test -s $(ENGINE_REPORTS)/store_engine_placed.png
+
+# Later stages
+# ------------------------------------------------------------------------------
+# The clock tree, routing and hand-off views follow the placed databases above.
+LATER_STAGES = lane-cts lane-route lane-final top-cts top-route top-final signoff
+
+.PHONY: $(LATER_STAGES)
+$(LATER_STAGES):
+	@echo "$@: not part of the flow yet, the flow ends at placement"; exit 1
+
+# Continuous integration
+# ------------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

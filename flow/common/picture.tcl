@@ -1,0 +1,15 @@
+# Picture of a placed level, with the supply straps and M6 band blockages
+
+read_db $::env(PICTURE_ODB)
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+              [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set width [expr {[lindex $area 2] - [lindex $area 0]}]
+
+# The offscreen display has no window to fit, so the area is given
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -resolution [expr {$width / 1800.0}] $::env(PICTURE_FILE)

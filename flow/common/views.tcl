@@ -1,0 +1,97 @@
+# Timing view of a placed block at one corner, and its abstract. Each corner
+# is written in a session of its own: with several corners loaded, every view
+# gets the slow corner's clock-to-output.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+
+# The constraints set global variables of their own, so this script keeps its
+# own inside a procedure.
+proc write_views {} {
+    set corner $::env(VIEW_CORNER)
+    set design $::env(DESIGN_NAME)
+    set view_folder $::env(RESULTS_DIR)/views
+    file mkdir $view_folder
+
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty $lib
+    }
+    read_db $::env(VIEW_ODB)
+
+    # The constraints as committed, read with the view switch that leaves the
+    # clock port without a driving cell
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+
+    # The top balances the block's insertion delay itself
+    set_clock_latency -source 0 [all_clocks]
+    set view $view_folder/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+    # Before the block has a clock tree, the model's arcs take the clock as ideal
+    # but its clock tree paths report the unbuffered clock net (some 5,000 pins)
+    # as nanoseconds of insertion delay, which the top would then subtract from
+    # every lane path. Those groups are dropped until the tree is built.
+    if {[string match 3_* [file tail $::env(VIEW_ODB)]]} {
+        set file [open $view]
+        set kept {}
+        set group {}
+        set depth 0
+        foreach line [split [read $file] \n] {
+            if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
+                set group [list $line]
+                set depth 1
+                continue
+            }
+            if {$depth > 0} {
+                lappend group $line
+                incr depth [regexp -all {\{} $line]
+                incr depth -[regexp -all {\}} $line]
+                if {$depth == 0 && ![regexp {_clock_tree_path;} [join $group \n]]} {
+                    lappend kept {*}$group
+                }
+                continue
+            }
+            lappend kept $line
+        }
+        close $file
+        set file [open $view w]
+        puts -nonewline $file [join $kept \n]
+        close $file
+    }
+
+    if {$corner eq "slow"} {
+        # Abstract with every used layer obstructed, except the M6 bands, which stay
+        # open for the buses that cross the engine
+        source $::env(FLOW_LIB)/setup.tcl
+        write_abstract_lef -bloat_occupied_layers $view_folder/$design.lef
+        set bands [flow::band_obstructions]
+        lassign [flow::die] die_x1 die_y1 die_x2 die_y2
+        set open_rects {}
+        set low $die_y1
+        foreach band $bands {
+            lappend open_rects [list $low [lindex $band 0]]
+            set low [lindex $band 1]
+        }
+        lappend open_rects [list $low $die_y2]
+        set rects ""
+        foreach interval $open_rects {
+            lassign $interval y1 y2
+            append rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" 0 [expr {$y1 - $die_y1}] \
+                [expr {$die_x2 - $die_x1}] [expr {$y2 - $die_y1}]]
+        }
+        set file [open $view_folder/$design.lef]
+        set text [read $file]
+        close $file
+        set pattern {(\n    LAYER M6 ;\n)     RECT [^\n]*\n}
+        if {[regsub $pattern $text "\\1$rects" text] != 1} {
+            flow::fail "no single M6 obstruction in $view_folder/$design.lef"
+        }
+        set file [open $view_folder/$design.lef w]
+        puts -nonewline $file $text
+        close $file
+    }
+}
+
+write_views

@@ -1,0 +1,51 @@
+# Engine top level: eight lanes around the spine
+
+export DESIGN_NAME = store_engine
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/setup.mk
+export DESIGN_FLOW_DIR = $(PROJECT_ROOT)/flow/store_engine
+
+# Synthesis
+# The lane is a hardened block, read through the views of the placed lane.
+export VERILOG_FILES          = $(ENGINE_RTL)
+export SDC_FILE               = $(ENGINE_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 952
+export ADDITIONAL_LEFS       += $(LANE_LEF)
+export ADDITIONAL_LIBS       += $(LANE_SLOW_LIB)
+export SLOW_BLOCK_LIBS        = $(LANE_SLOW_LIB)
+export FAST_BLOCK_LIBS        = $(LANE_FAST_LIB)
+
+# Floorplan
+# Width: the west column, four lanes with three channels between them, and
+# the east column. Height: two lane rows around the spine, with a margin of
+# port buffer rows north and south. The lane outline is read from its view.
+WEST_COLUMN  = 15
+LANE_CHANNEL = 8
+EAST_COLUMN  = 40
+SPINE        = 125
+EDGE_MARGIN  = 6
+LANE_SIZE   := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_LEF) 2>/dev/null)
+CALC         = $(shell awk 'BEGIN {print $(1)}')
+DIE_WIDTH    = $(call CALC,$(WEST_COLUMN) + 4 * $(word 1,$(LANE_SIZE)) + 3 * $(LANE_CHANNEL) + $(EAST_COLUMN))
+DIE_HEIGHT   = $(call CALC,2 * $(EDGE_MARGIN) + 2 * $(word 2,$(LANE_SIZE)) + $(SPINE))
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0.54 0.54 $(call CALC,$(DIE_WIDTH) - 0.54) $(call CALC,$(DIE_HEIGHT) - 0.54)
+export FLOORPLAN_WEST_COLUMN  = $(WEST_COLUMN)
+export FLOORPLAN_LANE_CHANNEL = $(LANE_CHANNEL)
+export FLOORPLAN_SPINE        = $(SPINE)
+export FLOORPLAN_EDGE_MARGIN  = $(EDGE_MARGIN)
+export MAX_ROUTING_LAYER  = M7
+export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/floorplan.tcl
+export PDN_TCL            = $(DESIGN_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_LIB)/global_place.tcl
+export POST_RESIZE_TCL        = $(FLOW_LIB)/resize.tcl
+# Repair drops some buffers over the lanes; the nearest free row can be half a
+# lane away, beyond the legaliser's default reach.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 70}
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/clock.tcl
+export CONSTRAINTS_SDC        = $(SDC_FILE)

@@ -1,0 +1,1 @@
+# ECO stage on the final database: no change is pending

@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# CI steps for both levels; make ci runs this from the project's root
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+cores=12
+export NUM_CORES=$cores
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs/summary.txt"
+
+lane_placed=build/store_lane/results/asap7/store_lane/base/3_3_place_gp.odb
+top_synth=build/store_engine/results/asap7/store_engine/base/1_2_yosys.v
+
+passed=0
+failed=0
+verdicts=()
+
+record() {
+    local name=$1 verdict=$2
+    verdicts+=("$(printf '%-16s %s' "$name" "$verdict")")
+    case $verdict in
+        PASS* | OPEN* | PARTIAL*) passed=$((passed + 1)) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+    echo "== $name: $verdict"
+}
+
+# A plain step passes on exit status 0
+step() {
+    local name=$1 minutes=$2
+    shift 2
+    echo "== $name: $*"
+    timeout $((minutes * 60)) "$@" >"$logs/$name.log" 2>&1
+    local status=$?
+    if [ $status -eq 0 ]; then
+        record "$name" PASS
+    else
+        tail -n 20 "$logs/$name.log"
+        record "$name" "FAIL (exit $status, see $logs/$name.log)"
+    fi
+}
+
+# A signoff step passes on SIGNOFF PASS, OPEN or PARTIAL, and fails on FAIL,
+# ERROR or no verdict at all
+signoff_step() {
+    local name=$1 minutes=$2
+    shift 2
+    echo "== $name: signoff $*"
+    timeout $((minutes * 60)) signoff "$@" -j $cores >"$logs/$name.log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/$name.log" | tail -n 1 | awk '{print $2}' | tr -d :)
+    grep -v -E '^(PASS|N/A) ' "$logs/$name.log" | tail -n 30
+    case $verdict in
+        PASS | OPEN | PARTIAL) record "$name" "$verdict" ;;
+        "") record "$name" "FAIL (no verdict, exit $status)" ;;
+        *) record "$name" "$verdict" ;;
+    esac
+}
+
+# One of our own checks: a failure that signoff/pending lists under the
+# script's name is open, and a listed script that passes must lose its row.
+# Only a finished check counts as open: exit 1 with its closing line last.
+own_step() {
+    local name=$1 key=$2 minutes=$3
+    shift 3
+    echo "== $name: $*"
+    timeout $((minutes * 60)) "$@" >"$logs/$name.log" 2>&1
+    local status=$?
+    local listed=0
+    if [ -f signoff/pending ] && grep -q -E "^$key([[:space:]]|$)" signoff/pending; then
+        listed=1
+    fi
+    tail -n 30 "$logs/$name.log"
+    if [ $status -eq 0 ] && [ $listed -eq 0 ]; then
+        record "$name" PASS
+    elif [ $status -eq 0 ]; then
+        record "$name" "FAIL (passes, so its row in signoff/pending must go)"
+    elif [ $listed -eq 1 ] && [ $status -eq 1 ] && tail -n 1 "$logs/$name.log" | grep -q "^$key:"; then
+        record "$name" "OPEN (listed in signoff/pending)"
+    else
+        record "$name" "FAIL (exit $status)"
+    fi
+}
+
+# Function: lock, design and bench at both levels
+signoff_step lane_function 30 run signoff/store_lane.toml --only lock,design,bench --out build/signoff/ci_store_lane
+signoff_step engine_function 30 run signoff/store_engine.toml --only lock,design,bench --out build/signoff/ci_store_engine
+
+# Mutants, since the bench passes
+signoff_step lane_mutants 40 run signoff/store_lane.toml --only mutants --out build/signoff/ci_store_lane_mutants
+signoff_step engine_mutants 40 run signoff/store_engine.toml --only mutants --out build/signoff/ci_store_engine_mutants
+
+# The lane through global placement, and the top's synthesis
+step lane_gpl 90 make lane-gpl
+step top_synth 30 make top-synth
+
+# Constraints at each level before routing
+signoff_step lane_early 30 run signoff/store_lane.toml --early "$lane_placed"
+signoff_step engine_early 30 run signoff/store_engine.toml --early "$top_synth"
+
+# Floorplan, scan and SLVT targets
+own_step lane_floorplan check_floorplan 15 env CHECK_DB="$lane_placed" \
+    openroad -no_init -no_splash -exit -threads $cores scripts/check_floorplan.tcl
+own_step lane_slvt slvt_share 15 python3 scripts/slvt_share.py "$lane_placed" --name store_lane
+own_step engine_slvt slvt_share 15 python3 scripts/slvt_share.py "$top_synth" --name store_engine
+
+echo
+printf '%s\n' "${verdicts[@]}"
+summary="$passed passed, $failed failed"
+echo "$summary" >"$logs/summary.txt"
+echo "$summary"
+[ $failed -eq 0 ]

@@ -1,0 +1,74 @@
+# Tensor-tile store engine
+
+The store engine copies tensor tiles from the shared memory of the eight SMs of
+a GPU processing cluster into global memory through the cluster's L2 crossbar.
+Each of its eight lanes takes a five-dimensional box descriptor from its SM,
+walks the box one 32-byte sector per core cycle, reads and deswizzles the
+sector from shared memory, stages it and writes it to L2 with a byte strobe,
+then signals the SM's barrier when every byte is acknowledged. The engine is
+built on ASAP7 at 1.05 GHz as one hardened partition, `store_lane`, placed
+eight times around the top level `store_engine`. Each lane stages its sectors
+in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
+shape having been withdrawn from the memory release.
+
+![placed lane](doc/images/store_lane_placed.png)
+
+The design is **not signed off**. The RTL, testbench, protocol models,
+constraints and the flow through placement exist for both levels; clock tree,
+routing, GDS and the full `signoff run` follow. Every open check is listed in
+`signoff/pending`.
+
+## Targets and measured results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (signoff bench) |
+| latency, response to L2 write | at most 8 core cycles | 7 | bench `+test=latency` |
+| core clock | 952 ps at SS 0.63 V 100 C | lane placed WNS LANE_WNS | runs/r02 |
+| top placed timing | within about 5% of the period | TOP_WNS | runs/r03 |
+| lane cells | about 22,000 (limit 44,000) | 21,703 synthesised at TRACKED_OPS = 3 | runs/r01 |
+| top cells | about 14,000 (limit 28,000) | TOP_CELLS synthesised | runs/r01 |
+| SLVT share | at most 25% per level | 0% (LVT and RVT only) | placed reports |
+| lane utilisation | 52% | LANE_UTIL placed | runs/r02 |
+| mutants | 85% of 30, 70% of 20 control | MUTANTS | signoff mutants |
+| static IR drop | 0.8% lane, 1.7% top | not measured yet | |
+| DRC, LVS, antennas | clean | not run yet | |
+
+## Running it
+
+The test command is `make ci`, which `.ci/run` calls. It runs the installed
+sign-off command on both levels (lock, design, bench and mutants), the lane's
+flow through global placement with its constraint and supply checks, the
+early constraint check of both levels, and the project's own floorplan, scan
+and SLVT checks, and ends on a line `N passed, M failed`.
+
+| command | what it does |
+|---|---|
+| `make lane-place`, `make top-place` | synthesis, floorplan, scan, placement of each level, under `build/` |
+| `make lane-gpl` | the lane through global placement, with its checks (CI) |
+| `make model` | the Murphi models of the completion and credit protocol (not in CI) |
+| `make ci` | the CI steps above |
+
+A stage runs again only when the content of its inputs changes. `build/` may be
+a link to a folder elsewhere; it is never committed.
+
+Tools that the project needs, all installed on the build machine: the
+sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS
+signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform, Yosys with read_slang, Verilator, Icarus Verilog and rumur (from
+Debian, installed by `make model`).
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | Verilog, one module per file; SRAMs, clock gates and synchronisers behind wrappers |
+| `model/` | the behavioural model of `fakeram_256x64`, the reference model, the Murphi models |
+| `tb/` | the self-checking engine testbench (twelve runs) |
+| `constraints/` | SDC of both levels, func and shift modes |
+| `flow/` | the Tcl flow library and each level's setup, floorplan, power grid, clock and ECO scripts |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `designs/` | design descriptions for the sign-off command |
+| `scripts/` | the project's own checks and the CI steps |
+| `doc/` | specification, interfaces, design review, flow notes |
+| `runs/` | the table of runs and a record of each run that decided something |
