@@ -4,8 +4,9 @@ Design review
 The table lists the faults that were found in the plan before design work
 began, each with a case that fails under the plan as it then stood. Rows R1 to
 R12 come from the design review of the plan, and rows S1 to S4 from a second
-reading of it. The fix is the one now in the specification, and the last
-column names the testbench run or the flow step that shows the case handled.
+reading of it, and D1 from the lane's first directed runs. The fix is the one
+now in the specification, and the last column names the testbench run or the
+flow step that shows the case handled.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ column names the testbench run or the flow step that shows the case handled.
      - The counter starts at zero after every core reset and changes only by
        the L2 port's pulses and the lane's own reservations. Nothing loads
        it.
-     - credits
+     - credit
    * - R2
      - A 20-cycle core reset with 30 reads and 16 unacknowledged writes
        outstanding let stale responses fill the next command's slots, stale
@@ -59,7 +60,7 @@ column names the testbench run or the flow step that shows the case handled.
        pulls the whole configuration and holds ``sm_cmd_ready`` low until it
        lands. AHB-Lite writes to ``LANE_ENABLE`` wait while a transfer is
        pending or the core is in reset.
-     - resets
+     - core_reset, fab_reset
    * - R5
      - Slot 0's last ack and slot 1's zero-byte operation finished in the
        same cycle. The barrier port has no ready and carried only one of them,
@@ -68,7 +69,7 @@ column names the testbench run or the flow step that shows the case handled.
      - A done flag per slot, one completion per lane per cycle with the
        lowest done slot first, and the slot freed when its completion is
        sent.
-     - completions
+     - completion
    * - R6
      - In the 128-byte mode, logical sector 0 of row 2 lies in physical
        sector 1. Reading the unswizzled address and reordering the response
@@ -96,7 +97,7 @@ column names the testbench run or the flow step that shows the case handled.
      - The global base, the strides, the dimension-0 origin times the element
        size and the box's dimension-0 bytes must be multiples of 32. Any
        other descriptor is malformed, flagged and completed with an error.
-     - descriptors
+     - descriptor
    * - R9
      - Outstanding reads were bounded only by the 512 reserved slots, so the
        deswizzle state per read needed 512 entries (2,560 flops and a 512:1
@@ -105,7 +106,7 @@ column names the testbench run or the flow step that shows the case handled.
      - At most 32 reads outstanding per lane, with a 32-entry in-flight
        queue. Full throughput needs a shared-memory latency under the cap,
        which the interface states.
-     - latency_cap
+     - smem_latency
    * - R10
      - The 2,864 L2 nets cross the spine's east end. A 100 um spine has 3,645
        tracks on M4 and M6, 2,734 after the global router's derating, so the
@@ -151,7 +152,7 @@ column names the testbench run or the flow step that shows the case handled.
      - The first credit pulse comes no earlier than 8 cycles after
        ``core_rst_n`` rises. That covers one cycle of skew between the
        synchronisers, their two stages and the two credit registers.
-     - credits
+     - credit
    * - S3
      - Whether the swizzle's row bits come from the final address or from the
        offset to ``smem_base`` was left open, and so was the base's
@@ -161,7 +162,7 @@ column names the testbench run or the flow step that shows the case handled.
      - Row bits are bits of the final shared-memory address (9:7 in the
        128-byte mode). A base that is not a multiple of 32 bytes is
        malformed.
-     - swizzle, descriptors
+     - swizzle, descriptor
    * - S4
      - The M6 tracks kept free for the cluster buses stopped at the lane
        edges. In the lane channels and the west and east columns the top was
@@ -172,3 +173,14 @@ column names the testbench run or the flow step that shows the case handled.
        engine's edges, with no top routing, pin or supply via in them, and
        are unobstructed in the lane's LEF.
      - floorplan check in CI
+   * - D1
+     - With credits withheld until all 512 staging slots were held, a bank
+       collision recurred every few tens of sectors once credits resumed,
+       because each collision delays a slot's release, and that moves the
+       next response back onto the read's bank. The plan said the streams
+       run without conflicts after the first collision.
+     - low
+     - None in the design: full rate holds whenever credits keep up, which
+       is the stated condition for throughput. The interface states the rate
+       that can follow a full staging buffer (0.94 to 0.97).
+     - no bench run judges this rate; it was measured once in a directed run of the back end that the repository does not keep
