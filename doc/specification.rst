@@ -742,34 +742,20 @@ before growth.
 Over the macros M1 to M4 are blocked, so horizontal wiring there is on M6
 alone. Little of the lane's traffic runs east-west at that height, because the
 crossbar feeds the channels from below and the read data leaves them upward.
-We therefore keep the M6 tracks for the cluster buses over the macro band. A
-lane has 118 / 0.064 = 1,843 M6 tracks, and a third of them is 615 tracks,
-taken as three bands of 205 tracks (13.12 um) spread evenly over the macro
-band:
+We keep a third of the lane's M6 tracks free for the cluster buses, in
+narrow horizontal bands spread over the whole lane height, so that no part of
+the lane loses all of its M6. The flow puts one band in every 9.6 um of
+height, centred on the lane's middle, each a whole number of 64 nm tracks and
+together at least a third of the tracks. At the current outline (115.74 um
+high, 1,808 M6 tracks) that is twelve bands of 51 tracks (3.26 um), 612 tracks
+in all, with the supply straps between them. For example the lowest band
+runs from y = 3.39 um to 6.66 um.
 
-.. list-table:: M6 bands in the lane
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - band
-     - y in the lane (um)
-     - M6 tracks
-   * - 1
-     - 28.16 to 41.28
-     - 205
-   * - 2
-     - 52.44 to 65.56
-     - 205
-   * - 3
-     - 76.72 to 89.84
-     - 205
-
-The bands are snapped to the M6 track grid, so their edges may move by up to
-one pitch. They are symmetric about the lane's middle (y = 59), so the
-mirrored lanes of the north row have them at the same distance from their
-outer edge, and all lanes of a row have them at the same height. The lane puts
-no wire, pin, strap or via on M6 in a band, and its LEF shows no M6
-obstruction there.
+Because the pattern is symmetric about the lane's middle, the mirrored lanes
+of the north row have their bands at the same heights as their neighbours,
+and every lane of a row has them at the same height. The lane puts no wire,
+pin, strap or via on M6 in a band, and its LEF leaves the bands out of its M6
+obstruction, which the lane's LEF written by the flow shows.
 
 The engine
 ~~~~~~~~~~
@@ -871,25 +857,14 @@ The lanes' M6 bands line up across each row and continue through the lane
 channels and through both the west and the east column to the engine's west
 and east edges. Inside those y ranges the top places no wire and no pin on M6
 and no via that lands on M6, signal or supply. The top's M7 may cross a band,
-and so may its M4 and M5. In engine coordinates the bands are:
+and so may its M4 and M5. The top's floorplan script takes the lane's bands at the heights they have
+in each row and blocks M6 over them from the west edge of the die to the east
+edge, and the L2 pins on the east edge are placed between them.
 
-.. list-table:: M6 bands in the engine
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - row
-     - band y (um)
-     - x (um)
-   * - south
-     - 34.16 to 47.28, 58.44 to 71.56, 82.72 to 95.84
-     - 0 to 787
-   * - north
-     - 277.16 to 290.28, 301.44 to 314.56, 325.72 to 338.84
-     - 0 to 787
-
-The floorplan check in CI reads the placed lane and the placed top and fails
-if any band is blocked, if a lane's LEF obstructs one, or if a top shape of
-those kinds lies in one.
+The project's floorplan check reads a placed database and fails if the bands
+hold less than a third of the M6 tracks or if a wire, pin, strap or via of
+the level lies on M6 inside one. CI runs it on the placed lane; on the placed
+top it is run by hand until the top is placed in CI.
 
 Power grid and IR drop
 ----------------------
