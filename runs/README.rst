@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and the specification's uncertainty; before
+the clock tree it is read with an ideal clock. Stages not reached have no
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - lane, TRACKED_OPS 2 to 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,980 to 10,600
+   * - r02
+     - lane
+     - placement
+     - +19.7
+     - 0
+     - +18.1 (SS), +1.6 (FF)
+     - not routed
+     - not run
+     - core 19,683, cells 3,763, macros 7,022
