@@ -42,6 +42,7 @@ lane-synth: build-folder
 # line to try another set of sources.
 .PHONY: lane-synth-check
 lane-synth-check:
+	@mkdir -p $(PROJECT_ROOT)/build
 	@yosys -q -l $(PROJECT_ROOT)/build/lane_link.log -p " \
 	  $(foreach lib,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_*.lib*) $(MACRO_LIBS),read_liberty -lib $(lib);) \
 	  read_slang --top store_lane $(LANE_RTL); hierarchy -check -top store_lane" \

@@ -86,7 +86,7 @@ own_step() {
 }
 
 # Function: lock, design and bench at both levels
-signoff_step lane_function 30 run signoff/store_lane.toml --only lock,design,bench --out build/signoff/ci_store_lane
+signoff_step lane_function 30 run signoff/store_lane.toml --only lock,design,bench,faults --out build/signoff/ci_store_lane
 signoff_step engine_function 30 run signoff/store_engine.toml --only lock,design,bench --out build/signoff/ci_store_engine
 
 # Mutants, since the bench passes

@@ -112,3 +112,10 @@ names = ["sm_cmd_data[112]", "sm_cmd_data[113]", "sm_cmd_data[114]", "sm_cmd_dat
          "sm_cmd_data[122]", "sm_cmd_data[123]", "sm_cmd_data[124]", "sm_cmd_data[125]", "sm_cmd_data[126]",
          "sm_cmd_data[127]"]
 reason = "bits 127:112 are reserved in the header and in every dimension beat"
+
+# The memory release withdrew the 256x128 shape: an instance of it must stop
+# the build at link.
+[[fault]]
+patch = "tests/cases/withdrawn_macro.patch"
+command = "make lane-synth-check"
+says = "unknown module 'fakeram_256x128'"
