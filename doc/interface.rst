@@ -60,7 +60,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchroniser in each domain that it clears. ``core_rst_n`` has one synchroniser
-in each lane and one in the top. Every other register uses a synchronous reset
+in each lane, one for the top's logic, and one beside each L2 link's output
+register in the east column, which gates ``l2x<i>_wr_valid``. Every other register uses a synchronous reset
 from the local synchroniser.
 
 ``core_rst_n`` also resets the SM's shared-memory port and the L2 port's credit

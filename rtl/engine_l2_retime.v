@@ -2,6 +2,8 @@
 module engine_l2_retime (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         raw_rst_n,
+    input  wire         test_mode,
 
     input  wire         lane_wr_valid,
     input  wire [48:0]  lane_wr_addr,
@@ -40,9 +42,19 @@ module engine_l2_retime (
         l2x_wr_tag  <= lane_wr_tag;
     end
 
-    // The synchroniser output falls with the reset pin, so the valid drops
-    // before the next clock edge.
-    assign l2x_wr_valid = wr_valid & rst_n;
+    // The valid drops as soon as the reset pin falls. The gate takes its
+    // reset from a synchroniser of its own, placed beside it in the east
+    // column, because the top's synchroniser sits 700 um away.
+    wire local_rst_n;
+
+    reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (raw_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (local_rst_n)
+    );
+
+    assign l2x_wr_valid = wr_valid & local_rst_n;
 
     // Credit and ack from the L2 port, dropped in reset
     always @(posedge clk) begin

@@ -413,6 +413,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime0 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane0_l2_wr_valid),
         .lane_wr_addr  (lane0_l2_wr_addr),
         .lane_wr_data  (lane0_l2_wr_data),
@@ -487,6 +489,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime1 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane1_l2_wr_valid),
         .lane_wr_addr  (lane1_l2_wr_addr),
         .lane_wr_data  (lane1_l2_wr_data),
@@ -561,6 +565,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime2 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane2_l2_wr_valid),
         .lane_wr_addr  (lane2_l2_wr_addr),
         .lane_wr_data  (lane2_l2_wr_data),
@@ -635,6 +641,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime3 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane3_l2_wr_valid),
         .lane_wr_addr  (lane3_l2_wr_addr),
         .lane_wr_data  (lane3_l2_wr_data),
@@ -709,6 +717,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime4 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane4_l2_wr_valid),
         .lane_wr_addr  (lane4_l2_wr_addr),
         .lane_wr_data  (lane4_l2_wr_data),
@@ -783,6 +793,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime5 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane5_l2_wr_valid),
         .lane_wr_addr  (lane5_l2_wr_addr),
         .lane_wr_data  (lane5_l2_wr_data),
@@ -857,6 +869,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime6 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane6_l2_wr_valid),
         .lane_wr_addr  (lane6_l2_wr_addr),
         .lane_wr_data  (lane6_l2_wr_data),
@@ -931,6 +945,8 @@ module store_engine #(
     engine_l2_retime u_l2_retime7 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .raw_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .lane_wr_valid (lane7_l2_wr_valid),
         .lane_wr_addr  (lane7_l2_wr_addr),
         .lane_wr_data  (lane7_l2_wr_data),
