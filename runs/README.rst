@@ -36,3 +36,12 @@ figure.
      - not routed
      - not run
      - core 19,683, cells 3,763, macros 7,022
+   * - r02, rerun
+     - lane
+     - placement
+     - +8.5
+     - 0
+     - +18.2 (SS), +1.9 (FF)
+     - not routed
+     - not run
+     - core 19,696, cells 3,776, macros 7,022

@@ -37,3 +37,12 @@ Open after this run: the utilisation is 54.8% against the 52% target,
 because the core is sized from the synthesised area and the scan swap and
 repair add cell area afterwards (``signoff/pending``, check_floorplan). The
 outline is fixed from a placed run at RTL freeze, not yet.
+
+Rerun after the intake fix
+--------------------------
+
+The command intake's ready logic changed (beat 5 of a started command is now
+taken whenever it comes), and the lane was placed again with the same flow.
+The worst setup slack fell from 19.7 to 8.5 ps at SS, still on the reset
+gating of a spine-side output; hold is 18.2 ps at SS and 1.9 ps at FF; 23,715
+cells; utilisation 54.8%.
