@@ -60,8 +60,11 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchroniser in each domain that it clears. ``core_rst_n`` has one synchroniser
-in each lane, one for the top's logic, and one beside each L2 link's output
-register in the east column, which gates ``l2x<i>_wr_valid``. Every other register uses a synchronous reset
+in each lane, one in each lane's completion tracker, one for the rest of the
+top's logic, and one beside each L2 link's output register in the east
+column, which gates ``l2x<i>_wr_valid``. Their releases can differ by a cycle;
+nothing crosses between them in the first cycles after a reset, because a
+lane takes no command until the configuration has arrived. Every other register uses a synchronous reset
 from the local synchroniser.
 
 ``core_rst_n`` also resets the SM's shared-memory port and the L2 port's credit

@@ -7,7 +7,8 @@ module engine_tracker #(
     parameter TRACKED_OPS = 3
 ) (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        raw_rst_n,
+    input  wire        test_mode,
     input  wire        scan_en,
 
     input  wire        ack_valid,
@@ -32,6 +33,17 @@ module engine_tracker #(
     reg  [2:0]                 grant_slot;
     integer                    index;
     integer                    pick;
+    wire                       rst_n;
+
+    // The tracker releases its own copy of the core reset: one synchroniser
+    // for the whole spine would have to reach every tracker register in a
+    // cycle.
+    reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (raw_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_n)
+    );
 
     // Total report from the lane
     always @(posedge clk) begin

@@ -437,7 +437,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker0 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane0_ack_valid),
         .ack_tag     (lane0_ack_tag),
@@ -513,7 +514,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker1 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane1_ack_valid),
         .ack_tag     (lane1_ack_tag),
@@ -589,7 +591,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker2 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane2_ack_valid),
         .ack_tag     (lane2_ack_tag),
@@ -665,7 +668,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker3 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane3_ack_valid),
         .ack_tag     (lane3_ack_tag),
@@ -741,7 +745,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker4 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane4_ack_valid),
         .ack_tag     (lane4_ack_tag),
@@ -817,7 +822,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker5 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane5_ack_valid),
         .ack_tag     (lane5_ack_tag),
@@ -893,7 +899,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker6 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane6_ack_valid),
         .ack_tag     (lane6_ack_tag),
@@ -969,7 +976,8 @@ module store_engine #(
         .TRACKED_OPS (TRACKED_OPS)
     ) u_tracker7 (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .raw_rst_n   (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .ack_valid   (lane7_ack_valid),
         .ack_tag     (lane7_ack_tag),
