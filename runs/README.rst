@@ -45,3 +45,12 @@ figure.
      - not routed
      - not run
      - core 19,696, cells 3,776, macros 7,022
+   * - r03
+     - engine
+     - placement
+     - -301.1
+     - -37,409
+     - +19.2 (SS), +2.3 (FF)
+     - not routed
+     - not run
+     - core 283,165, cells 4,499, lanes 160,447
