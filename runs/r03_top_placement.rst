@@ -34,8 +34,8 @@ the east column, and repair did not buffer the wire. The raw reset to the new
 synchronisers in the east column also misses its 952 ps bound by 140 ps, for
 the same reason (a long unbuffered wire from the west edge).
 
-Earlier runs of the top during the same work, on the older RTL, gave -1,825
-ps (lane views with the clock's insertion delay on every arc), then -242 and
+Earlier runs of the top during the same work, on the older RTL and older
+floorplan scripts, gave -1,825 ps (its cause was not recorded), then -242 and
 -335 ps, with the same kind of path at the top of the list, and -122 to -140
 ps on the write valid's reset gate and -92 ps on the trackers' resets; those
 two are the reason for the local synchronisers.
