@@ -55,7 +55,7 @@ a link to a folder elsewhere; it is never committed.
 Tools that the project needs, all installed on the build machine: the
 sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS
 signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with read_slang, Verilator, Icarus Verilog and rumur (from
+platform, Yosys with read_slang, Verilator and rumur (from
 Debian: `apt-get install rumur`; `make model` fails without it).
 
 ## Contents
