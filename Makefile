@@ -32,7 +32,8 @@ LANE_TCL      = $(COMMON_TCL) flow/store_lane/setup.tcl
 
 .PHONY: lane-synth
 lane-synth: build-folder
-	$(call stage,store_lane,synth,$(LANE_RTL) $(LANE_SDC) $(LANE_SETTINGS) $(MACRO_LEFS) $(MACRO_LIBS), \
+	$(call stage,store_lane,synth,$(LANE_RTL) $(LANE_SDC) $(LANE_SETTINGS) flow/common/synth.tcl \
+	  $(MACRO_LEFS) $(MACRO_LIBS), \
 	  $(LANE_MAKE) do-yosys-canonicalize do-yosys do-1_synth, \
 	  $(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc)
 	@grep -E "Chip area|cells$$" $(LANE_REPORTS)/synth_stat.txt | tail -2
@@ -79,7 +80,7 @@ lane-place: lane-gpl
 	  $(LANE_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc, \
 	  $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc)
 	$(call stage,store_lane,report,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
-	  $(LANE_SETTINGS) flow/common/report.tcl, \
+	  $(LANE_SDC) $(LANE_SETTINGS) flow/common/report.tcl, \
 	  $(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_report, \
 	  $(LANE_REPORTS)/placed.rpt)
 	@sed -n '/^Summary/,$$p' $(LANE_REPORTS)/placed.rpt
@@ -102,7 +103,7 @@ lane-check:
 	  CHECK_SDC=$(or $(CHECK_SDC),$(LANE_SDC))
 
 # The picture needs the GUI, drawn without a display
-PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui -exit \
+PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -threads $(NUM_CORES) -gui -exit \
           $(PROJECT_ROOT)/flow/common/picture.tcl
 
 .PHONY: lane-picture
@@ -121,7 +122,7 @@ ENGINE_VIEWS    = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB)
 top-synth: lane-views
 	@test -f $(ENGINE_SDC) || { echo "no engine constraints: $(ENGINE_SDC)"; exit 1; }
 	$(call stage,store_engine,synth,$(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SETTINGS) $(ENGINE_VIEWS) \
-	  $(MACRO_LEFS) $(MACRO_LIBS), \
+	  flow/common/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS), \
 	  $(ENGINE_MAKE) do-yosys-canonicalize do-yosys do-1_synth, \
 	  $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc)
 	@grep -E "Chip area|cells$$" $(ENGINE_REPORTS)/synth_stat.txt | tail -2
@@ -156,7 +157,7 @@ top-place: top-gpl-stage
 	  $(ENGINE_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc, \
 	  $(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc)
 	$(call stage,store_engine,report,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc \
-	  $(ENGINE_SETTINGS) flow/common/report.tcl, \
+	  $(ENGINE_SDC) $(ENGINE_SETTINGS) flow/common/report.tcl, \
 	  $(ENGINE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_report, \
 	  $(ENGINE_REPORTS)/placed.rpt)
 	@sed -n '/^Summary/,$$p' $(ENGINE_REPORTS)/placed.rpt

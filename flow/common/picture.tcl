@@ -1,4 +1,4 @@
-# Picture of a placed level, with the supply straps and M6 band blockages
+# Picture of a placed level: cells, macros, pins and the M6 band blockages
 
 read_db $::env(PICTURE_ODB)
 
@@ -11,5 +11,7 @@ set width [expr {[lindex $area 2] - [lindex $area 0]}]
 # The offscreen display has no window to fit, so the area is given
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -resolution [expr {$width / 1800.0}] $::env(PICTURE_FILE)
+save_image -area $area -resolution [expr {$width / 3000.0}] $::env(PICTURE_FILE)

@@ -116,14 +116,20 @@ proc flow::nearest_index {sorted value} {
     return $low
 }
 
-# Side of the die that a placed block terminal lies on
-proc flow::pin_side {bterm} {
-    lassign [flow::die] x1 y1 x2 y2
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set distances [list [expr {$y - $y1}] south [expr {$y2 - $y}] north \
-                       [expr {$x - $x1}] west [expr {$x2 - $x}] east]
-    set best [lindex [lsort -real -stride 2 -index 0 $distances] 1]
-    return $best
+# Lowest and highest pin centre, in y, of ports on the west or east edge
+proc flow::pin_span {names} {
+    set low {}
+    set high {}
+    foreach name $names {
+        set bterm [[flow::block] findBTerm $name]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set y [flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$low eq "" || $y < $low} {
+            set low $y
+        }
+        if {$high eq "" || $y > $high} {
+            set high $y
+        }
+    }
+    return [list $low $high]
 }

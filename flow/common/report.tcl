@@ -3,7 +3,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
+# The committed constraints in functional mode, as sign-off reads them
+read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -111,19 +111,30 @@ proc flow::scan_flops {clock} {
     return $found
 }
 
-# Snake order over horizontal strips, west to east and back
-proc flow::snake_order {insts} {
+# Order for one chain: out to the east along the lower half of its flops and
+# back to the west along the upper half, so that both ends lie near the west
+# edge, where the scan ports are. Each half runs through columns of
+# scan_strip width, up one column and down the next.
+proc flow::chain_order {insts} {
     variable scan_strip
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set strip [expr {int(floor([flow::um $y] / $scan_strip))}]
-        set along [expr {$strip % 2 ? -$x : $x}]
-        lappend keyed [list $strip $along $inst]
-    }
+    set by_height [lsort -integer -index 1 [lmap inst $insts {
+        list $inst [lindex [$inst getLocation] 1]
+    }]]
+    set half [expr {[llength $by_height] / 2}]
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+    foreach part [list [lrange $by_height 0 [expr {$half - 1}]] [lrange $by_height $half end]] \
+            direction {1 -1} {
+        set keyed {}
+        foreach item $part {
+            set inst [lindex $item 0]
+            lassign [$inst getLocation] x y
+            set column [expr {$direction * int(floor([flow::um $x] / $scan_strip))}]
+            set along [expr {$column % 2 ? -$y : $y}]
+            lappend keyed [list $column $along $inst]
+        }
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend ordered [lindex $item 2]
+        }
     }
     return $ordered
 }
@@ -204,7 +215,10 @@ proc flow::scan_stitch {chains record pattern} {
     puts $out "# kind\tchain\tscan_in\tscan_out\tclock\tposition\tname\tinverted"
     foreach clock $clocks {
         set mine [lsearch -all -inline -exact -index 2 $chains $clock]
-        set flops [flow::snake_order [flow::scan_flops $clock]]
+        # Chains of one clock take bands of equal count, from the south
+        set flops [lmap item [lsort -integer -index 1 [lmap inst [flow::scan_flops $clock] {
+            list $inst [lindex [$inst getLocation] 1]
+        }]] {lindex $item 0}]
         set total [llength $flops]
         if {$total < [llength $mine]} {
             flow::fail "$total scan flops on $clock for [llength $mine] chains"
@@ -216,7 +230,8 @@ proc flow::scan_stitch {chains record pattern} {
             incr index
             regexp {\[(\d+)\]$} $scan_in -> id
             set end [expr {$total * $index / [llength $mine]}]
-            set members [flow::fix_chain_end [lrange $flops $start [expr {$end - 1}]] $pattern]
+            set members [flow::chain_order [lrange $flops $start [expr {$end - 1}]]]
+            set members [flow::fix_chain_end $members $pattern]
             set start $end
             set tag [regsub -all {\W} $scan_in {}]
 

@@ -23,6 +23,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE         :=
 export ABC_AREA                = 0
+export POST_SYNTH_TCL          = $(FLOW_LIB)/synth.tcl
 
 # Timing corners for every stage after synthesis
 export CORNERS        = slow fast

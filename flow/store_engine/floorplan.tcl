@@ -34,29 +34,6 @@ dict for {index inst} $lanes {
     flow::align_to_tracks $inst M5 M4
 }
 
-# East column
-# The L2 retiming registers, and the credit and ack registers beside them,
-# stay between the east lanes and the east pins, so that the lane-to-port path
-# is split where the plan puts it.
-# Its edges lie on the site grid, so no cell can straddle them.
-set east_box [[dict get $lanes 3] getBBox]
-lassign [flow::core] core_x1 core_y1 core_x2 core_y2
-set site [flow::um [[[lindex [[flow::block] getRows] 0] getSite] getWidth]]
-set east_x [flow::snap_up [expr {[flow::um [$east_box xMax]] + 2.0}] $site $core_x1]
-set east_x2 [flow::snap_down $core_x2 $site $core_x1]
-set region [odb::dbRegion_create [flow::block] east_column]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [flow::dbu $east_x] [flow::dbu $core_y1] [flow::dbu $east_x2] [flow::dbu $core_y2]
-set group [odb::dbGroup_create $region east_column]
-set members 0
-foreach inst [[flow::block] getInsts] {
-    if {[regexp {^u_l2_retime\d+/} [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-utl::info FLW 934 [format "East column from %.2f um holds %d cells" $east_x $members]
-
 # M6 bands
 # The lane's bands, at the heights they take in each row, run from the west
 # edge to the east edge through the channels and both columns.
@@ -97,12 +74,54 @@ dict for {index inst} $lanes {
     flow::place_pins_at $pairs [expr {$index < 4 ? "south" : "north"}] M5
 }
 
-# L2 pins over the whole east edge, lane by lane from the south, clear of the bands
+# L2 pins over the whole east edge, clear of the bands. The south row takes
+# the lower half and the north row the upper half, and the far lanes (0 and 4)
+# sit next to the spine, so that the longest runs along the spine turn least.
+set east_order {3 2 1 0 4 5 6 7}
 set l2_ports {}
-for {set index 0} {$index < 8} {incr index} {
+foreach index $east_order {
     lappend l2_ports {*}[flow::ports l2x${index}_*]
 }
 flow::place_edge_pins $l2_ports east M4 $die_y1 $die_y2 $bands
+
+# East column
+# The L2 retiming registers of each lane, with its credit and ack registers,
+# stay in the stretch of the east column beside that lane's pins, so that the
+# lane-to-port path is split where the plan puts it. The stretches tile the
+# column and their edges lie on the site and row grid.
+set east_box [[dict get $lanes 3] getBBox]
+lassign [flow::core] core_x1 core_y1 core_x2 core_y2
+set site_master [[lindex [[flow::block] getRows] 0] getSite]
+set site [flow::um [$site_master getWidth]]
+set row [flow::um [$site_master getHeight]]
+set east_x [flow::snap_up [expr {[flow::um [$east_box xMax]] + 2.0}] $site $core_x1]
+set east_x2 [flow::snap_down $core_x2 $site $core_x1]
+set edges [list $core_y1]
+for {set k 1} {$k < 8} {incr k} {
+    set below [flow::pin_span [flow::ports l2x[lindex $east_order [expr {$k - 1}]]_*]]
+    set above [flow::pin_span [flow::ports l2x[lindex $east_order $k]_*]]
+    set middle [expr {([lindex $below 1] + [lindex $above 0]) / 2.0}]
+    lappend edges [flow::snap_down $middle $row $core_y1]
+}
+lappend edges [flow::snap_down $core_y2 $row $core_y1]
+for {set k 0} {$k < 8} {incr k} {
+    set index [lindex $east_order $k]
+    set name east_lane$index
+    set region [odb::dbRegion_create [flow::block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [flow::dbu $east_x] [flow::dbu [lindex $edges $k]] \
+        [flow::dbu $east_x2] [flow::dbu [lindex $edges [expr {$k + 1}]]]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [[flow::block] getInsts] {
+        if {[string match u_l2_retime$index/* [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    utl::info FLW 934 [format "East column stretch %d, %.2f to %.2f um, holds %d cells" \
+        $index [lindex $edges $k] [lindex $edges [expr {$k + 1}]] $members]
+}
 
 # West edge, within the spine: clocks and resets at its middle, where the
 # clock trunk starts, AHB-Lite below and scan above
