@@ -54,3 +54,12 @@ figure.
      - not routed
      - not run
      - core 283,165, cells 4,499, lanes 160,447
+   * - r04
+     - engine
+     - placement
+     - -29.2
+     - -106.5
+     - +20.8 (SS), +3.1 (FF)
+     - not routed
+     - not run
+     - utilisation 58.5%

@@ -11,7 +11,7 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![placed lane](doc/images/store_lane_placed.png)
+![placed lane](doc/images/store_lane_placed.png) ![placed engine](doc/images/store_engine_placed.png)
 
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow through placement exist for both levels; clock tree,
@@ -24,8 +24,8 @@ routing, GDS and the full `signoff run` follow. Every open check is listed in
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (signoff bench) |
 | latency, response to L2 write | at most 8 core cycles | 7 | bench `+test=latency` |
-| core clock | 952 ps at SS 0.63 V 100 C | lane placed: setup WNS +8.5 ps, hold +18.2 ps (SS), +1.9 ps (FF), ideal clock | runs/r02 |
-| top placed timing | within about 5% of the period (-48 ps) | setup WNS -301.1 ps, not met | runs/r03 |
+| core clock | 952 ps at SS 0.63 V 100 C | lane placed: setup WNS +4.6 ps, hold +18.0 ps (SS), +1.8 ps (FF), ideal clock | runs/r02 |
+| top placed timing | within about 5% of the period (-48 ps) | setup WNS -29.2 ps, TNS -106.5 ps, hold +20.8 / +3.1 ps (SS / FF) | runs/r04 (r03: -301 ps before the east-column regions) |
 | lane cells | about 22,000 (limit 44,000) | 21,703 synthesised at TRACKED_OPS = 3 | runs/r01 |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI dry run, `make top-synth` |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | placed reports |
