@@ -24,7 +24,7 @@ routing, GDS and the full `signoff run` follow. Every open check is listed in
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (signoff bench) |
 | latency, response to L2 write | at most 8 core cycles | 7 | bench `+test=latency` |
-| core clock | 952 ps at SS 0.63 V 100 C | lane placed: setup WNS +4.6 ps, hold +18.0 ps (SS), +1.8 ps (FF), ideal clock | runs/r02 |
+| core clock | 952 ps at SS 0.63 V 100 C | lane placed: setup WNS +4.6 ps, hold +18.0 ps (SS), +1.8 ps (FF), ideal clock | runs/r02, r04 |
 | top placed timing | within about 5% of the period (-48 ps) | setup WNS -29.2 ps, TNS -106.5 ps, hold +20.8 / +3.1 ps (SS / FF) | runs/r04 (r03: -301 ps before the east-column regions) |
 | lane cells | about 22,000 (limit 44,000) | 21,703 synthesised at TRACKED_OPS = 3 | runs/r01 |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI dry run, `make top-synth` |
