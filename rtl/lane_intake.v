@@ -92,7 +92,7 @@ module lane_intake #(
     reg [TRACKED_OPS-1:0] current;
     reg                   bad;
     reg [2:0]             hold_elem_log2;
-    reg [4:0]             hold_used;
+    reg [4:1]             hold_used;
     reg [43:0]            hold_base;
 
     wire header      = beat_valid & beat_first;
@@ -114,13 +114,14 @@ module lane_intake #(
     // descriptor rules
     wire header_bad = (elem_log2 > 3'd4) | (dims == 3'd0) | (dims > 3'd5) | (|global_base[4:0]) | (|smem_base[4:0]);
 
-    wire [4:0] used_mask = (dims == 3'd1) ? 5'b00001 :
-                           (dims == 3'd2) ? 5'b00011 :
-                           (dims == 3'd3) ? 5'b00111 :
-                           (dims == 3'd4) ? 5'b01111 :
-                                            5'b11111;
+    // Dimension 0 is always used, so only dimensions 1 to 4 carry a flag
+    wire [4:1] used_mask = (dims == 3'd1) ? 4'b0000 :
+                           (dims == 3'd2) ? 4'b0001 :
+                           (dims == 3'd3) ? 4'b0011 :
+                           (dims == 3'd4) ? 4'b0111 :
+                                            4'b1111;
 
-    wire used = |(expected & hold_used);
+    wire used = |(expected & {hold_used, 1'b1});
 
     // bounds as box indices, clamped to 0..256 in the decode stage
     wire [33:0] room          = {2'b00, size} - {{2{origin[31]}}, origin};

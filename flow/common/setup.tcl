@@ -79,7 +79,7 @@ proc flow::compare_bits {a b} {
     return [expr {$bit_a - $bit_b}]
 }
 
-foreach part {bands macros pins scan checks} {
+foreach part {bands macros pins scan checks clocks} {
     source $flow::library/$part.tcl
 }
 unset part

@@ -13,16 +13,31 @@ proc write_views {} {
     set view_folder $::env(RESULTS_DIR)/views
     file mkdir $view_folder
 
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    # The platform names no typical list for the flow, so it is made here
+    if {$corner eq "typical"} {
+        set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    } else {
+        set libs $::env([string toupper $corner]_LIB_FILES)
+    }
+    foreach lib $libs {
         read_liberty $lib
     }
     read_db $::env(VIEW_ODB)
+    set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
 
     # The constraints as committed, read with the view switch that leaves the
     # clock port without a driving cell
+    if {$routed} {
+        set ::clock_tree_built 1
+    }
     read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+    if {$routed} {
+        read_spef $::env(VIEW_SPEF)
+        set_propagated_clock [all_clocks]
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
 
     # The top balances the block's insertion delay itself
     set_clock_latency -source 0 [all_clocks]
