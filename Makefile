@@ -85,13 +85,29 @@ lane-place: lane-gpl
 	  $(LANE_REPORTS)/placed.rpt)
 	@sed -n '/^Summary/,$$p' $(LANE_REPORTS)/placed.rpt
 
+# The platform has no typical list for the flow, so the typical view is named here
+LANE_TYPICAL_LIB = $(LANE_VIEWS)/store_lane_typical.lib
+
+# Views come from the routed lane. LANE_VIEW_STAGE=place takes them from the
+# placed lane instead, without a clock tree, so that the top can be
+# synthesised early (CI does).
+LANE_VIEW_STAGE ?= final
+ifeq ($(LANE_VIEW_STAGE),place)
+LANE_VIEW_ODB  = $(LANE_RESULTS)/3_place.odb
+LANE_VIEW_SPEF =
+else
+LANE_VIEW_ODB  = $(LANE_RESULTS)/6_final.odb
+LANE_VIEW_SPEF = $(LANE_RESULTS)/6_final.spef
+endif
+
 .PHONY: lane-views
-lane-views: lane-place
-	$(call stage,store_lane,views,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
+lane-views: lane-$(LANE_VIEW_STAGE)
+	$(call stage,store_lane,views,$(LANE_VIEW_ODB) $(LANE_VIEW_SPEF) $(LANE_SDC) \
 	  $(LANE_SETTINGS) flow/common/views.tcl flow/common/bands.tcl, \
-	  $(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow LANE_VIEWS=1 VIEW_ODB=$(LANE_RESULTS)/3_place.odb && \
-	  $(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast LANE_VIEWS=1 VIEW_ODB=$(LANE_RESULTS)/3_place.odb, \
-	  $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB))
+	  $(foreach corner,slow fast typical,$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) LANE_VIEWS=1 \
+	    VIEW_ODB=$(LANE_VIEW_ODB) VIEW_SPEF=$(LANE_VIEW_SPEF) &&) true, \
+	  $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_TYPICAL_LIB))
 
 # Stage checks; CHECK_ODB and CHECK_SDC may name other files to try them
 CHECK_STAGE ?= gpl
@@ -118,8 +134,9 @@ ENGINE_SETTINGS = flow/store_engine/config.mk $(COMMON_SETTINGS)
 ENGINE_TCL      = $(COMMON_TCL) flow/store_engine/setup.tcl
 ENGINE_VIEWS    = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB)
 
+# The top reads the lane's views and does not build them: make lane-views first
 .PHONY: top-synth
-top-synth: lane-views
+top-synth: build-folder
 	@test -f $(ENGINE_SDC) || { echo "no engine constraints: $(ENGINE_SDC)"; exit 1; }
 	$(call stage,store_engine,synth,$(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SETTINGS) $(ENGINE_VIEWS) \
 	  flow/common/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS), \
@@ -130,7 +147,8 @@ top-synth: lane-views
 .PHONY: top-floorplan
 top-floorplan: top-synth
 	$(call stage,store_engine,floorplan,$(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc \
-	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/store_engine/floorplan.tcl flow/store_engine/pdn.tcl, \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/store_engine/floorplan.tcl flow/store_engine/pdn.tcl \
+	  flow/store_engine/bumps.tcl, \
 	  $(ENGINE_MAKE) do-2_1_floorplan && \
 	  cp $(ENGINE_RESULTS)/2_1_floorplan.odb $(ENGINE_RESULTS)/2_2_floorplan_macro.odb && \
 	  $(ENGINE_MAKE) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
@@ -144,7 +162,8 @@ top-gpl: top-gpl-stage
 
 top-gpl-stage: top-floorplan
 	$(call stage,store_engine,gpl,$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc \
-	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/common/global_place.tcl, \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/common/global_place.tcl \
+	  flow/store_engine/place_post.tcl, \
 	  cp $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb && \
 	  cp $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/3_2_place_iop.odb && \
 	  $(ENGINE_MAKE) do-3_3_place_gp, \
@@ -174,14 +193,88 @@ top-picture: top-place
 	PICTURE_ODB=$(ENGINE_RESULTS)/3_place.odb PICTURE_FILE=$(ENGINE_REPORTS)/store_engine_placed.png $(PICTURE)
 	@test -s $(ENGINE_REPORTS)/store_engine_placed.png
 
-# Later stages
-# ------------------------------------------------------------------------------
-# The clock tree, routing and hand-off views follow the placed databases above.
-LATER_STAGES = lane-cts lane-route lane-final top-cts top-route top-final signoff
+# The core clock's trunk and branches are built around the tree builder, and
+# its balance reads the lane's latency from the views.
+ENGINE_CTS_TCL = flow/common/clocks.tcl \
+                 $(addprefix flow/store_engine/,clock_pre.tcl clock.tcl clock_tree.tcl regions.tcl reports.tcl)
 
-.PHONY: $(LATER_STAGES)
-$(LATER_STAGES):
-	@echo "$@: not part of the flow yet, the flow ends at placement"; exit 1
+.PHONY: top-cts
+top-cts: top-place
+	$(call stage,store_engine,cts,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_SDC) \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) $(ENGINE_CTS_TCL) $(ENGINE_VIEWS), \
+	  $(ENGINE_MAKE) do-4_1_cts do-4_cts, \
+	  $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc $(ENGINE_REPORTS)/clock_tree.rpt)
+	@cat $(ENGINE_REPORTS)/clock_tree.rpt
+
+.PHONY: top-grt
+top-grt: top-cts
+	$(call stage,store_engine,grt,$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/store_engine/global_route.tcl flow/store_engine/reports.tcl, \
+	  $(ENGINE_MAKE) do-5_1_grt, \
+	  $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE_REPORTS)/global_route.rpt)
+	@sed -n '/Final congestion report/,/^Total/p' $(ENGINE_LOGS)/5_1_grt.log | tail -14
+	@cat $(ENGINE_REPORTS)/global_route.rpt
+
+.PHONY: top-route
+top-route: top-grt
+	$(call stage,store_engine,route,$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc \
+	  $(ENGINE_SETTINGS), \
+	  $(ENGINE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc)
+	@grep -E "Number of violations|violations after" $(ENGINE_LOGS)/5_2_route.log | tail -1
+	@grep -E "ANT-000[12]" $(ENGINE_LOGS)/5_2_route.log | tail -2
+
+# Until the lane is routed it has no layout, and its cell stays empty in the GDS
+.PHONY: top-final
+top-final: top-route
+	$(call stage,store_engine,final,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc \
+	  $(ENGINE_SETTINGS) flow/common/final.tcl $(addprefix flow/store_engine/,final_report.tcl clock_tree.tcl reports.tcl) \
+	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
+	  $(ENGINE_MAKE) do-finish && $(ENGINE_MAKE) do-gds, \
+	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
+	@cat $(ENGINE_REPORTS)/final.rpt
+
+# Clock tree, routing and the final database
+# ------------------------------------------------------------------------------
+# Each stage restarts from the database of the stage before it.
+
+LANE_CTS_TCL = flow/common/clocks.tcl flow/common/clock_pre.tcl flow/common/clock_post.tcl
+
+.PHONY: lane-cts
+lane-cts: lane-place
+	$(call stage,store_lane,cts,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_SDC) \
+	  $(LANE_SETTINGS) $(LANE_TCL) $(LANE_CTS_TCL), \
+	  $(LANE_MAKE) do-4_1_cts do-4_cts, \
+	  $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc)
+
+.PHONY: lane-grt
+lane-grt: lane-cts
+	$(call stage,store_lane,grt,$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc \
+	  $(LANE_SETTINGS) $(LANE_TCL), \
+	  $(LANE_MAKE) do-5_1_grt, \
+	  $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc)
+
+.PHONY: lane-route
+lane-route: lane-grt
+	$(call stage,store_lane,route,$(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc \
+	  $(LANE_SETTINGS), \
+	  $(LANE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc)
+
+.PHONY: lane-final
+lane-final: lane-route
+	$(call stage,store_lane,final,$(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc \
+	  $(LANE_SETTINGS) flow/common/final.tcl, \
+	  $(LANE_MAKE) do-finish && $(LANE_MAKE) do-gds, \
+	  $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v)
+
+# Sign-off
+# ------------------------------------------------------------------------------
+# Both levels from whatever build/ holds (nothing, on a clean checkout) to GDS,
+# then the sign-off command and the project's own checks on both.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -76,6 +76,13 @@ as ``core_rst_n`` falls (asynchronously, through the synchroniser's cleared
 output) and stay low until the reset has been released and synchronised.
 ``ahb_hreadyout`` falls in the same way with ``fab_rst_n``.
 
+Every handshake, valid, ready and error output is known from the third edge
+of its clock after the release. The data that a valid qualifies
+(``sm<i>_req_addr``, ``sm<i>_bar_id`` and ``sm<i>_bar_error``, the L2 write
+bus, and at the lane's ports ``trk_total_*`` and ``trk_cpl_slot``) carries no
+meaning while its valid is low and can be unknown in simulation until the
+first transfer.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 40 42

@@ -656,6 +656,13 @@ add 10 x 16.72 x 42 = 7,022 um2. At 52% utilisation (cells and macros over the
 core area) the lane needs 10,822 / 0.52 = 20,800 um2. With the required aspect
 of 1:1.5 that is 118 x 177 um, long side east-west, for 20,886 um2 and 51.8%.
 
+The routed lane of run 6 measures 177.89 x 118.96 um at the die and 176.80 x
+117.72 um (1.502:1) at the core, with 51.5% of the core placed and 53.9%
+after the clock tree and repair. The flow sizes the core at 49.3% of the
+synthesised area, because the scan swap adds flop area after sizing. The
+engine die that follows is 790.55 x 374.92 um. The lane's die area of about
+21,200 um2 is a goal in the lane's sign-off configuration.
+
 The description below is in the south row's orientation, with the SM edge at
 y = 0 and the spine edge at y = 118. Lanes in the north row are the same
 layout mirrored about the x axis.

@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before
-the clock tree it is read with an ideal clock. Stages not reached have no
-figure.
+the clock tree it is read with an ideal clock. From run 5 the figures are
+sign-off's, on the routed layout with extracted parasitics. Stages not reached
+have no figure.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +64,21 @@ figure.
      - not routed
      - not run
      - utilisation 58.5%
+   * - r05
+     - lane
+     - GDS, sign-off
+     - +14.5
+     - 0
+     - +10.0 (SS), -11.3 (FF)
+     - 0
+     - 0
+     - utilisation 57.5%
+   * - r06
+     - lane
+     - GDS, sign-off
+     - +1.6
+     - 0
+     - +17.4 (SS), -0.26 (FF)
+     - 0
+     - 0
+     - die 21,161, utilisation 53.9%

@@ -93,8 +93,19 @@ signoff_step engine_function 30 run signoff/store_engine.toml --only lock,design
 signoff_step lane_mutants 40 run signoff/store_lane.toml --only mutants --out build/signoff/ci_store_lane_mutants
 signoff_step engine_mutants 40 run signoff/store_engine.toml --only mutants --out build/signoff/ci_store_engine_mutants
 
-# The lane through global placement, and the top's synthesis
+# Coverage of lines and branches, which signoff holds to 90%
+signoff_step lane_coverage 20 run signoff/store_lane.toml --only coverage --out build/signoff/ci_store_lane_coverage
+signoff_step engine_coverage 20 run signoff/store_engine.toml --only coverage --out build/signoff/ci_store_engine_coverage
+
+# Four-state reset simulation of the engine's RTL, and the same check on a
+# copy without one reset, which must fail
+own_step reset_x reset_x 10 python3 scripts/reset_x.py --work build/ci/reset_x
+step reset_x_self_test 10 python3 scripts/reset_x.py --self-test --work build/ci/reset_x
+
+# The lane through global placement, views of the placed lane, and the top's
+# synthesis on them
 step lane_gpl 90 make lane-gpl
+step lane_views 30 make lane-views LANE_VIEW_STAGE=place
 step top_synth 30 make top-synth
 
 # Constraints at each level before routing
@@ -104,6 +115,8 @@ signoff_step engine_early 30 run signoff/store_engine.toml --early "$top_synth"
 # Floorplan, scan and SLVT targets
 own_step lane_floorplan check_floorplan 15 env CHECK_DB="$lane_placed" \
     openroad -no_init -no_splash -exit -threads $cores scripts/check_floorplan.tcl
+own_step lane_outline check_outline 15 env OUTLINE_DB="$lane_placed" \
+    openroad -no_init -no_splash -exit -threads $cores scripts/check_outline.tcl
 own_step lane_slvt slvt_share 15 python3 scripts/slvt_share.py "$lane_placed" --name store_lane
 own_step engine_slvt slvt_share 15 python3 scripts/slvt_share.py "$top_synth" --name store_engine
 

@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# make signoff: both levels to GDS, the sign-off command on each, and the
+# project's own checks on the final databases
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+export NUM_CORES=$cores
+logs=build/signoff_logs
+mkdir -p "$logs"
+rm -f "$logs/summary.txt"
+
+lane=build/store_lane/results/asap7/store_lane/base
+top=build/store_engine/results/asap7/store_engine/base
+
+verdicts=()
+failed=0
+
+record() {
+    verdicts+=("$(printf '%-16s %s' "$1" "$2")")
+    case $2 in
+        PASS*) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+    echo "== $1: $2"
+}
+
+# A build step must succeed for the steps after it to mean anything
+build() {
+    local name=$1 minutes=$2
+    shift 2
+    echo "== $name: $*"
+    if timeout $((minutes * 60)) "$@" >"$logs/$name.log" 2>&1; then
+        record "$name" PASS
+    else
+        tail -n 20 "$logs/$name.log"
+        record "$name" "FAIL (see $logs/$name.log)"
+        return 1
+    fi
+}
+
+# The sign-off command's last line is its verdict
+judge() {
+    local name=$1 minutes=$2
+    shift 2
+    echo "== $name: signoff $*"
+    timeout $((minutes * 60)) signoff "$@" -j "$cores" >"$logs/$name.log" 2>&1
+    local verdict
+    verdict=$(grep -E '^SIGNOFF ' "$logs/$name.log" | tail -n 1)
+    grep -E '^(FAIL|OPEN) ' "$logs/$name.log"
+    record "$name" "${verdict:-FAIL (no verdict)}"
+}
+
+# One of the project's own checks: exit 0 passes
+check() {
+    local name=$1 minutes=$2
+    shift 2
+    echo "== $name: $*"
+    timeout $((minutes * 60)) "$@" >"$logs/$name.log" 2>&1
+    local status=$?
+    tail -n 3 "$logs/$name.log"
+    if [ $status -eq 0 ]; then
+        record "$name" PASS
+    else
+        record "$name" "FAIL (exit $status, see $logs/$name.log)"
+    fi
+}
+
+finish() {
+    echo
+    printf '%s\n' "${verdicts[@]}" | tee "$logs/summary.txt"
+    echo "$failed not passed" | tee -a "$logs/summary.txt"
+    [ $failed -eq 0 ]
+    exit $?
+}
+
+# Lane
+build lane_flow 240 make lane-views || finish
+judge lane_signoff 120 run signoff/store_lane.toml
+check lane_scan_shift 30 python3 scripts/scan_shift.py --top store_lane \
+    --netlist $lane/6_final.v --chains $lane/scan_chains.tsv --work build/scan_shift/store_lane
+check lane_clocks 30 env CLOCK_DB=$lane/6_final.odb CLOCK_SPEF=$lane/6_final.spef CLOCK_OUT=build/clock_report \
+    openroad -no_init -no_splash -exit -threads $cores scripts/clock_report.tcl
+check lane_outline 15 env OUTLINE_DB=$lane/6_final.odb \
+    openroad -no_init -no_splash -exit -threads $cores scripts/check_outline.tcl
+check lane_slvt 15 python3 scripts/slvt_share.py $lane/6_final.odb --name store_lane
+
+# Engine top, on the lane's views
+build top_flow 300 make top-final || finish
+judge top_signoff 180 run signoff/store_engine.toml
+check top_scan_shift 60 python3 scripts/scan_shift.py --top store_engine \
+    --netlist $top/6_final.v --chains $top/scan_chains.tsv \
+    --lane-netlist $lane/6_final.v --lane-chains $lane/scan_chains.tsv --work build/scan_shift/store_engine
+check top_clocks 30 env CLOCK_DB=$top/6_final.odb CLOCK_SPEF=$top/6_final.spef CLOCK_OUT=build/clock_report \
+    openroad -no_init -no_splash -exit -threads $cores scripts/clock_report.tcl
+check top_outline 15 env OUTLINE_DB=$top/6_final.odb \
+    openroad -no_init -no_splash -exit -threads $cores scripts/check_outline.tcl
+check top_slvt 15 python3 scripts/slvt_share.py $top/6_final.odb --name store_engine
+
+# Both levels flat, and the RTL's reset behaviour
+check flat_timing 120 scripts/flat_timing.sh --out build/flat_timing --threads $cores --require-met
+check reset_x 10 python3 scripts/reset_x.py --work build/reset_x
+
+finish

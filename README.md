@@ -11,12 +11,12 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![placed lane](doc/images/store_lane_placed.png) ![placed engine](doc/images/store_engine_placed.png)
+![routed lane](doc/images/store_lane_routed.png) ![placed engine](doc/images/store_engine_placed.png)
 
-The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement exist for both levels; clock tree,
-routing, GDS and the full `signoff run` follow. Every open check is listed in
-`signoff/pending`.
+The design is **not signed off**. Both levels have RTL, testbench, protocol
+models and constraints, and the lane goes through clock tree, routing and GDS
+to a full `signoff run` in both modes (runs/r06). The lane's RTL is frozen.
+Every open check is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -24,15 +24,18 @@ routing, GDS and the full `signoff run` follow. Every open check is listed in
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (signoff bench) |
 | latency, response to L2 write | at most 8 core cycles | 7 | bench `+test=latency` |
-| core clock | 952 ps at SS 0.63 V 100 C | lane placed: setup WNS +4.6 ps, hold +18.0 ps (SS), +1.8 ps (FF), ideal clock | runs/r02, r04 |
-| top placed timing | within about 5% of the period (-48 ps) | setup WNS -29.2 ps, TNS -106.5 ps, hold +20.8 / +3.1 ps (SS / FF) | runs/r04 (r03: -301 ps before the east-column regions) |
-| lane cells | about 22,000 (limit 44,000) | 21,703 synthesised at TRACKED_OPS = 3 | runs/r01 |
+| lane core clock | 952 ps at SS 0.63 V 100 C | routed lane: setup +1.6 ps (SS), hold +17.4 / +8.2 / -0.26 ps (SS / TT / FF) | runs/r06, signoff |
+| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 61.5 ps on two pins, port skew 18.3 ps, latency 299 ps | runs/r06, signoff |
+| top placed timing | within about 5% of the period (-48 ps) | setup WNS -29.2 ps, TNS -106.5 ps, hold +20.8 / +3.1 ps (SS / FF) | runs/r04 |
+| lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r06 |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI dry run, `make top-synth` |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | placed reports |
-| lane utilisation | 52% | 54.8% placed (core sized at synthesis, before scan growth) | runs/r02 |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; engine 30 of 30, 18 of 20 | signoff mutants in the CI dry run |
-| static IR drop | 0.8% lane, 1.7% top | not measured yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| lane outline | 52% utilisation at 1:1.5 | core 176.80 x 117.72 um, 51.5% placed, 53.9% final | runs/r06, `scripts/check_outline.tcl` |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; engine 30 of 30, 18 of 20 | signoff mutants |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
+| lane static IR drop | 0.8% | 0.89% VDD, 0.86% VSS | runs/r06, signoff |
+| lane DRC, LVS, antennas | clean | 0 DRC markers, LVS by trace clean, the kit has no antenna rules | runs/r06, signoff |
+| lane power | | 66.3 mW in the workload run, 2.5 mW per SRAM | runs/r06, signoff |
 
 ## Running it
 
