@@ -129,10 +129,11 @@ flow step that shows the case handled.
        adders, come to about 1,640 um2. That fills 65% of a 30 x 84 um walker
        column before growth, and 88% at six operations.
      - medium
-     - The operation table takes the free tier of macro column 2 above the
-       metadata pair, and the outline is derived at the chosen
-       ``TRACKED_OPS``.
-     - placed lane at the first synthesis outline
+     - The outline is derived at the chosen ``TRACKED_OPS``. The placer put
+       the operation table and the walker in the strip east of the macro
+       columns (centroids at x = 144 and 142 um in run 6) rather than above
+       the metadata pair, and the lane routed clean there.
+     - runs/r06: the routed lane at 51.5% placed, 53.9% final
    * - S1
      - After a reset the lane discarded beats up to the next ``last``. An SM
        that restarts cleanly sends a whole command, so the lane threw away

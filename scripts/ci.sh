@@ -4,7 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-cores=12
+cores=${CI_CORES:-12}
 export NUM_CORES=$cores
 logs=build/ci
 mkdir -p "$logs"

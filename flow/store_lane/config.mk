@@ -33,8 +33,11 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_LIB)/global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_LIB)/resize.tcl
 
-# Clock tree, with repair after the constraints are read on the built tree
+# Clock tree, with repair after the constraints are read on the built tree.
+# The flow's hold estimate read up to 11 ps better than sign-off's at FF on
+# the routed lane, so the lane repairs hold to a 15 ps margin.
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
 export PRE_CTS_TCL            = $(FLOW_LIB)/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_LIB)/clock_post.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)

@@ -5,6 +5,51 @@ source $::env(FLOW_LIB)/setup.tcl
 
 flow::scan_swap $flow::scan_enable
 
+# Reset-gated outputs
+# The synchronised reset reaches thousands of pins through a deep buffer tree,
+# and the AND gates that hold the lane's valid and ready outputs low in reset
+# sat at its far end, about 90 ps late on output paths that had 300 ps. A copy
+# of the reset's last gate drives those gates alone.
+set reset [[flow::block] findNet $flow::reset_net]
+set reset_driver ""
+foreach iterm [$reset getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set reset_driver [$iterm getInst]
+    }
+}
+if {$reset_driver eq ""} {
+    flow::fail "$flow::reset_net has no driving cell"
+}
+set reset_copy [odb::dbInst_create [flow::block] [$reset_driver getMaster] [$reset_driver getName]_gates]
+set gate_reset [odb::dbNet_create [flow::block] ${flow::reset_net}_gates]
+foreach iterm [$reset_driver getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set net [expr {[$iterm isOutputSignal] ? $gate_reset : [$iterm getNet]}]
+    [$reset_copy findITerm [[$iterm getMTerm] getName]] connect $net
+}
+foreach port $flow::reset_gated_outputs {
+    set gate ""
+    foreach iterm [[[[flow::block] findBTerm $port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    set moved 0
+    if {$gate ne ""} {
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq $reset} {
+                $iterm disconnect
+                $iterm connect $gate_reset
+                incr moved
+            }
+        }
+    }
+    if {$moved != 1} {
+        flow::fail "$port is not driven by a gate with one input on $flow::reset_net"
+    }
+}
+utl::info FLW 936 "[llength $flow::reset_gated_outputs] reset-gated outputs on a copy of [$reset_driver getName]"
+
 lassign [flow::core] core_x1 core_y1 core_x2 core_y2
 set width [expr {$core_x2 - $core_x1}]
 set height [expr {$core_y2 - $core_y1}]

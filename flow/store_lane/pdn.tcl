@@ -24,7 +24,9 @@ set m6_offset [expr {$m6_offset - $m6_pitch * floor($m6_offset / $m6_pitch)}]
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Rows inside the macro channels end between straps at 5.4 um, and run 6's
+# worst drop sat on such a row end. Straps at 2.7 um reach every row segment.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width $strap_width -spacing $strap_spacing \
     -pitch $m6_pitch -offset $m6_offset
 add_pdn_connect -grid lane -layers {M1 M2}

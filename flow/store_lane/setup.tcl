@@ -11,4 +11,9 @@ namespace eval flow {
     variable staging_master fakeram_256x64
     variable staging_role {(?:^|/)u_((?:data|meta)\d+)(?:/|$)}
     variable pin_channel 12.0
+
+    variable reset_net rst_n
+    variable reset_gated_outputs {
+        sm_cmd_ready sm_req_valid sm_bar_valid trk_total_valid err_descriptor err_framing l2_wr_valid
+    }
 }
