@@ -40,14 +40,19 @@ Every open check is listed in `signoff/pending`.
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls. It runs the installed
-sign-off command on both levels (lock, design, bench and mutants), the lane's
-flow through global placement with its constraint and supply checks, the
-early constraint check of both levels, and the project's own floorplan, scan
-and SLVT checks, and ends on a line `N passed, M failed`.
+sign-off command on both levels (lock, design, bench, mutants and coverage),
+the four-state reset check, the lane's flow through global placement with its
+constraint, supply and outline checks, the top's synthesis on views of the
+placed lane, the early constraint check of both levels, and the project's SLVT
+check, and ends on a line `N passed, M failed`. `CI_CORES` lowers its thread
+count (12) for a local run.
 
 | command | what it does |
 |---|---|
-| `make lane-place`, `make top-place` | synthesis, floorplan, scan, placement of each level, under `build/` |
+| `make lane-place`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-final` | the lane stage by stage, under `build/`; each stage restarts from the database of the one before |
+| `make lane-views` | the routed lane's abstract and one Liberty view per corner (slow, fast, typical), each written in a session of its own; `LANE_VIEW_STAGE=place` takes them from the placed lane instead |
+| `make top-place` ... `make top-final` | the engine on the lane's views, which `make lane-views` must have written |
+| `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run` on each, then the project's own checks; verdicts in `build/signoff_logs/summary.txt` |
 | `make lane-gpl` | the lane through global placement, with its checks (CI) |
 | `make model` | the Murphi models of the completion and credit protocol (not in CI) |
 | `make ci` | the CI steps above |
@@ -55,11 +60,27 @@ and SLVT checks, and ends on a line `N passed, M failed`.
 A stage runs again only when the content of its inputs changes. `build/` may be
 a link to a folder elsewhere; it is never committed.
 
+The project's own checks, for what the sign-off command does not measure:
+
+| script | checks |
+|---|---|
+| `scripts/scan_shift.py` | flushes two patterns through every scan chain of a gate-level netlist in Icarus Verilog and compares lengths and polarity with the flow's chain record |
+| `scripts/reset_x.py` | four-state simulation of the RTL: no control output unknown after either reset, in three release orders |
+| `scripts/clock_report.tcl` | port-register arrivals within 30 ps of their mean at SS and FF, clock slew at TT at every pin of the tree, and at the top the lane pins and east column |
+| `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` | utilisation and aspect, channels and spine; pins, M6 bands, supply and scan on the placed lane |
+| `scripts/flat_timing.sh` | both levels flat in OpenSTA, every lane copy with its own SPEF, one corner and mode a session |
+| `scripts/slvt_share.py` | SLVT share of the standard cells per level |
+
+Each was seen to fail on a damaged input (a cut chain, a removed reset, a
+netlist with a withdrawn macro, an unplaced database). A check that cannot run
+exits 2.
+
 Tools that the project needs, all installed on the build machine: the
 sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS
 signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with read_slang, Verilator and rumur (from
-Debian: `apt-get install rumur`; `make model` fails without it).
+platform, Yosys with read_slang, OpenSTA, KLayout, Verilator, Icarus Verilog
+and rumur (from Debian: `apt-get install rumur`; `make model` fails without
+it).
 
 ## Contents
 
