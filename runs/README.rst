@@ -82,3 +82,12 @@ have no figure.
      - 0
      - 0
      - die 21,161, utilisation 53.9%
+   * - r07
+     - lane
+     - GDS, sign-off
+     - +26.0
+     - 0
+     - +0.28 (FF)
+     - 0
+     - 0
+     - die 21,161, utilisation 54.8%

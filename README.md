@@ -15,7 +15,9 @@ shape having been withdrawn from the memory release.
 
 The design is **not signed off**. Both levels have RTL, testbench, protocol
 models and constraints, and the lane goes through clock tree, routing and GDS
-to a full `signoff run` in both modes (runs/r06). The lane's RTL is frozen.
+to a full `signoff run` in both modes, where every check passes (runs/r07).
+The lane's RTL is frozen; the engine's is not, since its own layout runs have
+not finished. The top has been through placement and its clock tree.
 Every open check is listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -24,8 +26,8 @@ Every open check is listed in `signoff/pending`.
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (signoff bench) |
 | latency, response to L2 write | at most 8 core cycles | 7 | bench `+test=latency` |
-| lane core clock | 952 ps at SS 0.63 V 100 C | routed lane: setup +1.6 ps (SS), hold +17.4 / +8.2 / -0.26 ps (SS / TT / FF) | runs/r06, signoff |
-| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 61.5 ps on two pins, port skew 18.3 ps, latency 299 ps | runs/r06, signoff |
+| lane core clock | 952 ps at SS 0.63 V 100 C | routed lane: setup +26.0 ps (SS), hold +0.28 ps (FF) | runs/r07, signoff |
+| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 44.9 ps, port skew 23.7 ps, latency 288 ps | runs/r07, signoff |
 | top placed timing | within about 5% of the period (-48 ps) | setup WNS -29.2 ps, TNS -106.5 ps, hold +20.8 / +3.1 ps (SS / FF) | runs/r04 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r06 |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI dry run, `make top-synth` |
@@ -33,9 +35,9 @@ Every open check is listed in `signoff/pending`.
 | lane outline | 52% utilisation at 1:1.5 | core 176.80 x 117.72 um, 51.5% placed, 53.9% final | runs/r06, `scripts/check_outline.tcl` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; engine 30 of 30, 18 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
-| lane static IR drop | 0.8% | 0.89% VDD, 0.86% VSS | runs/r06, signoff |
-| lane DRC, LVS, antennas | clean | 0 DRC markers, LVS by trace clean, the kit has no antenna rules | runs/r06, signoff |
-| lane power | | 66.3 mW in the workload run, 2.5 mW per SRAM | runs/r06, signoff |
+| lane static IR drop | 0.8% | 0.37% | runs/r07, signoff |
+| lane DRC, LVS, antennas | clean | 0 DRC markers, LVS by trace clean, the kit has no antenna rules | runs/r07, signoff |
+| lane power | | 66.7 mW in the workload run, 2.5 mW per SRAM | runs/r07, signoff |
 
 ## Running it
 
