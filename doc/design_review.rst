@@ -113,7 +113,8 @@ flow step that shows the case handled.
        first global route would overflow.
      - medium
      - A spine of about 125 um and an engine outline of 787 x 373 um.
-     - first global route of the top
+     - runs/r08: the first global route of the top, no overflow at 15.7% of
+       the resources (790.55 x 374.92 um on the measured lane)
    * - R11
      - On a trunk fed from the west edge, the east column is about 660 um
        further along than lane 0. Balanced at SS, the wire part of that delay
@@ -123,7 +124,9 @@ flow step that shows the case handled.
      - A buffered trunk to the spine's centre, then branches of matched wire
        length to every lane's clock pin and to the east column, checked at SS
        and FF.
-     - clock tree report at SS and FF
+     - runs/r08 built the trunk and matched branches (866 to 887 ps at SS);
+       the check at FF on a routed top (``scripts/clock_report.tcl``) is not
+       yet made
    * - R12
      - Four descriptors of about 630 bits, with the walker's state, muxes and
        adders, come to about 1,640 um2. That fills 65% of a 30 x 84 um walker

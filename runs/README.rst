@@ -91,3 +91,12 @@ have no figure.
      - 0
      - 0
      - die 21,161, utilisation 54.8%
+   * - r08
+     - engine, on run 6's lane
+     - clock tree; global route stopped in legalisation
+     - -169 after the tree
+     -
+     - -43.7 (FF, placed)
+     - 0
+     - not run
+     - die 790.55 x 374.92 um

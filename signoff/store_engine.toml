@@ -4,7 +4,7 @@ design = "designs/store_engine.json"
 # Another database can be judged with -D results=FOLDER, other lane views with -D lane_views=FOLDER
 [vars]
 results = "build/store_engine/results/asap7/store_engine/base"
-lane_views = "build/store_lane/views"
+lane_views = "build/store_lane/results/asap7/store_lane/base/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -20,6 +20,11 @@ name = "store_lane"
 lef = "$lane_views/store_lane.lef"
 gds = "build/store_lane/results/asap7/store_lane/base/6_final.gds"
 lib = { slow = "$lane_views/store_lane_slow.lib", typical = "$lane_views/store_lane_typical.lib", fast = "$lane_views/store_lane_fast.lib" }
+
+# The die that follows from the lane's measured outline (runs/r06, r07)
+[[goal]]
+figure = "die_area_um2"
+max = 296400
 
 [[mode]]
 name = "func"

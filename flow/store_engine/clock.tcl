@@ -1,9 +1,47 @@
-# After the clock tree: constraints again on the built tree, then repair.
-# The flow no longer holds SDC_FILE here, so the path comes as CONSTRAINTS_SDC.
+# After the tree: the regions back, the core clock's branches balanced with
+# delay buffers, then the constraints read again on the built tree (the flow
+# no longer holds SDC_FILE here, so the path comes as CONSTRAINTS_SDC) and
+# setup and hold repair
 
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(DESIGN_FLOW_DIR)/clock_tree.tcl
+source $::env(DESIGN_FLOW_DIR)/reports.tcl
+source $::env(DESIGN_FLOW_DIR)/regions.tcl
+
+flow::restore_regions
+flow::join_regions
+
+# Balance
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set lane_latency [flow::lane_latencies]
+flow::balance_core_clock [dict get $lane_latency slow]
+detailed_placement {*}$::env(LEGALISE_ARGS)
+
+# Repair
+flow::read_built_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The committed bound on the raw resets also covers their gating of output
+# ports, where the output delay leaves less than nothing (ahb_hreadyout is
+# required 648 ps before the reset edge). Repair cannot meet that and stalls
+# on it, so the flow's own constraints leave these paths out from here on;
+# their slack goes to the report first.
+set reset_ports [get_ports {core_rst_n fab_rst_n}]
+set reset_paths [find_timing_paths -from $reset_ports -to [all_outputs] -path_delay max -sort_by_slack]
+set reset_slack [expr {[llength $reset_paths] ? [format %.1f [get_property [lindex $reset_paths 0] slack]] : "none"}]
+set_false_path -from $reset_ports -to [all_outputs]
+
 repair_timing_helper
-detailed_placement
+detailed_placement {*}$::env(LEGALISE_ARGS)
 global_connect
+
+# Reports
+estimate_parasitics -placement
+flow::report_core_clock $::env(REPORTS_DIR)/clock_tree.rpt $lane_latency
+utl::teeFileAppendBegin $::env(REPORTS_DIR)/clock_tree.rpt
+utl::report "\nRaw resets to output ports, left out of repair: worst slack $reset_slack ps over both corners"
+utl::teeFileEnd
+flow::stage_summary $::env(REPORTS_DIR)/clock_tree.rpt "clock tree"

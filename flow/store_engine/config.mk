@@ -36,16 +36,43 @@ export FLOORPLAN_EDGE_MARGIN  = $(EDGE_MARGIN)
 export MAX_ROUTING_LAYER  = M7
 export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/floorplan.tcl
 export PDN_TCL            = $(DESIGN_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(DESIGN_FLOW_DIR)/bumps.tcl
+export BUMP_PITCH         = 50
+export BUMP_SIZE          = 16
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_LIB)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/place_post.tcl
 export POST_RESIZE_TCL        = $(FLOW_LIB)/resize.tcl
 # Repair drops some buffers over the lanes; the nearest free row can be half a
 # lane away, beyond the legaliser's default reach.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 70}
+# The clock tree and global routing stages legalise with the same reach
+export LEGALISE_ARGS          = $(DETAIL_PLACEMENT_ARGS)
 
 # Clock tree
+# The core clock's trunk and branches are built by hand, with a buffer every
+# CLOCK_SEGMENT um, and the tree builder grows the register trees below them.
+# The lanes' clock latency (ps, slow and fast) comes from their views unless
+# CLOCK_LANE_LATENCY gives it.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/clock.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_SEGMENT          = 90
+export CLOCK_LANE_LATENCY    =
+
+# Routing: M7 is the only layer over the lanes, whose abstract blocks M1 to M6
+export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/global_route.tcl
+
+# Final
+export PRE_FINAL_REPORT_TCL   = $(FLOW_LIB)/final.tcl
+export POST_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/final_report.tcl
+LANE_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)
+ifneq ($(LANE_GDS),)
+export ADDITIONAL_GDS += $(LANE_GDS)
+else
+export GDS_ALLOW_EMPTY = store_lane
+endif

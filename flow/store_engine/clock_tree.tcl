@@ -1,0 +1,598 @@
+# Core clock trunk, branches and their balance
+
+namespace eval flow {
+    variable clock_buffer BUFx12_ASAP7_75t_L
+    variable clock_pad BUFx4_ASAP7_75t_L
+    variable clock_pin_offset 3.0
+}
+
+# Centre of the spine: the middle of the south row's centre channel, at the
+# height of the spine's centre line
+proc flow::spine_centre {} {
+    variable lane_master
+    variable lane_role
+    set lanes [flow::instance_roles $lane_master $lane_role]
+    set west [[dict get $lanes 1] getBBox]
+    set east [[dict get $lanes 2] getBBox]
+    set south [[dict get $lanes 0] getBBox]
+    set north [[dict get $lanes 4] getBBox]
+    return [list [flow::um [expr {([$west xMax] + [$east xMin]) / 2}]] \
+                 [flow::um [expr {([$south yMax] + [$north yMin]) / 2}]]]
+}
+
+# Branch of a core clock load: lane<i>, the east column's south or north
+# half, or the spine by lane column (spine0 to spine3)
+proc flow::clock_branch {iterm} {
+    variable lane_master
+    variable lane_role
+    variable clock_columns
+    variable clock_middle
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        if {![regexp $lane_role $name -> index]} {
+            flow::fail "block $name on the core clock is no lane"
+        }
+        return lane$index
+    }
+    if {![info exists clock_columns]} {
+        set lanes [flow::instance_roles $lane_master $lane_role]
+        set clock_columns {}
+        foreach index {1 2 3} {
+            lappend clock_columns [[[dict get $lanes $index] getBBox] xMin]
+        }
+        set clock_middle [flow::dbu [lindex [flow::spine_centre] 1]]
+    }
+    lassign [flow::iterm_xy $iterm] x y
+    if {[string match u_l2_retime* $name]} {
+        return [expr {$y < $clock_middle ? "east_south" : "east_north"}]
+    }
+    set column 0
+    foreach edge $clock_columns {
+        if {$x >= $edge} {
+            incr column
+        }
+    }
+    return spine$column
+}
+
+# Loads of a net by branch: {branch {iterm ...}}
+proc flow::clock_loads {net} {
+    set branches [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict lappend branches [flow::clock_branch $iterm] $iterm
+    }
+    return $branches
+}
+
+# Where a branch ends: beside a lane's clock pin, or at the centre of the
+# bounding box of its registers
+proc flow::branch_end {iterms} {
+    variable clock_pin_offset
+    set first [lindex $iterms 0]
+    if {[[[$first getInst] getMaster] isBlock]} {
+        lassign [flow::iterm_xy $first] x y
+        return [list [expr {[flow::um $x] - $clock_pin_offset}] [flow::um $y]]
+    }
+    set x1 Inf
+    set y1 Inf
+    set x2 -Inf
+    set y2 -Inf
+    foreach iterm $iterms {
+        lassign [flow::iterm_xy $iterm] x y
+        set x1 [expr {min($x1, $x)}]
+        set y1 [expr {min($y1, $y)}]
+        set x2 [expr {max($x2, $x)}]
+        set y2 [expr {max($y2, $y)}]
+    }
+    return [list [flow::um [expr {($x1 + $x2) / 2}]] [flow::um [expr {($y1 + $y2) / 2}]]]
+}
+
+# Path of a given length from the centre along the spine's centre line, then
+# north or south to the end. A short branch runs out and back along the
+# centre line: past its end where the die allows, or away from it first.
+proc flow::branch_path {centre end length x_low x_high} {
+    lassign $centre cx cy
+    lassign $end ex ey
+    set spare [expr {$length - abs($ey - $cy) - abs($ex - $cx)}]
+    if {$spare < -1e-6} {
+        flow::fail "branch to $end is longer than $length um"
+    }
+    set direction [expr {$ex >= $cx ? 1 : -1}]
+    set turn [expr {$ex + $direction * $spare / 2.0}]
+    if {$turn < $x_low || $turn > $x_high} {
+        set turn [expr {$cx - $direction * $spare / 2.0}]
+    }
+    if {$turn < $x_low || $turn > $x_high} {
+        flow::fail "no room on the spine for a branch of $length um to $end"
+    }
+    return [list $centre [list $turn $cy] [list $ex $cy] $end]
+}
+
+# Points at equal steps along a path, both ends included
+proc flow::path_points {path count} {
+    set length 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set points {}
+    for {set k 0} {$k <= $count} {incr k} {
+        set distance [expr {$length * $k / $count}]
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            lassign $a x1 y1
+            lassign $b x2 y2
+            set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+            if {$distance <= $step + 1e-6 || $b eq [lindex $path end]} {
+                set share [expr {$step > 0 ? min($distance / $step, 1.0) : 0.0}]
+                lappend points [list [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]]
+                break
+            }
+            set distance [expr {$distance - $step}]
+        }
+    }
+    return $points
+}
+
+# A buffer at x y (um) between a net and some of its loads. Its output net
+# takes the buffer's name. Returns the output net.
+proc flow::clock_buffer {name master x y input loads} {
+    set inst [flow::new_cell $master $name $x $y]
+    set net [odb::dbNet_create [flow::block] $name]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    flow::connect $inst A $input
+    flow::connect $inst Y $net
+    return $net
+}
+
+# Trunk from the clock port to the centre, and a chain of equal length and
+# equal stages from the centre to each branch's end. Returns the nets that
+# the tree builder is to grow: {branch net} for each register branch.
+proc flow::build_core_clock {port segment} {
+    variable clock_buffer
+    set block [flow::block]
+    set port_net [flow::port_net $port]
+    set centre [flow::spine_centre]
+    lassign $centre cx cy
+    lassign [flow::core] core_x1 core_y1 core_x2 core_y2
+
+    # Trunk
+    lassign [flow::pin_location [$block findBTerm $port]] px py
+    set trunk [list [list $px $cy] $centre]
+    set count [expr {max(1, int(ceil(($cx - $px) / $segment)))}]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        lappend loads $iterm
+    }
+    set net $port_net
+    set k 0
+    foreach point [flow::path_points $trunk $count] {
+        set net [flow::clock_buffer clock_trunk_$k $clock_buffer {*}$point $net $loads]
+        incr k
+    }
+    set centre_net $net
+    utl::info FLW 940 [format "Core clock trunk: %d buffers over %.1f um to the centre at %.2f %.2f" \
+        $k [expr {$cx - $px}] $cx $cy]
+
+    # Branch ends and their common length
+    set branches [flow::clock_loads $centre_net]
+    set ends [dict create]
+    set length 0.0
+    dict for {branch iterms} $branches {
+        set end [flow::branch_end $iterms]
+        dict set ends $branch $end
+        set length [expr {max($length, abs([lindex $end 0] - $cx) + abs([lindex $end 1] - $cy))}]
+    }
+    set count [expr {max(1, int(ceil($length / $segment)))}]
+
+    # Chains
+    set roots {}
+    dict for {branch iterms} $branches {
+        set path [flow::branch_path $centre [dict get $ends $branch] $length \
+            [expr {$core_x1 + 2.0}] [expr {$core_x2 - 2.0}]]
+        set net $centre_net
+        set k 0
+        foreach point [flow::path_points $path $count] {
+            set net [flow::clock_buffer clock_${branch}_$k $clock_buffer {*}$point $net $iterms]
+            incr k
+        }
+        if {![string match lane* $branch]} {
+            lappend roots $branch [$net getName]
+        }
+        utl::info FLW 941 [format "Core clock branch %s: %d loads, %d buffers over %.1f um, turning at x %.1f" \
+            $branch [llength $iterms] $k $length [lindex $path 1 0]]
+    }
+    return $roots
+}
+
+# Clock gates' output nets below a net
+proc flow::gated_clock_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[$iterm isOutputSignal]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found [[$output getNet] getName]
+            }
+        }
+    }
+    return $found
+}
+
+# Clock latency of the lane inside its view at one corner, in ps: the middle
+# of the view's shortest and longest clock tree paths. A view written before
+# the lane's tree has no such paths and gives 0.
+proc flow::lane_clock_latency {liberty pin} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+        flow::fail "$liberty states no time unit in ps or ns"
+    }
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        flow::fail "$liberty has no pin $pin"
+    }
+    set latency {}
+    foreach side {min max} {
+        set at [string first "timing_type : ${side}_clock_tree_path;" $text $start]
+        set next_pin [string first "pin(" $text [expr {$start + 1}]]
+        if {$at < 0 || ($next_pin >= 0 && $at > $next_pin)} continue
+        set group_end [string first "timing()" $text $at]
+        if {$group_end < 0 || ($next_pin >= 0 && $next_pin < $group_end)} {
+            set group_end $next_pin
+        }
+        set group [string range $text $at [expr {$group_end < 0 ? "end" : $group_end}]]
+        if {![regexp {cell_rise\([^)]*\)\s*\{[^\}]*?values\(\s*"\s*([-0-9.eE+]+)} $group -> value]} {
+            flow::fail "$liberty: no cell_rise value in the ${side}_clock_tree_path of $pin"
+        }
+        lappend latency [expr {$unit eq "ns" ? $value * 1000.0 : $value}]
+    }
+    if {[llength $latency] == 0} {
+        return 0.0
+    }
+    if {[llength $latency] != 2} {
+        flow::fail "$liberty gives only one side of the clock tree path of $pin"
+    }
+    return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+}
+
+# Arrival of the clock's rising edge at a pin at one corner, in ps, midway
+# between early and late
+proc flow::clock_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) } [$path tag] -> scene] || $scene ne $corner} continue
+            if {![string match "*(clock prop)*" [$path tag]]} continue
+            lappend times [expr {[$path arrival] * 1e12}]
+        }
+        $paths finish
+    }
+    if {[llength $times] == 0} {
+        flow::fail "no propagated clock reaches [get_full_name $pin] at $corner"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Register clock pins of the core clock by branch (lanes by their clock pin)
+proc flow::core_clock_sinks {} {
+    set sinks [dict create]
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        dict lappend sinks [flow::clock_branch [sta::sta_to_db_pin $pin]] $pin
+    }
+    foreach pin [get_pins -quiet u_lane*/core_clk] {
+        dict set sinks [flow::clock_branch [sta::sta_to_db_pin $pin]] [list $pin]
+    }
+    return $sinks
+}
+
+# Arrival of each branch at one corner: the mean over its registers, and for
+# a lane its pin plus the lane's own latency
+proc flow::branch_arrivals {sinks corner lane_latency} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    dict for {branch pins} $sinks {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [flow::clock_arrival $pin $corner]}]
+        }
+        set mean [expr {$sum / [llength $pins]}]
+        if {[string match lane* $branch]} {
+            set mean [expr {$mean + $lane_latency}]
+        }
+        dict set arrivals $branch $mean
+    }
+    return $arrivals
+}
+
+# Delay buffers at the head of the early branches until every branch arrives
+# within half a buffer of the latest, then the first buffer of each such
+# stack resized to trim the rest. They sit beside the chain's first buffer,
+# in the spine. The delay from a branch's first buffer to its registers is
+# measured once, so that each round times only the heads.
+proc flow::balance_core_clock {lane_latency} {
+    variable clock_pad
+    set block [flow::block]
+    set centre_net [[[$block findInst clock_trunk_[flow::last_trunk_index]] findITerm Y] getNet]
+    set arrivals [flow::branch_arrivals [flow::core_clock_sinks] slow $lane_latency]
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set inside [dict create]
+    set heads [dict create]
+    set firsts [dict create]
+    dict for {branch arrival} $arrivals {
+        set head [get_pins clock_${branch}_0/A]
+        dict set heads $branch $head
+        dict set firsts $branch clock_${branch}_0
+        dict set inside $branch [expr {$arrival - [flow::clock_arrival $head slow]}]
+    }
+
+    # Whole buffers
+    set pads [dict create]
+    set step 0.0
+    for {set round 0} {$round < 10} {incr round} {
+        set arrivals [flow::head_arrivals $heads $inside]
+        if {$round > 0} {
+            set added 0
+            set gained 0.0
+            dict for {branch count} $new_pads {
+                incr added [expr {abs($count)}]
+                set gained [expr {$gained + ([dict get $arrivals $branch] - [dict get $before $branch]) * ($count < 0 ? -1 : 1)}]
+            }
+            set step [expr {$gained / $added}]
+        }
+        # Every branch takes one pad first, so that each can be trimmed and
+        # the latest sets the target. Long stacks then come in short of it,
+        # so that the last rounds close in from below, and a branch past it
+        # by half a step loses a pad.
+        set new_pads [dict create]
+        if {$round == 1} {
+            set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+        }
+        dict for {branch arrival} $arrivals {
+            if {$round == 0} {
+                dict set new_pads $branch 1
+                continue
+            }
+            set gap [expr {$target - $arrival}]
+            if {$gap > 3 * $step} {
+                set count [expr {int(floor(0.9 * $gap / $step))}]
+            } else {
+                set count [expr {int(round($gap / $step))}]
+            }
+            if {$count < 0 && (![dict exists $pads $branch] || [dict get $pads $branch] == 0)} {
+                set count 0
+            }
+            if {$count != 0} {
+                dict set new_pads $branch [expr {max($count, -1)}]
+            }
+        }
+        utl::info FLW 946 [format "Core clock balance, round %d: branches %.1f to %.1f ps at slow against %.1f, %+d delay buffers of %.1f ps" \
+            $round [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+            $target [tcl::mathop::+ 0 {*}[dict values $new_pads]] $step]
+        if {[dict size $new_pads] == 0} break
+
+        # Each new pad goes between the centre net and the branch's first stage
+        dict for {branch count} $new_pads {
+            if {$count < 0} {
+                set name [dict get $firsts $branch]
+                set pad [$block findInst $name]
+                set next [[$pad findITerm Y] getNet]
+                foreach iterm [$next getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $centre_net
+                        set follower [[$iterm getInst] getName]
+                    }
+                }
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $next
+                dict incr pads $branch -1
+                dict set firsts $branch $follower
+                continue
+            }
+            set head [$block findInst clock_${branch}_0]
+            lassign [$head getLocation] x y
+            for {set k 0} {$k < $count} {incr k} {
+                dict incr pads $branch
+                set first [$block findInst [dict get $firsts $branch]]
+                set name clock_${branch}_pad[dict get $pads $branch]
+                flow::clock_buffer $name $clock_pad [flow::um $x] [flow::um $y] $centre_net [list [$first findITerm A]]
+                dict set firsts $branch $name
+            }
+        }
+        set before $arrivals
+        estimate_parasitics -placement
+    }
+    if {[dict size $new_pads]} {
+        flow::fail "the core clock branches did not balance in $round rounds"
+    }
+
+    # Trim: the size of each stack's first pad that comes closest, or of the
+    # chain's first buffer where there is no stack. That buffer lies beyond
+    # the head, so its branch is timed at the registers.
+    set sinks [flow::core_clock_sinks]
+    dict for {branch first} $firsts {
+        set inst [$block findInst $first]
+        set stacked [expr {$first ne "clock_${branch}_0"}]
+        if {$stacked} {
+            set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+        } else {
+            set sizes {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+        }
+        set best [[$inst getMaster] getName]
+        set best_error Inf
+        foreach size $sizes {
+            $inst swapMaster [flow::master ${size}_ASAP7_75t_L]
+            if {$stacked} {
+                set arrival [dict get [flow::head_arrivals [dict create $branch [dict get $heads $branch]] $inside] $branch]
+            } else {
+                set arrival [dict get [flow::branch_arrivals [dict create $branch [dict get $sinks $branch]] slow $lane_latency] $branch]
+            }
+            set error [expr {abs($target - $arrival)}]
+            if {$error < $best_error} {
+                set best ${size}_ASAP7_75t_L
+                set best_error $error
+            }
+        }
+        $inst swapMaster [flow::master $best]
+        set count [expr {[dict exists $pads $branch] ? [dict get $pads $branch] : 0}]
+        utl::info FLW 943 [format "Core clock branch %s: %d delay buffers, %s first, %.1f ps from %.1f" \
+            $branch $count $best $best_error $target]
+    }
+    return $pads
+}
+
+# Arrival of each branch at slow, from its head and the delay beyond it
+proc flow::head_arrivals {heads inside} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    dict for {branch head} $heads {
+        dict set arrivals $branch [expr {[flow::clock_arrival $head slow] + [dict get $inside $branch]}]
+    }
+    return $arrivals
+}
+
+proc flow::last_trunk_index {} {
+    set block [flow::block]
+    set k 0
+    while {[$block findInst clock_trunk_[expr {$k + 1}]] ne "NULL"} {
+        incr k
+    }
+    if {[$block findInst clock_trunk_0] eq "NULL"} {
+        flow::fail "the core clock has no trunk"
+    }
+    return $k
+}
+
+# Arrivals by corner: each lane's pin, each branch's registers, and the top's
+# registers on port paths against their mean
+proc flow::report_core_clock {file lane_latency} {
+    set sinks [flow::core_clock_sinks]
+    set ports [flow::port_registers]
+    utl::teeFileBegin $file
+    utl::report "Core clock arrivals, rising edge, midway between early and late (ps)"
+    utl::report [format "lane latency from %s: slow %.1f, fast %.1f" [dict get $lane_latency source] \
+        [dict get $lane_latency slow] [dict get $lane_latency fast]]
+    utl::report ""
+    utl::report [format "%-30s %10s %10s %10s %10s" branch "slow" "fast" "slow+lane" "fast+lane"]
+    sta::worst_slack_cmd max
+    set means [dict create]
+    foreach corner {slow fast} {
+        set sum 0.0
+        foreach pin $ports {
+            set sum [expr {$sum + [flow::clock_arrival $pin $corner]}]
+        }
+        dict set means $corner [expr {[llength $ports] ? $sum / [llength $ports] : 0.0}]
+    }
+    foreach branch [lsort [dict keys $sinks]] {
+        set pins [dict get $sinks $branch]
+        if {[string match lane* $branch]} {
+            set pin [lindex $pins 0]
+            set slow [flow::clock_arrival $pin slow]
+            set fast [flow::clock_arrival $pin fast]
+            utl::report [format "%-30s %10.1f %10.1f %10.1f %10.1f" [get_full_name $pin] $slow $fast \
+                [expr {$slow + [dict get $lane_latency slow]}] [expr {$fast + [dict get $lane_latency fast]}]]
+            continue
+        }
+        foreach corner {slow fast} {
+            set low Inf
+            set high -Inf
+            set sum 0.0
+            foreach pin $pins {
+                set arrival [flow::clock_arrival $pin $corner]
+                set low [expr {min($low, $arrival)}]
+                set high [expr {max($high, $arrival)}]
+                set sum [expr {$sum + $arrival}]
+            }
+            dict set spread $corner [list $low [expr {$sum / [llength $pins]}] $high]
+        }
+        utl::report [format "%-30s %10.1f %10.1f   (%d registers; slow %.1f to %.1f, fast %.1f to %.1f)" \
+            "$branch registers, mean" [lindex [dict get $spread slow] 1] [lindex [dict get $spread fast] 1] \
+            [llength $pins] [lindex [dict get $spread slow] 0] [lindex [dict get $spread slow] 2] \
+            [lindex [dict get $spread fast] 0] [lindex [dict get $spread fast] 2]]
+    }
+    utl::report ""
+    utl::report "Top registers on port paths: [llength $ports]"
+    foreach corner {slow fast} {
+        set low Inf
+        set high -Inf
+        foreach pin $ports {
+            set arrival [expr {[flow::clock_arrival $pin $corner] - [dict get $means $corner]}]
+            set low [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+        }
+        set lanes_low Inf
+        set lanes_high -Inf
+        foreach pin [get_pins u_lane*/core_clk] {
+            set arrival [expr {[flow::clock_arrival $pin $corner] + [dict get $lane_latency $corner] \
+                - [dict get $means $corner]}]
+            set lanes_low [expr {min($lanes_low, $arrival)}]
+            set lanes_high [expr {max($lanes_high, $arrival)}]
+        }
+        utl::report [format "%-6s mean %7.1f, registers %+6.1f to %+6.1f, lanes with their latency %+6.1f to %+6.1f" \
+            $corner [dict get $means $corner] $low $high $lanes_low $lanes_high]
+    }
+    utl::teeFileEnd
+}
+
+# Core clock registers of the top that a port reaches or that reach a port,
+# through logic only. Clocks, resets and test controls are left out.
+proc flow::port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in {core_clk fab_clk core_rst_n fab_rst_n scan_en test_mode}} continue
+        lappend inputs $port
+    }
+    set found [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only] \
+                        [get_fanin -to [all_outputs] -startpoints_only]] {
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0} continue
+        dict set found [string range $name 0 [expr {[string last / $name] - 1}]] 1
+    }
+    set registers {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set name [get_full_name $pin]
+        if {[dict exists $found [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+            lappend registers $pin
+        }
+    }
+    return $registers
+}
+
+# Lane clock latency by corner, in ps: CLOCK_LANE_LATENCY (slow and fast) when
+# given, else from the lane's views
+proc flow::lane_latencies {} {
+    if {[info exists ::env(CLOCK_LANE_LATENCY)] && [string trim $::env(CLOCK_LANE_LATENCY)] ne ""} {
+        set given $::env(CLOCK_LANE_LATENCY)
+        if {[llength $given] != 2 || ![string is double -strict [lindex $given 0]] ||
+            ![string is double -strict [lindex $given 1]]} {
+            flow::fail "CLOCK_LANE_LATENCY must be two numbers in ps, slow and fast: $given"
+        }
+        set latency [dict create slow [lindex $given 0] fast [lindex $given 1] source "CLOCK_LANE_LATENCY"]
+    } else {
+        set latency [dict create source "the lane's views"]
+        foreach corner {slow fast} {
+            set views $::env([string toupper $corner]_BLOCK_LIBS)
+            if {[llength $views] != 1} {
+                flow::fail "expected one lane view at $corner, found: $views"
+            }
+            dict set latency $corner [flow::lane_clock_latency [lindex $views 0] core_clk]
+        }
+    }
+    utl::info FLW 944 [format "Lane clock latency from %s: slow %.1f ps, fast %.1f ps" \
+        [dict get $latency source] [dict get $latency slow] [dict get $latency fast]]
+    return $latency
+}

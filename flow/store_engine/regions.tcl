@@ -1,0 +1,65 @@
+# Lifting and restoring the east column's regions
+
+# Declared without a value: each hook sources this file again, and the
+# regions lifted by an earlier hook of the same session must survive that.
+namespace eval flow {
+    variable lifted_regions
+}
+
+# The east column's regions admit only their group's members, so legalising
+# after the tree builder would push its buffers out of the column. The
+# regions are lifted for the tree and restored after it, and the cells then
+# inside join the groups (flow::join_regions).
+proc flow::lift_regions {} {
+    variable lifted_regions
+    set block [flow::block]
+    set lifted_regions {}
+    foreach region [$block getRegions] {
+        set boxes {}
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set groups {}
+        foreach group [$region getGroups] {
+            set members {}
+            foreach inst [$group getInsts] {
+                lappend members [$inst getName]
+            }
+            lappend groups [$group getName] $members
+            odb::dbGroup_destroy $group
+        }
+        lappend lifted_regions [list [$region getName] [$region getRegionType] $boxes $groups]
+        odb::dbRegion_destroy $region
+    }
+    if {[llength $lifted_regions] == 0} {
+        flow::fail "no regions to lift"
+    }
+    utl::info FLW 942 "[llength $lifted_regions] regions lifted"
+}
+
+proc flow::restore_regions {} {
+    variable lifted_regions
+    if {![info exists lifted_regions] || [llength $lifted_regions] == 0} {
+        flow::fail "no lifted regions to restore"
+    }
+    set block [flow::block]
+    foreach entry $lifted_regions {
+        lassign $entry name type boxes groups
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        foreach {group_name members} $groups {
+            set group [odb::dbGroup_create $region $group_name]
+            foreach member $members {
+                set inst [$block findInst $member]
+                if {$inst ne "NULL"} {
+                    $group addInst $inst
+                }
+            }
+        }
+    }
+    utl::info FLW 947 "[llength $lifted_regions] regions restored"
+    set lifted_regions {}
+}
