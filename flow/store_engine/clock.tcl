@@ -21,6 +21,13 @@ detailed_placement {*}$::env(LEGALISE_ARGS)
 
 # Repair
 flow::read_built_constraints
+# flow::read_built_constraints frees test_mode with scan_en, which times the
+# raw resets through the synchronisers' test bypass against the functional
+# period (-153 ps at the completion trackers' clock gates). The bypass
+# conducts only in shift, where the constraints bound these paths by the shift
+# period, so the top's flow holds test_mode at 0; scan_en stays free for the
+# shift paths' hold repair.
+set_case_analysis 0 [get_ports test_mode]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -35,6 +42,11 @@ set reset_slack [expr {[llength $reset_paths] ? [format %.1f [get_property [lind
 set_false_path -from $reset_ports -to [all_outputs]
 
 repair_timing_helper
+# Repair's buffers inside an east column region join its group, or
+# legalisation pushes them out of the column (hold buffers of the L2 inputs
+# ended 54 um from their flops); those over the lanes move to a lane edge.
+flow::join_regions
+flow::move_off_lanes
 detailed_placement {*}$::env(LEGALISE_ARGS)
 global_connect
 
