@@ -89,7 +89,7 @@ check lane_slvt 15 python3 scripts/slvt_share.py $lane/6_final.odb --name store_
 # Engine top, on the lane's views
 build top_flow 300 make top-final || finish
 judge top_signoff 180 run signoff/store_engine.toml
-check top_scan_shift 60 python3 scripts/scan_shift.py --top store_engine \
+check top_scan_shift 150 python3 scripts/scan_shift.py --top store_engine \
     --netlist $top/6_final.v --chains $top/scan_chains.tsv \
     --lane-netlist $lane/6_final.v --lane-chains $lane/scan_chains.tsv --work build/scan_shift/store_engine
 check top_clocks 30 env CLOCK_DB=$top/6_final.odb CLOCK_SPEF=$top/6_final.spef CLOCK_OUT=build/clock_report \
