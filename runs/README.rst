@@ -100,3 +100,12 @@ have no figure.
      - 0
      - not run
      - die 790.55 x 374.92 um
+   * - r09
+     - engine, on run 7's lane
+     - GDS; sign-off run started
+     - -1662.5
+     - -79,439
+     - +0.2 (SS), -34.5 (FF)
+     - 0
+     - router 0
+     - die 790.55 x 374.92 um

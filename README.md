@@ -11,13 +11,16 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed lane](doc/images/store_lane_routed.png) ![placed engine](doc/images/store_engine_placed.png)
+![routed lane](doc/images/store_lane_routed.png) ![routed engine](doc/images/store_engine_routed.png)
 
 The design is **not signed off**. Both levels have RTL, testbench, protocol
 models and constraints, and the lane goes through clock tree, routing and GDS
 to a full `signoff run` in both modes, where every check passes (runs/r07).
-The lane's RTL is frozen; the engine's is not, since its own layout runs have
-not finished. The top has been through placement and its clock tree.
+The lane's RTL is frozen; the engine's is not. The top has been through its
+clock tree, global and detailed routing (0 violations) and GDS on the signed-off
+lane (runs/r09), but misses setup by 1.66 ns at SS on long top-level nets that
+no repair has yet treated with the global route's parasitics, and its reset
+distribution from the spine to the east column calls for an RTL change.
 Every open check is listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -29,6 +32,8 @@ Every open check is listed in `signoff/pending`.
 | lane core clock | 952 ps at SS 0.63 V 100 C | routed lane: setup +26.0 ps (SS), hold +0.28 ps (FF) | runs/r07, signoff |
 | lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 44.9 ps, port skew 23.7 ps, latency 288 ps | runs/r07, signoff |
 | top placed timing | within about 5% of the period (-48 ps) | setup WNS -29.2 ps, TNS -106.5 ps, hold +20.8 / +3.1 ps (SS / FF) | runs/r04 |
+| top routed timing | 952 ps at SS | setup WNS -1662.5 ps, TNS -79.4 ns (SS); hold -34.5 ps (FF); flow's final report | runs/r09 |
+| top global route | no overflow (R10) | no overflow, 16.7% of resources; busiest spine cut 39.7%, east column 43.2% | runs/r09 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r06 |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI dry run, `make top-synth` |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | placed reports |
@@ -53,7 +58,7 @@ count (12) for a local run.
 |---|---|
 | `make lane-place`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-final` | the lane stage by stage, under `build/`; each stage restarts from the database of the one before |
 | `make lane-views` | the routed lane's abstract and one Liberty view per corner (slow, fast, typical), each written in a session of its own; `LANE_VIEW_STAGE=place` takes them from the placed lane instead |
-| `make top-place` ... `make top-final` | the engine on the lane's views, which `make lane-views` must have written |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the engine on the lane's views, which `make lane-views` must have written; editing `flow/store_engine/config.mk` reruns every top stage |
 | `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run` on each, then the project's own checks; verdicts in `build/signoff_logs/summary.txt` |
 | `make lane-gpl` | the lane through global placement, with its checks (CI) |
 | `make model` | the Murphi models of the completion and credit protocol (not in CI) |
