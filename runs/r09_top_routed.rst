@@ -150,3 +150,51 @@ fails ``scan_chains``: four chain links leave a synchroniser's first stage
 for a flop other than its second stage (``u_error_cdc/u_acknowledge_sync``,
 ``u_config_cdc/u_request_sync``, ``u_error_cdc/u_request_sync``), which the
 stitcher in ``flow/common/scan.tcl`` has to avoid.
+
+Sign-off run
+------------
+
+``signoff run signoff/store_engine.toml -j 8`` was started on the final top
+(after the renaming) and had not ended when the session ended, about 25
+minutes in; it wrote no verdict and no record. The checks that had ended:
+
+- passed: lock, size, design, bench (16 of 16), coverage, structure, antenna,
+  crossings, equiv, rtl, placement, parasitics, corners, grid, gatesim,
+  power, macros. Each failed only on its ``signoff/pending`` row, which said
+  the top had no routed database; those rows are removed.
+- ``lvs``: ``gds/wires``, five M2 wires, vias or pins of the database are
+  missing from the GDS, all in the east column near x = 765 um.
+- ``electrical``: 1,263 pins over the slew limit at SS (worst 2.79 ns at
+  ``wire44390/A``, limit 0.32 ns) and 34 over the capacitance limit (121.6 fF
+  against 92.16).
+- ``slack``: setup -1.6625 ns at SS over 249 endpoints (lane 5's
+  ``l2_wr_strb[3]`` to ``u_l2_retime5``), hold -34.5 ps at FF over 110
+  endpoints (lane 7's ``trk_total_bytes[11]`` to ``u_tracker7``) in both
+  modes, recovery -26.6 ps at SS (``core_rst_n`` to ``u_l2_retime3``'s
+  synchroniser).
+- ``ir``: 6.56% on VDD and 6.70% on VSS at the north row's lanes, against
+  1.7%.
+- not ended: drc, routing, clocks, sdc, constrained, exceptions, mutants,
+  levels, goals, faults, record.
+
+The project's own checks on the final top:
+
+- ``scripts/flat_timing.sh`` (both netlists, every lane copy with its SPEF):
+  setup -1664.5 ps at SS func (345 endpoints), hold -18.8 ps at SS and -42.3
+  ps at FF func (1,244 endpoints at FF); shift meets setup and misses hold by
+  the same -42.3 ps. The lane's own hold inside the flat run is not yet split
+  out from the top's.
+- ``scripts/clock_report.tcl``: port registers 46.6 ps (SS) and 32.0 ps (FF)
+  from their mean, the east column against the lanes 42.4 ps (SS) and 30.4 ps
+  (FF), all against 30 ps; clock-pin slew 291.4 ps at TT at
+  ``u_tracker6/report_bytes[6]`` against 60. The lane passes its port items
+  and keeps its one slew miss (95.5 ps at a leaf buffer input).
+- ``scripts/scan_shift.py``: compiled (24 s) and had not ended its
+  simulation of 19 chains when the session ended.
+
+What the next run needs, from these figures: repair with the global route's
+parasitics in a form that ends (a full global route after repair in place of
+the incremental one), the branches matched on routed or layer-assigned
+wires, the reset of the east column's registers from their own synchroniser
+(an RTL change), chain links off the synchronisers' first stages, the east
+column's missing GDS shapes, and the supply grid over the north row.
