@@ -62,15 +62,18 @@ signoff_step() {
 
 # One of our own checks: a failure that signoff/pending lists under the
 # script's name is open, and a listed script that passes must lose its row.
-# Only a finished check counts as open: exit 1 with its closing line last.
+# KEY is SCRIPT:LEVEL; a row named SCRIPT stands for every level, a row named
+# SCRIPT:LEVEL for that level alone. Only a finished check counts as open:
+# exit 1 with its closing line last.
 own_step() {
     local name=$1 key=$2 minutes=$3
     shift 3
+    local script=${key%%:*} level=${key#*:}
     echo "== $name: $*"
     timeout $((minutes * 60)) "$@" >"$logs/$name.log" 2>&1
     local status=$?
     local listed=0
-    if [ -f signoff/pending ] && grep -q -E "^$key([[:space:]]|$)" signoff/pending; then
+    if [ -f signoff/pending ] && grep -q -E "^$script(:$level)?([[:space:]]|$)" signoff/pending; then
         listed=1
     fi
     tail -n 30 "$logs/$name.log"
@@ -78,7 +81,7 @@ own_step() {
         record "$name" PASS
     elif [ $status -eq 0 ]; then
         record "$name" "FAIL (passes, so its row in signoff/pending must go)"
-    elif [ $listed -eq 1 ] && [ $status -eq 1 ] && tail -n 1 "$logs/$name.log" | grep -q "^$key:"; then
+    elif [ $listed -eq 1 ] && [ $status -eq 1 ] && tail -n 1 "$logs/$name.log" | grep -q "^$script:"; then
         record "$name" "OPEN (listed in signoff/pending)"
     else
         record "$name" "FAIL (exit $status)"
@@ -99,7 +102,7 @@ signoff_step engine_coverage 20 run signoff/store_engine.toml --only coverage --
 
 # Four-state reset simulation of the engine's RTL, and the same check on a
 # copy without one reset, which must fail
-own_step reset_x reset_x 10 python3 scripts/reset_x.py --work build/ci/reset_x
+own_step reset_x reset_x:store_engine 10 python3 scripts/reset_x.py --work build/ci/reset_x
 step reset_x_self_test 10 python3 scripts/reset_x.py --self-test --work build/ci/reset_x
 
 # The lane through global placement, views of the placed lane, and the top's
@@ -113,12 +116,12 @@ signoff_step lane_early 30 run signoff/store_lane.toml --early "$lane_placed"
 signoff_step engine_early 30 run signoff/store_engine.toml --early "$top_synth"
 
 # Floorplan, scan and SLVT targets
-own_step lane_floorplan check_floorplan 15 env CHECK_DB="$lane_placed" \
+own_step lane_floorplan check_floorplan:store_lane 15 env CHECK_DB="$lane_placed" \
     openroad -no_init -no_splash -exit -threads $cores scripts/check_floorplan.tcl
-own_step lane_outline check_outline 15 env OUTLINE_DB="$lane_placed" \
+own_step lane_outline check_outline:store_lane 15 env OUTLINE_DB="$lane_placed" \
     openroad -no_init -no_splash -exit -threads $cores scripts/check_outline.tcl
-own_step lane_slvt slvt_share 15 python3 scripts/slvt_share.py "$lane_placed" --name store_lane
-own_step engine_slvt slvt_share 15 python3 scripts/slvt_share.py "$top_synth" --name store_engine
+own_step lane_slvt slvt_share:store_lane 15 python3 scripts/slvt_share.py "$lane_placed" --name store_lane
+own_step engine_slvt slvt_share:store_engine 15 python3 scripts/slvt_share.py "$top_synth" --name store_engine
 
 echo
 printf '%s\n' "${verdicts[@]}"
