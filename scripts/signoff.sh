@@ -14,15 +14,12 @@ rm -f "$logs/summary.txt"
 lane=build/store_lane/results/asap7/store_lane/base
 top=build/store_engine/results/asap7/store_engine/base
 
-verdicts=()
-failed=0
+# Verdicts go to a file, since the lane is judged beside the top's build
+verdicts=$logs/verdicts.txt
+: >"$verdicts"
 
 record() {
-    verdicts+=("$(printf '%-16s %s' "$1" "$2")")
-    case $2 in
-        PASS*) ;;
-        *) failed=$((failed + 1)) ;;
-    esac
+    printf '%-16s %s\n' "$1" "$2" >>"$verdicts"
     echo "== $1: $2"
 }
 
@@ -40,12 +37,13 @@ build() {
     fi
 }
 
-# The sign-off command's last line is its verdict
+# The sign-off command's last line is its verdict; --record writes the run's
+# figures to runs/signoff.csv
 judge() {
-    local name=$1 minutes=$2
-    shift 2
+    local name=$1 minutes=$2 jobs=$3
+    shift 3
     echo "== $name: signoff $*"
-    timeout $((minutes * 60)) signoff "$@" -j "$cores" >"$logs/$name.log" 2>&1
+    timeout $((minutes * 60)) signoff "$@" --record -j "$jobs" >"$logs/$name.log" 2>&1
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$logs/$name.log" | tail -n 1)
     grep -E '^(FAIL|OPEN) ' "$logs/$name.log"
@@ -68,30 +66,43 @@ check() {
 }
 
 finish() {
+    wait
     echo
-    printf '%s\n' "${verdicts[@]}" | tee "$logs/summary.txt"
+    cp "$verdicts" "$logs/summary.txt"
+    local failed
+    failed=$(grep -c -v -E '^[^ ]+ +(PASS|SIGNOFF PASS)' "$verdicts")
+    cat "$logs/summary.txt"
     echo "$failed not passed" | tee -a "$logs/summary.txt"
-    [ $failed -eq 0 ]
+    [ "$failed" -eq 0 ]
     exit $?
 }
 
+# Half the cores judge the lane while the top is built
+side=$(( cores / 2 > 1 ? cores / 2 : 1 ))
+
 # Lane
 build lane_flow 240 make lane-views || finish
-judge lane_signoff 120 run signoff/store_lane.toml
-check lane_scan_shift 30 python3 scripts/scan_shift.py --top store_lane \
-    --netlist $lane/6_final.v --chains $lane/scan_chains.tsv --work build/scan_shift/store_lane
-check lane_clocks 30 env CLOCK_DB=$lane/6_final.odb CLOCK_SPEF=$lane/6_final.spef CLOCK_OUT=build/clock_report \
-    openroad -no_init -no_splash -exit -threads $cores scripts/clock_report.tcl
-check lane_outline 15 env OUTLINE_DB=$lane/6_final.odb \
-    openroad -no_init -no_splash -exit -threads $cores scripts/check_outline.tcl
-check lane_slvt 15 python3 scripts/slvt_share.py $lane/6_final.odb --name store_lane
+(
+    judge lane_signoff 120 "$side" run signoff/store_lane.toml
+    check lane_scan_shift 30 python3 scripts/scan_shift.py --top store_lane \
+        --netlist $lane/6_final.v --chains $lane/scan_chains.tsv --work build/scan_shift/store_lane
+    check lane_clocks 30 env CLOCK_DB=$lane/6_final.odb CLOCK_SPEF=$lane/6_final.spef CLOCK_OUT=build/clock_report \
+        openroad -no_init -no_splash -exit -threads "$side" scripts/clock_report.tcl
+    check lane_outline 15 env OUTLINE_DB=$lane/6_final.odb \
+        openroad -no_init -no_splash -exit -threads "$side" scripts/check_outline.tcl
+    check lane_slvt 15 python3 scripts/slvt_share.py $lane/6_final.odb --name store_lane
+) &
+lane_side=$!
 
 # Engine top, on the lane's views
 build top_flow 300 make top-final || finish
-judge top_signoff 180 run signoff/store_engine.toml
+wait $lane_side
+
+# The scan shift simulation takes one core beside the top's sign-off run
 check top_scan_shift 150 python3 scripts/scan_shift.py --top store_engine \
     --netlist $top/6_final.v --chains $top/scan_chains.tsv \
-    --lane-netlist $lane/6_final.v --lane-chains $lane/scan_chains.tsv --work build/scan_shift/store_engine
+    --lane-netlist $lane/6_final.v --lane-chains $lane/scan_chains.tsv --work build/scan_shift/store_engine &
+judge top_signoff 240 "$cores" run signoff/store_engine.toml
 check top_clocks 30 env CLOCK_DB=$top/6_final.odb CLOCK_SPEF=$top/6_final.spef CLOCK_OUT=build/clock_report \
     openroad -no_init -no_splash -exit -threads $cores scripts/clock_report.tcl
 check top_outline 15 env OUTLINE_DB=$top/6_final.odb \

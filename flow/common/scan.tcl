@@ -156,6 +156,79 @@ proc flow::fix_chain_end {chain pattern} {
     return [concat [lreplace $chain $i $i] [list $ordinary]]
 }
 
+# The flop that a synchroniser's first stage drives: the D load of its
+# output, through at most three buffers or inverters
+proc flow::stage_two {flop} {
+    set net ""
+    foreach pin {QN Q} {
+        set iterm [$flop findITerm $pin]
+        if {$iterm ne "NULL"} {
+            set net [flow::net_of $iterm]
+            if {$net ne ""} break
+        }
+    }
+    for {set hop 0} {$net ne "" && $hop < 4} {incr hop} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {$inst eq $flop} continue
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $next eq ""} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        set next [flow::net_of $out]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# A chain may leave a synchroniser's first stage only into the stage that
+# it drives: move each first stage to just ahead of its second, in whichever
+# chain of the clock that one lies. CHAINS is a list of member lists.
+proc flow::pair_stages {chains pattern} {
+    foreach chain $chains {
+        foreach flop $chain {
+            if {[regexp $pattern [$flop getName]]} {
+                set two [flow::stage_two $flop]
+                if {$two eq ""} {
+                    flow::fail "no second stage found for [$flop getName]"
+                }
+                lappend pairs $flop $two
+            }
+        }
+    }
+    if {![info exists pairs]} {
+        return $chains
+    }
+    foreach {one two} $pairs {
+        set chains [lmap chain $chains {
+            set at [lsearch -exact $chain $one]
+            expr {$at < 0 ? $chain : [lreplace $chain $at $at]}
+        }]
+        set placed 0
+        set chains [lmap chain $chains {
+            set at [lsearch -exact $chain $two]
+            if {$at >= 0} {
+                set chain [linsert $chain $at $one]
+                set placed 1
+            }
+            set chain
+        }]
+        if {!$placed} {
+            flow::fail "second stage [$two getName] of [$one getName] is on no chain of its clock"
+        }
+        utl::info FLW 912 "Scan: [$one getName] goes just ahead of [$two getName]."
+    }
+    return $chains
+}
+
 proc flow::new_cell {master_name name x y} {
     set inst [odb::dbInst_create [flow::block] [flow::master $master_name] $name]
     $inst setLocation [flow::dbu $x] [flow::dbu $y]
@@ -225,14 +298,18 @@ proc flow::scan_stitch {chains record pattern} {
         }
         set start 0
         set index 0
+        set ordered {}
         foreach chain $mine {
-            lassign $chain scan_in scan_out
             incr index
-            regexp {\[(\d+)\]$} $scan_in -> id
             set end [expr {$total * $index / [llength $mine]}]
-            set members [flow::chain_order [lrange $flops $start [expr {$end - 1}]]]
-            set members [flow::fix_chain_end $members $pattern]
+            lappend ordered [flow::chain_order [lrange $flops $start [expr {$end - 1}]]]
             set start $end
+        }
+        set ordered [flow::pair_stages $ordered $pattern]
+        foreach chain $mine members $ordered {
+            lassign $chain scan_in scan_out
+            regexp {\[(\d+)\]$} $scan_in -> id
+            set members [flow::fix_chain_end $members $pattern]
             set tag [regsub -all {\W} $scan_in {}]
 
             # Input port through a buffer
