@@ -154,28 +154,65 @@ stitcher in ``flow/common/scan.tcl`` has to avoid.
 Sign-off run
 ------------
 
-``signoff run signoff/store_engine.toml -j 8`` was started on the final top
-(after the renaming) and had not ended when the session ended, about 25
-minutes in; it wrote no verdict and no record. The checks that had ended:
+A first ``signoff run signoff/store_engine.toml -j 8`` on the final top had
+not ended when the session ended, about 25 minutes in. The next session ran
+it in full on the same database (``signoff run signoff/store_engine.toml -j 6
+--out build/signoff/engine_r09_full``, 5,495 s, both modes), without
+``--record``::
 
-- passed: lock, size, design, bench (16 of 16), coverage, structure, antenna,
+    SIGNOFF FAIL store_engine (not signed off): 17 passed; failed: sdc,
+    constrained, exceptions, levels, goals; open: routing, ir, drc, lvs,
+    slack, clocks, electrical, record; not applicable: frozen, antenna,
+    rebuilt, faults
+
+- passed: lock, size, design, bench (16 of 16), coverage, structure,
   crossings, equiv, rtl, placement, parasitics, corners, grid, gatesim,
-  power, macros. Each failed only on its ``signoff/pending`` row, which said
-  the top had no routed database; those rows are removed.
+  power (574.85 mW), macros, mutants.
+- failed only on their ``signoff/pending`` rows, which said the check had not
+  finished: sdc, constrained, exceptions, levels, goals. Those rows are
+  removed.
 - ``lvs``: ``gds/wires``, five M2 wires, vias or pins of the database are
-  missing from the GDS, all in the east column near x = 765 um.
+  missing from the GDS, all in the east column near x = 765 um. The DEF
+  shows M2 ends of L2 retiming nets there (``u_l2_retime1/_243_`` ends at
+  764.940, 123.003 um); the cause is not yet found.
 - ``electrical``: 1,263 pins over the slew limit at SS (worst 2.79 ns at
   ``wire44390/A``, limit 0.32 ns) and 34 over the capacitance limit (121.6 fF
   against 92.16).
 - ``slack``: setup -1.6625 ns at SS over 249 endpoints (lane 5's
   ``l2_wr_strb[3]`` to ``u_l2_retime5``), hold -34.5 ps at FF over 110
   endpoints (lane 7's ``trk_total_bytes[11]`` to ``u_tracker7``) in both
-  modes, recovery -26.6 ps at SS (``core_rst_n`` to ``u_l2_retime3``'s
-  synchroniser).
-- ``ir``: 6.56% on VDD and 6.70% on VSS at the north row's lanes, against
-  1.7%.
-- not ended: drc, routing, clocks, sdc, constrained, exceptions, mutants,
-  levels, goals, faults, record.
+  modes, recovery -26.6 ps at SS (``core_rst_n`` through 17 placement
+  buffers to ``u_l2_retime3``'s synchroniser).
+- ``clocks``: port skew 98.6 ps at SS (``u_tracker0/report_bytes[5]`` at
+  779.8 ps against a mean of 878.4, 13 of 2,874 port registers over 47.6 ps),
+  81.2 ps at TT and 70.2 ps at FF; clock-pin slew 291.4 ps at TT at
+  ``u_tracker6/report_bytes[6]``, 165 of 4,277 pins over 60 ps.
+- ``routing``: the router's checker found Min_Area 38,590 on M2 and 7,184 on
+  M3 and Corner_Spacing 182, 2,200, 674, 42 and 2 on M2 to M6, and noted that
+  no wire had a patch. The final stage had renamed the clashing nets after
+  the stock report's extraction and written the database again; the
+  extraction drops the router's patches from the database in memory. The
+  DEF written that way had 6,411 ``RECT`` entries; the same renaming done on
+  ``6_1_fill.odb`` before any extraction gives 72,317. The renaming now
+  runs before the stock report writes anything
+  (``flow/store_engine/final_pre.tcl``).
+- ``drc`` (608 of 3,040 windows): V1.M2.EN.2 22,317, M3.S.6 1,405, M2.S.6
+  143, V1.S.3 4, and the five missing shapes of ``lvs``. The enclosure
+  markers fit the missing patches.
+- ``ir``: 6.56% on VDD (45.9 mV at ``u_lane5``) and 6.70% on VSS, against
+  1.7%. In ``ir/VDD.voltage.csv`` each lane is one node at its centre, and
+  ``ir/VDD.current.csv`` shows its current reaching the M6 pins near their
+  middle: under lane 1 the two M7 straps nearest the centre carry 49.6 of the
+  100.2 mA that enters the lane's column. Whether the grid or the way a
+  hardened block's current is placed decides this figure is not yet settled.
+- ``record``: runs/signoff.csv has no row for the engine.
+
+A separate OpenSTA session on the same database, SPEF and constraints at SS
+(``report_checks -from u_core_reset_sync/*``) puts the spine's reset
+synchroniser to its loads at +141.2 ps of slack at worst
+(``u_error_cdc/pending[0]``), and to the east column's registers at +169.6
+ps. The -90.2 ps after the tree was the placement-stage estimate, so the
+RTL change that it had seemed to call for is not needed.
 
 The project's own checks on the final top:
 
@@ -190,11 +227,13 @@ The project's own checks on the final top:
   ``u_tracker6/report_bytes[6]`` against 60. The lane passes its port items
   and keeps its one slew miss (95.5 ps at a leaf buffer input).
 - ``scripts/scan_shift.py``: compiled (24 s) and had not ended its
-  simulation of 19 chains when the session ended.
+  simulation of 19 chains when the session ended. Run again in the next
+  session on the same netlists, it passed: 19 chains of ``store_engine``
+  through every lane, 3,388 s.
 
 What the next run needs, from these figures: repair with the global route's
 parasitics in a form that ends (a full global route after repair in place of
 the incremental one), the branches matched on routed or layer-assigned
-wires, the reset of the east column's registers from their own synchroniser
-(an RTL change), chain links off the synchronisers' first stages, the east
-column's missing GDS shapes, and the supply grid over the north row.
+wires, chain links off the synchronisers' first stages, the east column's
+missing GDS shapes, the router's patches kept in the final database, and
+the supply over the lanes.

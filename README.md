@@ -16,12 +16,12 @@ shape having been withdrawn from the memory release.
 The design is **not signed off**. Both levels have RTL, testbench, protocol
 models and constraints, and the lane goes through clock tree, routing and GDS
 to a full `signoff run` in both modes, where every check passes (runs/r07).
-The lane's RTL is frozen; the engine's is not. The top has been through its
-clock tree, global and detailed routing (0 violations) and GDS on the signed-off
-lane (runs/r09), but misses setup by 1.66 ns at SS on long top-level nets that
-no repair has yet treated with the global route's parasitics, and its reset
-distribution from the spine to the east column calls for an RTL change.
-Every open check is listed in `signoff/pending`.
+The RTL of both levels is frozen (runs/r10). The top has been through its
+clock tree, global and detailed routing and GDS on the signed-off lane, and
+through a full `signoff run` in both modes (runs/r09, runs/r10), but misses
+setup by 1.66 ns at SS on long top-level nets that no repair has yet treated
+with the global route's parasitics, and fails the slew, clock, supply drop and
+layout checks listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -38,6 +38,7 @@ Every open check is listed in `signoff/pending`.
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI dry run, `make top-synth` |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | placed reports |
 | lane outline | 52% utilisation at 1:1.5 | core 176.80 x 117.72 um, 51.5% placed, 53.9% final | runs/r06, `scripts/check_outline.tcl` |
+| engine die | follows from the lane outline | 790.55 x 374.92 um (296,390 um2), spine 125.04 um, channels 8 um | runs/r09, `scripts/check_outline.tcl` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; engine 30 of 30, 18 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
 | lane static IR drop | 0.8% | 0.37% | runs/r07, signoff |
@@ -59,7 +60,7 @@ count (12) for a local run.
 | `make lane-place`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-final` | the lane stage by stage, under `build/`; each stage restarts from the database of the one before |
 | `make lane-views` | the routed lane's abstract and one Liberty view per corner (slow, fast, typical), each written in a session of its own; `LANE_VIEW_STAGE=place` takes them from the placed lane instead |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the engine on the lane's views, which `make lane-views` must have written; editing `flow/store_engine/config.mk` reruns every top stage |
-| `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run` on each, then the project's own checks; verdicts in `build/signoff_logs/summary.txt` |
+| `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run --record` on each (the lane's beside the top's build), the scan shift beside the top's run, then the project's own checks; verdicts in `build/signoff_logs/summary.txt`, figures in `runs/signoff.csv` |
 | `make lane-gpl` | the lane through global placement, with its checks (CI) |
 | `make model` | the Murphi models of the completion and credit protocol (not in CI) |
 | `make ci` | the CI steps above |
@@ -74,7 +75,7 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/scan_shift.py` | flushes two patterns through every scan chain of a gate-level netlist in Icarus Verilog and compares lengths and polarity with the flow's chain record |
 | `scripts/reset_x.py` | four-state simulation of the RTL: no control output unknown after either reset, in three release orders |
 | `scripts/clock_report.tcl` | port-register arrivals within 30 ps of their mean at SS and FF, clock slew at TT at every pin of the tree, and at the top the lane pins and east column |
-| `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` | utilisation and aspect, channels and spine; pins, M6 bands, supply and scan on the placed lane |
+| `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` | utilisation and aspect, channels and spine; pins, M6 bands, supply and scan chains (per domain, whole, no link leaving a synchroniser's first stage but into its second) on a placed level |
 | `scripts/flat_timing.sh` | both levels flat in OpenSTA, every lane copy with its own SPEF, one corner and mode a session |
 | `scripts/slvt_share.py` | SLVT share of the standard cells per level |
 
