@@ -102,10 +102,19 @@ have no figure.
      - die 790.55 x 374.92 um
    * - r09
      - engine, on run 7's lane
-     - GDS; sign-off run started
+     - GDS; sign-off run in full
      - -1662.5
      - -79,439
      - +0.2 (SS), -34.5 (FF)
      - 0
      - router 0
+     - die 790.55 x 374.92 um
+   * - r11
+     - engine, on run 7's lane
+     - global route
+     - -207.8
+     - -26,225
+     - -8.0 (SS), -37.6 (FF)
+     - 0
+     - not run
      - die 790.55 x 374.92 um

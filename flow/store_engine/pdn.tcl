@@ -5,6 +5,42 @@
 
 source $::env(FLOW_LIB)/setup.tcl
 
+# The channels between the lanes of a row take no standard cell: their rows
+# go, with the end caps and taps on them. Reached only along its channel, a
+# repeater there made the router take its nets round the lanes (run 9: 889
+# cells in the six channels, and the worst path crossed two of them).
+set lanes [flow::instance_roles $flow::lane_master $flow::lane_role]
+set channels {}
+foreach first {0 1 2 4 5 6} {
+    set west [[dict get $lanes $first] getBBox]
+    set east [[dict get $lanes [expr {$first + 1}]] getBBox]
+    lappend channels [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+proc flow::in_channel {box channels} {
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed_rows 0
+foreach row [[flow::block] getRows] {
+    if {[flow::in_channel [$row getBBox] $channels]} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+set removed_cells 0
+foreach inst [[flow::block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [flow::in_channel [$inst getBBox] $channels]} {
+        odb::dbInst_destroy $inst
+        incr removed_cells
+    }
+}
+utl::info FLW 935 "Lane channels: $removed_rows rows and $removed_cells end caps and taps removed"
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
