@@ -78,6 +78,7 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` | utilisation and aspect, channels and spine; pins, M6 bands, supply and scan chains (per domain, whole, no link leaving a synchroniser's first stage but into its second) on a placed level |
 | `scripts/flat_timing.sh` | both levels flat in OpenSTA, every lane copy with its own SPEF, one corner and mode a session |
 | `scripts/slvt_share.py` | SLVT share of the standard cells per level |
+| `scripts/grid_drop.py` | a design aid for the top's supply, not a sign-off figure: static drop with each lane's current spread over its V6 vias on M7 to M9 from the bumps, plus the standard cells' drop from OpenROAD's analyzer; run under `openroad -python` on a final database with the sign-off run's `power/instances.tsv` |
 
 Each was seen to fail on a damaged input (a cut chain, a removed reset, a
 netlist with a withdrawn macro, an unplaced database). A check that cannot run
