@@ -887,7 +887,12 @@ Inside the lane the standard-cell rails are strapped by M5 straps, which also
 meet the macros' M4 supply stripes, and by M6 straps that stay outside the
 bands. The top's grid runs M7, M8 and M9 over the whole engine. Its M7 straps
 land on the lanes' M6 supply pins, which lie outside the bands, so no supply
-via falls in a band. The top's drop is judged with the supply fed only at the
+via falls in a band. M8 and M9 carry nothing but the supply, so their straps
+are as dense as the deck allows: 1.8 um wide every 3.125 um, VDD and VSS in
+turn. That pitch divides the bumps' 50 um, so each bump lands on a strap of
+its own net. A lane draws about 95 mA, and with a 1.6 um strap of each net
+every 25 um the run from a lane to its bumps alone dropped about 21 mV on
+VDD, against the top's 11.9 mV. The top's drop is judged with the supply fed only at the
 bumps, VDD and VSS each on a 50 um grid, and not with all straps fed, which
 would hide most of the drop.
 

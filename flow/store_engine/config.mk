@@ -66,11 +66,9 @@ export CLOCK_LANE_LATENCY    =
 # Routing: M7 is the only layer over the lanes, whose abstract blocks M1 to M6
 export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/global_route.tcl
-# No repair after global routing for now: repair_design took 27 minutes for
-# 1,250 buffers on 633 nets, legalisation then moved cells by 71 mm in all,
-# and the incremental global route after it had not ended after 90 minutes
-# (runs/r09).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on the global route's parasitics. With the channels empty of cells
+# (runs/r11) it ends in about 30 minutes at four threads (runs/r12).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final
 export PRE_FINAL_REPORT_TCL   = $(FLOW_LIB)/final.tcl

@@ -53,10 +53,11 @@ add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# VDD and VSS alternate every 12.5 um on M8 and M9, so that the bumps of both
-# nets, 50 um apart, each find a strap of their own net under them
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# VDD and VSS alternate every 3.125 um on M8 and M9, a pitch that divides the
+# bumps' 50 um. The straps stay under the 1.805 um width at which the deck asks
+# for two cuts, and the lanes' current then reaches a bump over many of them.
+add_pdn_stripe -grid engine -layer M8 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid engine -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}
