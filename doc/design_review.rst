@@ -113,10 +113,11 @@ flow step that shows the case handled.
        first global route would overflow.
      - medium
      - A spine of about 125 um and an engine outline of 787 x 373 um.
-     - runs/r08 and r09: global routes of the top with no overflow (15.7%
-       and 16.7% of the resources, 790.55 x 374.92 um on the measured lane);
-       in r09 the busiest spine cut (x = 749.6 um) uses 45.7% of its M4 and
-       39.0% of its M6 tracks
+     - runs/r08, r09, r11 and r12: global routes of the top with no
+       overflow (15.7%, 16.7%, 14.6% and 14.4% of the resources, 790.55 x
+       374.92 um on the measured lane); in r11 the busiest spine cut (x =
+       749.6 um) uses 42.4% of its M4 and 36.9% of its M6 tracks. The routed
+       top of r10 (``make signoff``) has no congestion-driven miss
    * - R11
      - On a trunk fed from the west edge, the east column is about 660 um
        further along than lane 0. Balanced at SS, the wire part of that delay
@@ -127,11 +128,12 @@ flow step that shows the case handled.
        length to every lane's clock pin and to the east column, checked at SS
        and FF.
      - runs/r08 and r09 built the trunk and matched branches (858 to 877 ps
-       at SS on the estimate). Not met on the routed top of r09: the final
-       report puts the lanes 23.7 to 58.7 ps early at SS and up to 30.9 ps
-       early at FF, and some spine registers 131 ps early at SS, since the
-       routed wires do not follow the M5 estimate that the branches were
-       matched on
+       at SS on the estimate). Not met on the routed tops of r09 and r10,
+       since the routed wires do not follow the M5 estimate that the
+       branches were matched on. In r10 ``scripts/clock_report.tcl`` puts the
+       east column 38.5 ps from the lanes' mean at SS (27.1 ps at FF, within
+       the 30 ps), and the port registers 42.8 ps (SS) and 32.0 ps (FF) from
+       theirs
    * - R12
      - Four descriptors of about 630 bits, with the walker's state, muxes and
        adders, come to about 1,640 um2. That fills 65% of a 30 x 84 um walker

@@ -118,3 +118,21 @@ have no figure.
      - 0
      - not run
      - die 790.55 x 374.92 um
+   * - r10
+     - both levels, make signoff from a clean clone (run 11's flow)
+     - GDS; sign-off run in full at both levels
+     - lane +26.0, engine -105.0
+     - engine -4,160
+     - engine -1.9 (SS), -31.9 (FF)
+     - 0
+     - lane 0; engine 2 M6 shorts, deck clean
+     - die 790.55 x 374.92 um
+   * - r12
+     - engine, denser M8 and M9, repair on the global route
+     - global route
+     - -84.9
+     - -577
+     - +19.9 (SS), +0.5 (FF)
+     - 0
+     - not run
+     - die 790.55 x 374.92 um

@@ -1,4 +1,19 @@
 name,figure,value
+store_engine,bench_latency_cycles,7
+store_engine,bench_sectors_per_lane_cycle,1
+store_engine,cell_area_um2,5020.96
+store_engine,core_area_um2,294993
+store_engine,die_area_um2,296391
+store_engine,excepted_endpoints,960
+store_engine,exceptions,11
+store_engine,hold_slack_ns,-0.031918
+store_engine,max_delays_ns,14.952
+store_engine,period_ns,0.952
+store_engine,power_mw,572.487
+store_engine,setup_slack_ns,-0.104954
+store_engine,synth_cells,10831
+store_engine,timed_endpoints,29369
+store_engine,wire_length_um,1.6194e+06
 store_lane,bench_latency_cycles,7
 store_lane,bench_sectors_per_lane_cycle,1
 store_lane,cell_area_um2,4284.01
@@ -9,7 +24,7 @@ store_lane,exceptions,5
 store_lane,hold_slack_ns,0.00028
 store_lane,max_delays_ns,10.952
 store_lane,period_ns,0.952
-store_lane,power_mw,66.7099
+store_lane,power_mw,66.4879
 store_lane,setup_slack_ns,0.025992
 store_lane,synth_cells,21929
 store_lane,timed_endpoints,20894

@@ -16,12 +16,14 @@ shape having been withdrawn from the memory release.
 The design is **not signed off**. Both levels have RTL, testbench, protocol
 models and constraints, and the lane goes through clock tree, routing and GDS
 to a full `signoff run` in both modes, where every check passes (runs/r07).
-The RTL of both levels is frozen (runs/r10). The top has been through its
-clock tree, global and detailed routing and GDS on the signed-off lane, and
-through a full `signoff run` in both modes (runs/r09, runs/r10), but misses
-setup by 1.66 ns at SS on long top-level nets that no repair has yet treated
-with the global route's parasitics, and fails the slew, clock, supply drop and
-layout checks listed in `signoff/pending`.
+The RTL of both levels is frozen (runs/r10). `make signoff` has rebuilt both
+levels from a clean checkout to GDS and judged them (runs/r10): the lane
+passes again, and the top misses setup by 105 ps at SS and hold by 32 ps at
+FF on the paths between the lanes and the east column and trackers, and fails
+the slew, clock, supply drop and routing checks listed in `signoff/pending`.
+A denser M8 and M9 supply and repair on the global route's parasitics
+(runs/r12) bring the top's global route to -84.9 ps; that version has not yet
+been routed in detail or judged.
 
 ## Targets and measured results
 
@@ -32,18 +34,21 @@ layout checks listed in `signoff/pending`.
 | lane core clock | 952 ps at SS 0.63 V 100 C | routed lane: setup +26.0 ps (SS), hold +0.28 ps (FF) | runs/r07, signoff |
 | lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 44.9 ps, port skew 23.7 ps, latency 288 ps | runs/r07, signoff |
 | top placed timing | within about 5% of the period (-48 ps) | setup WNS -29.2 ps, TNS -106.5 ps, hold +20.8 / +3.1 ps (SS / FF) | runs/r04 |
-| top routed timing | 952 ps at SS | setup WNS -1662.5 ps, TNS -79.4 ns (SS); hold -34.5 ps (FF); flow's final report | runs/r09 |
-| top global route | no overflow (R10) | no overflow, 16.7% of resources; busiest spine cut 39.7%, east column 43.2% | runs/r09 |
+| top routed timing | 952 ps at SS | setup WNS -105.0 ps, TNS -4.16 ns (SS); hold -31.9 ps (FF) | runs/r10, signoff |
+| top global route | no overflow (R10) | no overflow, 14.4% of resources; setup -84.9 ps after repair | runs/r12 |
+| top static IR drop | 1.7% | 6.56% VDD, 6.70% VSS | runs/r10, signoff |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | port skew 81.4 ps, slew 162.2 ps | runs/r10, signoff |
+| top power | | 572.5 mW in the workload run, lanes at 66.49 mW each | runs/r10, signoff |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r06 |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI dry run, `make top-synth` |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | placed reports |
-| lane outline | 52% utilisation at 1:1.5 | core 176.80 x 117.72 um, 51.5% placed, 53.9% final | runs/r06, `scripts/check_outline.tcl` |
-| engine die | follows from the lane outline | 790.55 x 374.92 um (296,390 um2), spine 125.04 um, channels 8 um | runs/r09, `scripts/check_outline.tcl` |
+| lane outline | 52% utilisation at 1:1.5 | core 176.80 x 117.72 um (1.502:1), 51.5% placed, 54.3% final | runs/r07, r10, `scripts/check_outline.tcl` |
+| engine die | follows from the lane outline | 790.55 x 374.92 um (296,390 um2), spine 125.04 um, channels 8 um | runs/r10, `scripts/check_outline.tcl` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; engine 30 of 30, 18 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
 | lane static IR drop | 0.8% | 0.37% | runs/r07, signoff |
 | lane DRC, LVS, antennas | clean | 0 DRC markers, LVS by trace clean, the kit has no antenna rules | runs/r07, signoff |
-| lane power | | 66.7 mW in the workload run, 2.5 mW per SRAM | runs/r07, signoff |
+| lane power | | 66.49 mW in the workload run, 2.5 mW per SRAM | runs/r10, signoff |
 
 ## Running it
 
