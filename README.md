@@ -11,7 +11,7 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed lane, runs/r07](doc/images/store_lane_routed.png) ![routed engine, runs/r10](doc/images/store_engine_routed.png)
+![routed lane, runs/r10](doc/images/store_lane_routed.png) ![routed engine, runs/r10](doc/images/store_engine_routed.png)
 
 The design is **not signed off**. Both levels have RTL, testbench, protocol
 models and constraints, and the lane goes through clock tree, routing and GDS
