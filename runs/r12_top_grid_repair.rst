@@ -48,10 +48,22 @@ sum, VSS               36.08 mV (5.15%)          15.99 mV (2.28%)
 =====================  ===========  ===========  ===========  ===========
 
 The bound is still over 1.7%. The cells' worst point is in the spine at
-(679, 128) um, among the repeaters of the L2 buses next to lane 3, where
-the drop is in the rails and the M5 and M6 straps of the spine; the lanes'
-worst points are inside the lanes, so the sum is pessimistic. The sign-off
-command has not yet judged this grid.
+(679, 128) um, among the repeaters of the L2 buses next to lane 3. The
+lanes' worst points are inside the lanes, so the sum is pessimistic. To
+see where the cells' 7.61 mV (VDD) arises, we ran the check on copies of
+the database with one group of layers made nearly ideal (1e-4 ohm):
+
+==================================  ==============
+layers made ideal                   cells' drop
+==================================  ==============
+none                                7.61 mV
+M1, M2 and V1 (the rails)           3.07 mV
+V2 to M6 (the straps below M7)      2.65 mV
+V6 to M9 (the upper grid)           6.97 mV
+==================================  ==============
+
+The cells' drop is in the spine's own rails and lower straps, not in the
+upper grid. The sign-off command has not yet judged this grid.
 
 Repair on the global route
 --------------------------
