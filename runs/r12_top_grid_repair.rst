@@ -63,7 +63,16 @@ V6 to M9 (the upper grid)           6.97 mV
 ==================================  ==============
 
 The cells' drop is in the spine's own rails and lower straps, not in the
-upper grid. The sign-off command has not yet judged this grid.
+upper grid. On a copy whose grid was rebuilt with the M5 straps every 2.7
+um in place of 5.4 um (bumps put back as they were), the cells' part falls
+to 3.88 mV and the VDD bound to 9.71 mV (1.39%)::
+
+    PASS  VDD: 9.71 mV (1.39%) = lanes 5.82 mV + cells 3.88 mV, limit 11.90 mV (1.7%)
+
+VSS was not run on that copy. Its lanes' part, 8.56 mV with 112 bumps,
+would leave it near the limit. The denser M5 is not in the flow yet, since
+M5 carries 39 to 42% of the east column's vertical wiring and no flow run
+has judged its cost. The sign-off command has not judged either grid.
 
 Repair on the global route
 --------------------------
@@ -94,5 +103,7 @@ overflow. Both columns
 come from this run's build (``make top-grt NUM_CORES=4`` on run 10's
 synthesis and lane views, then the same stage again with the repair).
 
-Not yet done: detailed routing, the final stage and the sign-off run of
-this version.
+Detailed routing of this version was started at four threads on the
+repaired database. It had finished its first pass (11,743 violations, 45
+minutes) and was in its second (2,204 violations) when this record was
+written. It did not reach the final stage or a sign-off run.
