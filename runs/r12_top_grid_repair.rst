@@ -71,7 +71,7 @@ to 3.88 mV and the VDD bound to 9.71 mV (1.39%)::
 
 VSS was not run on that copy. Its lanes' part, 8.56 mV with 112 bumps,
 would leave it near the limit. The denser M5 is not in the flow yet, since
-M5 carries 39 to 42% of the east column's vertical wiring and no flow run
+the east column already uses 39 to 42% of its M5 tracks and no flow run
 has judged its cost. The sign-off command has not judged either grid.
 
 Repair on the global route
