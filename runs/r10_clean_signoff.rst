@@ -1,10 +1,64 @@
 Run 10: RTL freeze, and make signoff from a clean checkout
+=========================================================
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen from this run on: ``rtl/`` is unchanged
+since run 7's lane and run 9's top. Run 9's tree stage had put the spine's
+reset synchroniser to the east column's synchronous resets at -90.2 ps,
+which had seemed to call for an RTL change (the east column's registers
+reset from their own synchroniser). On the routed top of run 9, with its
+extracted SPEF at SS, ``report_checks -from u_core_reset_sync/*`` gives
++141.2 ps at worst (``u_error_cdc/pending[0]``) and +169.6 ps to the east
+column (``u_l2_retime7/wr_valid``). The miss was the placement-stage
+estimate, and no RTL change is made. No other run since the lane's freeze
+has called for one, and this run's sign-off meets recovery.
+
+The outline that follows from the measured lane (runs/r06, r07 and this
+run's ``scripts/check_outline.tcl``):
+
+- lane core 176.80 x 117.72 um (aspect 1.502), 51.5% utilisation placed and
+  54.3% after routing, cells and macros over the core, taps and fillers
+  left out;
+- engine die 790.55 x 374.92 um (296,390 um2 in sign-off's
+  ``die_area_um2``), two rows of four lanes, 8 um channels, a 125.04 um
+  spine, a west column of 15.02 um and an east column of 39.98 um.
+
+Flow changes before the run
+---------------------------
+
+- ``flow/common/scan.tcl``: each synchroniser's first stage goes just ahead
+  of its second stage on the chain (``flow::pair_stages``, ``FLW-0912``).
+  Run 9's placed top had four chain links from a first stage to another
+  flop. The lane has no first stage on a chain, so its netlist is
+  unchanged.
+- ``flow/store_engine/final_pre.tcl``: the nets that share a buffer's name
+  are renamed before the stock final report writes the database, DEF and
+  netlist, not after its extraction, which drops the router's patches from
+  the database in memory (run 9's routing and drc misses).
+- ``flow/store_engine/pdn.tcl``: no rows, and so no standard cells, in the
+  six lane channels (runs/r11).
+- ``scripts/signoff.sh``: the lane is judged with half the cores while the
+  top is built, the top's scan shift runs beside its sign-off run, and both
+  sign-off runs write their figures with ``--record``.
+- ``scripts/ci.sh``: an own check's pending row may name its level. The CI
+  run on an earlier commit failed on this, since the lane's floorplan check
+  passed and met the row of the top's floorplan miss (``lane_floorplan FAIL
+  (passes, so its row in signoff/pending must go)``, 16 passed, 1 failed).
+
+Dry runs of CI, each from a clean clone with an empty home folder: commit
+aa95ade at ``CI_CORES=6``, 17 passed, 0 failed in about 32 minutes; commit
+87a1117 at ``CI_CORES=4``, 17 passed, 0 failed in about 45 minutes; commit
+df37d7c, after this run's records, at ``CI_CORES=6``, 17 passed, 0 failed in
+about 40 minutes.
+
+make signoff from a clean checkout
 ----------------------------------
 
 ``make signoff`` ran from a fresh clone of commit 87a1117 (the flow of
 commit 615ab5b, with no lane channels holding cells, runs/r11) into an
-empty build folder, with ``NUM_CORES=10``, on a machine without the
-specification folder beside the checkout. It took 3 h 50 min: the lane's
+empty build folder, with ``NUM_CORES=10``. It took 3 h 50 min: the lane's
 flow 31 minutes, the top's flow 98 minutes beside the lane's sign-off run,
 then the top's sign-off run (67 minutes) beside its scan shift (75 minutes),
 and the own checks. Verdicts (``build/signoff_logs/summary.txt``)::
@@ -25,8 +79,8 @@ and the own checks. Verdicts (``build/signoff_logs/summary.txt``)::
     reset_x          PASS
     5 not passed
 
-``lock`` is not applicable in a checkout without the specification folder
-beside it. The lane is the one of run 7, rebuilt: the same SIGNOFF PASS in
+``lock`` had no locked copy to compare in that clone and was not applicable.
+The lane is the one of run 7, rebuilt: the same SIGNOFF PASS in
 both modes, power 66.49 mW in this run's workload (66.71 in run 7's).
 
 The top, routed with the lane channels empty (run 11's change), against run
