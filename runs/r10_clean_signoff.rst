@@ -1,5 +1,5 @@
 Run 10: RTL freeze, and make signoff from a clean checkout
-=========================================================
+==========================================================
 
 RTL freeze
 ----------

@@ -38,14 +38,12 @@ stays under the 1.805 um width at which the deck asks for two cuts. The
 bumps keep their places (128 VDD, 112 VSS). ``grid_drop.py`` on this run's
 globally routed database, with run 10's power:
 
-=====================  ===========  ===========  ===========  ===========
-net                    lanes (r10)  cells (r10)  lanes (r12)  cells (r12)
-=====================  ===========  ===========  ===========  ===========
-VDD                    20.65 mV     9.03 mV      5.82 mV      7.61 mV
-VSS                    26.49 mV     9.59 mV      8.56 mV      7.43 mV
-sum, VDD               29.68 mV (4.24%)          13.43 mV (1.92%)
-sum, VSS               36.08 mV (5.15%)          15.99 mV (2.28%)
-=====================  ===========  ===========  ===========  ===========
+=======  ===========  ===========  ================  ===========  ===========  ================
+net      lanes (r10)  cells (r10)  sum (r10)         lanes (r12)  cells (r12)  sum (r12)
+=======  ===========  ===========  ================  ===========  ===========  ================
+VDD      20.65 mV     9.03 mV      29.68 mV (4.24%)  5.82 mV      7.61 mV      13.43 mV (1.92%)
+VSS      26.49 mV     9.59 mV      36.08 mV (5.15%)  8.56 mV      7.43 mV      15.99 mV (2.28%)
+=======  ===========  ===========  ================  ===========  ===========  ================
 
 The bound is still over 1.7%. The cells' worst point is in the spine at
 (679, 128) um, among the repeaters of the L2 buses next to lane 3. The
