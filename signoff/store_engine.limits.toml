@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# Top share of the 2.5% static drop per rail; each lane takes 0.8%
-ir_drop_pct = 1.7
+# Top share of the 2.5% static drop per rail; each lane takes 0.6%
+ir_drop_pct = 1.9
 
 [routing]
 top_layer = "M7"
@@ -99,3 +99,10 @@ min = 0.99
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Die that follows from the lane outline: a 15 um west column, four lanes of
+# 181.7 um and three 8 um channels, a 40 um east column; two lanes of 121.5 um,
+# a 125 um spine and two 6.1 um edge margins
+[[goal]]
+figure = "die_area_um2"
+max = 307000

@@ -21,11 +21,6 @@ lef = "$lane_views/store_lane.lef"
 gds = "build/store_lane/results/asap7/store_lane/base/6_final.gds"
 lib = { slow = "$lane_views/store_lane_slow.lib", typical = "$lane_views/store_lane_typical.lib", fast = "$lane_views/store_lane_fast.lib" }
 
-# The die that follows from the lane's measured outline (runs/r06, r07)
-[[goal]]
-figure = "die_area_um2"
-max = 296400
-
 [[mode]]
 name = "func"
 sdc = ["constraints/store_engine.sdc"]

@@ -2,12 +2,13 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: twice the 22,000-cell estimate, at TRACKED_OPS = 4
+# Planned size: twice the 22,000-cell estimate
 cells = 44000
 
 [limits]
-# Lane share of the 2.5% static drop per rail; the engine takes 1.7%
-ir_drop_pct = 0.8
+# Lane share of the 2.5% static drop per rail; the engine takes 1.9%.
+# The first split was 0.8% and 1.7%, made before the lane measured 0.37%.
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -29,3 +30,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 52% utilisation of the routed lane (4,284 um2 of cells and
+# 7,022 um2 of macros over a 1:1.5 core of 21,742 um2, 0.54 um core margin),
+# with room for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 22200

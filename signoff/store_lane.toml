@@ -22,11 +22,6 @@ sdc = ["constraints/store_lane.sdc"]
 name = "shift"
 sdc = ["constraints/store_lane.sdc"]
 
-# The outline measured at 52% placed utilisation and 1.5:1 (runs/r06)
-[[goal]]
-figure = "die_area_um2"
-max = 21200
-
 # Port budgets, from the engine's budgets and the top's wires and registers
 
 [[timing.port]]
