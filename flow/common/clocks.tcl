@@ -136,3 +136,67 @@ proc flow::read_built_constraints {} {
     read_sdc $::env(CONSTRAINTS_SDC)
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
+
+# Clock drivers one size up, round by round, while a pin they drive sees more
+# than target_ps of slew at the slow corner. The tree builder sizes its
+# buffers on its own wire estimate, and on the routed lane one leaf buffer's
+# input came to 95.5 ps at TT (runs/r10) where the tree had been built at
+# about 62 ps at SS. Clock gates count too, since an ICGx1 drives a whole
+# gated tree.
+namespace eval flow {
+    variable clock_driver_sizes {
+        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+        {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+    }
+}
+
+proc flow::next_clock_size {master_name} {
+    variable clock_driver_sizes
+    foreach ladder $clock_driver_sizes {
+        set at [lsearch -exact $ladder $master_name]
+        if {$at >= 0 && $at < [llength $ladder] - 1} {
+            return [lindex $ladder [expr {$at + 1}]]
+        }
+    }
+    return ""
+}
+
+proc flow::strengthen_clock_drivers {target_ps {rounds 4}} {
+    set block [flow::block]
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        set worst 0.0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver ""
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || [llength $loads] == 0} continue
+            set slew 0.0
+            foreach iterm $loads {
+                set pin [sta::find_pin [$iterm getName]]
+                if {$pin eq "NULL"} continue
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            set worst [expr {max($worst, $slew)}]
+            if {$slew <= $target_ps} continue
+            set bigger [flow::next_clock_size [[$driver getMaster] getName]]
+            if {$bigger eq ""} continue
+            $driver swapMaster [flow::master $bigger]
+            incr resized
+        }
+        utl::info FLW 962 [format "Clock drivers, round %d: worst slew %.1f ps at slow against %.1f, %d drivers one size up" \
+            $round $worst $target_ps $resized]
+        incr total $resized
+        if {$resized == 0} break
+    }
+    return $total
+}

@@ -16,14 +16,18 @@ export FLOW_VARIANT       = ops$(TRACKED_OPS)
 endif
 
 # Floorplan
-# The core is sized from the synthesised area, before the scan swap adds flop
-# area. At 52% of that, the placed lane came out at 54.8%, so the core is
-# sized at 52 x 52 / 54.8 = 49.3% to place at 52%. Long side east-west at
-# 1.5:1, and two rows of margin keep the outer rails and their vias inside
-# the die.
-export CORE_UTILIZATION  = 49.3
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 0.54
+# The core is sized from the routed lane, not from the synthesised area: scan,
+# the clock tree and hold repair grew the cells from 3,776 um2 at synthesis to
+# 4,284 um2 after routing (runs/r10), which put a core sized at synthesis at
+# 54.3%. Cells 4,284 um2 and macros 7,022 um2 at 52% need 21,742 um2 of core;
+# at 1.5:1 that is 180.6 x 120.4 um, rounded up to whole sites (3,345 x
+# 0.054 um) and rows (446 x 0.27 um). Two rows of margin keep the outer rails
+# and their vias inside the die.
+CORE_MARGIN_UM  = 0.54
+CORE_WIDTH_UM   = 180.63
+CORE_HEIGHT_UM  = 120.42
+export DIE_AREA    = 0 0 $(shell awk 'BEGIN {print $(CORE_WIDTH_UM) + 2 * $(CORE_MARGIN_UM), $(CORE_HEIGHT_UM) + 2 * $(CORE_MARGIN_UM)}')
+export CORE_AREA   = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell awk 'BEGIN {print $(CORE_WIDTH_UM) + $(CORE_MARGIN_UM), $(CORE_HEIGHT_UM) + $(CORE_MARGIN_UM)}')
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/floorplan.tcl
 export PDN_TCL            = $(DESIGN_FLOW_DIR)/pdn.tcl
