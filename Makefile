@@ -12,6 +12,7 @@ SHELL       := /bin/bash
 include flow/common/designs.mk
 include flow/common/stage.mk
 -include mk/model.mk
+-include mk/handoff.mk
 
 LANE_MAKE   = $(call ORFS_MAKE,store_lane)
 ENGINE_MAKE = $(call ORFS_MAKE,store_engine)
@@ -218,8 +219,9 @@ top-grt: top-cts
 .PHONY: top-route
 top-route: top-grt
 	$(call stage,store_engine,route,$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc \
-	  $(ENGINE_SETTINGS), \
-	  $(ENGINE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(ENGINE_SETTINGS) scripts/route_check.sh, \
+	  $(ENGINE_MAKE) do-5_2_route && scripts/route_check.sh $(ENGINE_LOGS)/5_2_route.log && \
+	  $(ENGINE_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc, \
 	  $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc)
 	@grep -E "Number of violations|violations after" $(ENGINE_LOGS)/5_2_route.log | tail -1
 	@grep -E "ANT-000[12]" $(ENGINE_LOGS)/5_2_route.log | tail -2
@@ -259,8 +261,9 @@ lane-grt: lane-cts
 .PHONY: lane-route
 lane-route: lane-grt
 	$(call stage,store_lane,route,$(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc \
-	  $(LANE_SETTINGS), \
-	  $(LANE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(LANE_SETTINGS) scripts/route_check.sh, \
+	  $(LANE_MAKE) do-5_2_route && scripts/route_check.sh $(LANE_LOGS)/5_2_route.log && \
+	  $(LANE_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc, \
 	  $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc)
 
 .PHONY: lane-final

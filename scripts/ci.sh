@@ -105,6 +105,10 @@ signoff_step engine_coverage 20 run signoff/store_engine.toml --only coverage --
 own_step reset_x reset_x:store_engine 10 python3 scripts/reset_x.py --work build/ci/reset_x
 step reset_x_self_test 10 python3 scripts/reset_x.py --self-test --work build/ci/reset_x
 
+# The route stages' violation check, on a log that ends with violations
+# (must fail) and on one that ends clean
+step route_check_self_test 1 bash -c '! scripts/route_check.sh tests/cases/route_check/violations.log && ! scripts/route_check.sh tests/cases/route_check/no_count.log && scripts/route_check.sh tests/cases/route_check/clean.log'
+
 # The lane through global placement, views of the placed lane, and the top's
 # synthesis on them
 step lane_gpl 90 make lane-gpl
