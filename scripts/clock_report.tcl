@@ -341,7 +341,7 @@ if {$design eq "store_lane"} {
 }
 
 # The top's branches: each lane's clock pin plus the lane's insertion, and the
-# east column's registers, all around one arrival
+# L2 retiming registers, all around one arrival
 if {$design eq "store_engine"} {
     if {[dict size $lane_pins] != 8 || $lane_figures eq ""} {
         fail "[dict size $lane_pins] lanes, [expr {$lane_figures eq "" ? "none" : "all"}] of them on port paths"
@@ -370,7 +370,7 @@ if {$design eq "store_engine"} {
     puts [format "note  lane clock pins (ps): %s; spread %.1f" [join $lines {, }] \
         [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
     verdict branches [expr {$off <= $spread_limit}] [format \
-        "lane pins plus %.1f ps of lane insertion %.1f to %.1f, %d east column registers %.1f to %.1f (mean %.1f), furthest %.1f ps from their mean %.1f (limit %.0f)" \
+        "lane pins plus %.1f ps of lane insertion %.1f to %.1f, %d L2 retiming registers %.1f to %.1f (mean %.1f), furthest %.1f ps from their mean %.1f (limit %.0f)" \
         [dict get $lane_figures insertion_mean] [tcl::mathfunc::min {*}$matched] [tcl::mathfunc::max {*}$matched] \
         [llength $east] [tcl::mathfunc::min {*}$east] [tcl::mathfunc::max {*}$east] [mean $east] $off $average $spread_limit]
 }

@@ -55,13 +55,17 @@ proc flow::block_bands {bands x1 x2} {
     }
 }
 
-# Band obstructions of the block, as {y1 y2} pairs
+# Band obstructions of the block, as {y1 y2} pairs. Bands run from the west
+# edge of the die to the east edge; shorter obstructions on the band layer
+# (the top's routing halos round the lanes) are no bands.
 proc flow::band_obstructions {} {
     variable band_layer
+    set die [[flow::block] getDieArea]
     set found {}
     foreach obstruction [[flow::block] getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] ne $band_layer} continue
+        if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} continue
         lappend found [list [flow::um [$box yMin]] [flow::um [$box yMax]]]
     }
     return [lsort -unique -real -index 0 $found]

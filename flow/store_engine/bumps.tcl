@@ -1,6 +1,9 @@
 # Bumps: VDD and VSS each on a 50 um grid, as M9 pins on the straps under
-# them. The VSS grid sits half a pitch higher than the VDD grid and on the
-# next VSS strap east, so that each rail is fed only where a bump would be.
+# them. Both rails share the rows, and the VSS columns sit half a pitch east
+# of the VDD columns, so that each rail gets as many bumps as the other and
+# is fed only where a bump would be. With the VSS rows half a pitch off
+# instead, the 380 um die held one row fewer of VSS (112 bumps against 128),
+# and VSS dropped 2.28% against 1.92% for VDD in the spread model (runs/r12).
 
 source $::env(FLOW_LIB)/setup.tcl
 
@@ -40,27 +43,22 @@ proc flow::bump_columns {straps start pitch} {
     return $taken
 }
 
-# Rows of bumps: VDD centred on the die, VSS half a pitch off, both with the
-# whole bump inside the die
+# Rows of bumps, centred on the die with the whole bump inside it
 set low [expr {$die_y1 + $size / 2.0 + 1.0}]
 set high [expr {$die_y2 - $size / 2.0 - 1.0}]
-set rows [expr {int(floor(($high - $low) / $pitch)) + 1}]
-set first_row [expr {($die_y1 + $die_y2 - ($rows - 1) * $pitch) / 2.0}]
-set vdd_rows {}
-set vss_rows {}
-for {set k -1} {$k <= $rows} {incr k} {
-    foreach {list_name offset} {vdd_rows 0.0 vss_rows 0.5} {
-        set y [expr {$first_row + ($k + $offset) * $pitch}]
-        if {$y >= $low && $y <= $high} {
-            lappend $list_name $y
-        }
-    }
+set count [expr {int(floor(($high - $low) / $pitch)) + 1}]
+set first_row [expr {($die_y1 + $die_y2 - ($count - 1) * $pitch) / 2.0}]
+set rows {}
+for {set k 0} {$k < $count} {incr k} {
+    lappend rows [expr {$first_row + $k * $pitch}]
 }
+set vdd_rows $rows
+set vss_rows $rows
 
 set vdd_straps [flow::top_straps [$block findNet VDD] $layer]
 set vss_straps [flow::top_straps [$block findNet VSS] $layer]
 set vdd_columns [flow::bump_columns $vdd_straps -Inf $pitch]
-set vss_columns [flow::bump_columns $vss_straps [expr {[lindex $vdd_columns 0 0] + $pitch / 4.0}] $pitch]
+set vss_columns [flow::bump_columns $vss_straps [expr {[lindex $vdd_columns 0 0] + $pitch / 2.0}] $pitch]
 
 foreach {net_name columns rows} [list VDD $vdd_columns $vdd_rows VSS $vss_columns $vss_rows] {
     set net [$block findNet $net_name]

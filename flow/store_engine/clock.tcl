@@ -1,7 +1,7 @@
-# After the tree: the regions back, the core clock's branches balanced with
-# delay buffers, then the constraints read again on the built tree (the flow
-# no longer holds SDC_FILE here, so the path comes as CONSTRAINTS_SDC) and
-# setup and hold repair
+# After the tree: the regions back, weak clock drivers a size up, the core
+# clock's branches balanced with delay buffers, then the constraints read
+# again on the built tree (the flow no longer holds SDC_FILE here, so the path
+# comes as CONSTRAINTS_SDC) and setup and hold repair
 
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(DESIGN_FLOW_DIR)/clock_tree.tcl
@@ -15,6 +15,7 @@ flow::join_regions
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+flow::strengthen_clock_drivers 45
 set lane_latency [flow::lane_latencies]
 flow::balance_core_clock [dict get $lane_latency slow]
 detailed_placement {*}$::env(LEGALISE_ARGS)

@@ -2,7 +2,9 @@
 
 namespace eval flow {
     variable clock_buffer BUFx12_ASAP7_75t_L
-    variable clock_pad BUFx4_ASAP7_75t_L
+    # Delay pads of the lane tree's own branch type, so that a padded branch
+    # tracks the lanes' insertion delay from SS to FF
+    variable clock_pad BUFx8_ASAP7_75t_L
     variable clock_pin_offset 3.0
 }
 
@@ -20,13 +22,12 @@ proc flow::spine_centre {} {
                  [flow::um [expr {([$south yMax] + [$north yMin]) / 2}]]]
 }
 
-# Branch of a core clock load: lane<i>, the east column's south or north
-# half, or the spine by lane column (spine0 to spine3)
+# Branch of a core clock load: lane<i>, the L2 retiming block of lane i
+# (retime<i>), or the spine by lane column (spine0 to spine3)
 proc flow::clock_branch {iterm} {
     variable lane_master
     variable lane_role
     variable clock_columns
-    variable clock_middle
     set inst [$iterm getInst]
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
@@ -41,12 +42,11 @@ proc flow::clock_branch {iterm} {
         foreach index {1 2 3} {
             lappend clock_columns [[[dict get $lanes $index] getBBox] xMin]
         }
-        set clock_middle [flow::dbu [lindex [flow::spine_centre] 1]]
+    }
+    if {[regexp {^u_l2_retime(\d+)/} $name -> index]} {
+        return retime$index
     }
     lassign [flow::iterm_xy $iterm] x y
-    if {[string match u_l2_retime* $name]} {
-        return [expr {$y < $clock_middle ? "east_south" : "east_north"}]
-    }
     set column 0
     foreach edge $clock_columns {
         if {$x >= $edge} {

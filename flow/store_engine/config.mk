@@ -62,6 +62,9 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_SEGMENT          = 90
 export CLOCK_LANE_LATENCY    =
+# Hold margin for the routes that follow repair: run 10's routed top missed
+# hold by 31.9 ps at FF where placement had met it
+export HOLD_SLACK_MARGIN      = 10
 
 # Routing: M7 is the only layer over the lanes, whose abstract blocks M1 to M6
 export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_FLOW_DIR)/global_route_pre.tcl

@@ -53,6 +53,62 @@ foreach row_inst [list [dict get $lanes 0] [dict get $lanes 4]] {
 }
 flow::block_bands $bands $die_x1 $die_x2
 
+# Routing halos round the lanes
+# The router ran a spine net up lane 7's east edge with M6 jogs 32 nm inside
+# the lane's obstruction, and 60 repair passes left the two shorts (runs/r10).
+# A strip of obstruction just outside each lane edge keeps the top's wires
+# off it. The edges with pins keep their pin layer free: M5 on the SM and
+# spine edges, M4 on the clock edge. On M6 the strips stop at the bands, which
+# stay free for the cluster buses.
+set halo 0.3
+set halo_layers {
+    east {M1 M2 M3 M4 M5 M6}
+    west {M1 M2 M3 M5 M6}
+    north {M1 M2 M3 M4 M6}
+    south {M1 M2 M3 M4 M6}
+}
+proc flow::outside_bands {y1 y2 bands} {
+    set pieces {}
+    set from $y1
+    foreach band [lsort -real -index 0 $bands] {
+        lassign $band low high
+        if {$high <= $from || $low >= $y2} continue
+        if {$low > $from} {
+            lappend pieces [list $from $low]
+        }
+        set from [expr {max($from, $high)}]
+    }
+    if {$from < $y2} {
+        lappend pieces [list $from $y2]
+    }
+    return $pieces
+}
+set halo_count 0
+dict for {index inst} $lanes {
+    lassign [flow::rect_um [$inst getBBox]] x1 y1 x2 y2
+    set strips [dict create \
+        east  [list $x2 [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]] \
+        west  [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] $x1 [expr {$y2 + $halo}]] \
+        north [list $x1 $y2 $x2 [expr {$y2 + $halo}]] \
+        south [list $x1 [expr {$y1 - $halo}] $x2 $y1]]
+    dict for {side layers} $halo_layers {
+        lassign [dict get $strips $side] sx1 sy1 sx2 sy2
+        foreach layer_name $layers {
+            set pieces [list [list $sy1 $sy2]]
+            if {$layer_name eq $flow::band_layer} {
+                set pieces [flow::outside_bands $sy1 $sy2 $bands]
+            }
+            foreach piece $pieces {
+                lassign $piece py1 py2
+                odb::dbObstruction_create [flow::block] [flow::layer $layer_name] \
+                    [flow::dbu $sx1] [flow::dbu $py1] [flow::dbu $sx2] [flow::dbu $py2]
+                incr halo_count
+            }
+        }
+    }
+}
+utl::info FLW 937 "$halo_count routing halo strips of $halo um round the lanes"
+
 # SM pins
 # Each engine SM pin faces the lane pin that it feeds, on the lane's outer edge.
 dict for {index inst} $lanes {
@@ -84,11 +140,15 @@ foreach index $east_order {
 }
 flow::place_edge_pins $l2_ports east M4 $die_y1 $die_y2 $bands
 
-# East column
-# The L2 retiming registers of each lane, with its credit and ack registers,
-# stay in the stretch of the east column beside that lane's pins, so that the
-# lane-to-port path is split where the plan puts it. The stretches tile the
-# column and their edges lie on the site and row grid.
+# L2 retiming blocks
+# Each lane's retiming registers (write data out, credit and ack in) split its
+# run to the L2 pins into two cycles of about equal length. The run goes from
+# the lane's L2 pins into the spine, east along it and then north or south in
+# the east column to the lane's pins on the east edge; the registers sit at
+# its middle. For the far lanes that point lies in the spine, for the near
+# ones in the east column, where each lane keeps the stretch beside its pins.
+# The blocks hold their valid gate and its reset synchroniser, so these move
+# with them.
 set east_box [[dict get $lanes 3] getBBox]
 lassign [flow::core] core_x1 core_y1 core_x2 core_y2
 set site_master [[lindex [[flow::block] getRows] 0] getSite]
@@ -96,6 +156,9 @@ set site [flow::um [$site_master getWidth]]
 set row [flow::um [$site_master getHeight]]
 set east_x [flow::snap_up [expr {[flow::um [$east_box xMax]] + 2.0}] $site $core_x1]
 set east_x2 [flow::snap_down $core_x2 $site $core_x1]
+set spine_low [expr {$south_y + $lane_height}]
+set spine_high $north_y
+
 set edges [list $core_y1]
 for {set k 1} {$k < 8} {incr k} {
     set below [flow::pin_span [flow::ports l2x[lindex $east_order [expr {$k - 1}]]_*]]
@@ -104,29 +167,92 @@ for {set k 1} {$k < 8} {incr k} {
     lappend edges [flow::snap_down $middle $row $core_y1]
 }
 lappend edges [flow::snap_down $core_y2 $row $core_y1]
+
+# A spine block keeps to about a third of its box, 12 um high, on the lane's
+# side of the spine
+set block_height [flow::snap_up 12.0 $row]
+set block_density 0.35
+set spine_gap 4.0
+set taken {}
 for {set k 0} {$k < 8} {incr k} {
     set index [lindex $east_order $k]
-    set name east_lane$index
-    set region [odb::dbRegion_create [flow::block] $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [flow::dbu $east_x] [flow::dbu [lindex $edges $k]] \
-        [flow::dbu $east_x2] [flow::dbu [lindex $edges [expr {$k + 1}]]]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [[flow::block] getInsts] {
-        if {[string match u_l2_retime$index/* [$inst getName]]} {
-            $group addInst $inst
-            incr members
+    set inst [dict get $lanes $index]
+    set members {}
+    set area 0.0
+    foreach cell [[flow::block] getInsts] {
+        if {[string match u_l2_retime$index/* [$cell getName]]} {
+            lappend members $cell
+            set master [$cell getMaster]
+            set area [expr {$area + [flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
         }
     }
-    utl::info FLW 934 [format "East column stretch %d, %.2f to %.2f um, holds %d cells" \
-        $index [lindex $edges $k] [lindex $edges [expr {$k + 1}]] $members]
+    if {[llength $members] == 0} {
+        flow::fail "u_l2_retime$index has no cells"
+    }
+
+    # Lane pins and port pins, each by their centre
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![string match l2_* [[$iterm getMTerm] getName]]} continue
+        lassign [flow::iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        flow::fail "[$inst getName] has no l2_* pins"
+    }
+    set lane_x [flow::um [expr {$sum_x / $count}]]
+    set lane_y [flow::um [expr {$sum_y / $count}]]
+    set port_span [flow::pin_span [flow::ports l2x${index}_*]]
+    set port_y [expr {([lindex $port_span 0] + [lindex $port_span 1]) / 2.0}]
+    set run [expr {($core_x2 - $lane_x) + abs($port_y - $lane_y)}]
+    set middle_x [expr {$lane_x + $run / 2.0}]
+
+    set name l2_retime$index
+    set region [odb::dbRegion_create [flow::block] $name]
+    $region setRegionType INCLUSIVE
+    set width [flow::snap_up [expr {$area / $block_density / $block_height}] $site]
+    if {$middle_x + $width / 2.0 <= $east_x - 2.0} {
+        set x1 [flow::snap_down [expr {$middle_x - $width / 2.0}] $site $core_x1]
+        set x2 [expr {$x1 + $width}]
+        if {$index < 4} {
+            set y1 [flow::snap_up [expr {$spine_low + $spine_gap}] $row $core_y1]
+            set step $block_height
+        } else {
+            set y1 [flow::snap_down [expr {$spine_high - $spine_gap - $block_height}] $row $core_y1]
+            set step [expr {-$block_height}]
+        }
+        # Blocks of one row that would overlap stack away from the lanes
+        foreach box $taken {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y1 + $block_height > $by1} {
+                set y1 [expr {$y1 + $step}]
+            }
+        }
+        set y2 [expr {$y1 + $block_height}]
+        set place spine
+    } else {
+        set x1 $east_x
+        set x2 $east_x2
+        set y1 [lindex $edges $k]
+        set y2 [lindex $edges [expr {$k + 1}]]
+        set place "east column"
+    }
+    lappend taken [list $x1 $y1 $x2 $y2]
+    odb::dbBox_create $region [flow::dbu $x1] [flow::dbu $y1] [flow::dbu $x2] [flow::dbu $y2]
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $members {
+        $group addInst $cell
+    }
+    utl::info FLW 934 [format "L2 retiming %d in the %s at %.2f %.2f to %.2f %.2f um, %d cells, run of %.1f um from x %.1f" \
+        $index $place $x1 $y1 $x2 $y2 [llength $members] $run $lane_x]
 }
 
 # West edge, within the spine: clocks and resets at its middle, where the
 # clock trunk starts, AHB-Lite below and scan above
-set spine_low [expr {$south_y + $lane_height}]
-set spine_high $north_y
 set middle [expr {($spine_low + $spine_high) / 2.0}]
 flow::place_edge_pins {core_clk fab_clk core_rst_n fab_rst_n scan_en test_mode} \
     west M4 [expr {$middle - 3.0}] [expr {$middle + 3.0}]

@@ -50,7 +50,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name engine -voltage_domains CORE
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps every 2.7 um: at 5.4 um the spine's rails and lower straps took
+# 7.6 mV of the cells' drop, and at 2.7 um 3.9 mV (runs/r12)
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # VDD and VSS alternate every 3.125 um on M8 and M9, a pitch that divides the
