@@ -227,14 +227,16 @@ top-route: top-grt
 	@grep -E "ANT-000[12]" $(ENGINE_LOGS)/5_2_route.log | tail -2
 
 # Until the lane is routed it has no layout, and its cell stays empty in the GDS.
-# The top's own step before the final report (final_pre.tcl, which sources the
-# common one) goes on the command line, so that only this stage depends on it.
+# The top's own steps in this stage, the ECO after the fill step (eco.tcl) and
+# the step before the final report (final_pre.tcl, which sources the common
+# one), go on the command line, so that only this stage depends on them.
 .PHONY: top-final
 top-final: top-route
 	$(call stage,store_engine,final,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc \
-	  $(ENGINE_SETTINGS) flow/common/final.tcl $(addprefix flow/store_engine/,final_pre.tcl final_report.tcl clock_tree.tcl reports.tcl) \
-	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
-	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl && $(ENGINE_MAKE) do-gds, \
+	  $(ENGINE_SETTINGS) flow/common/final.tcl $(addprefix flow/store_engine/,final_pre.tcl final_report.tcl clock_tree.tcl reports.tcl \
+	  eco.tcl eco_extract.tcl regions.tcl) $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
+	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl \
+	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/eco.tcl && $(ENGINE_MAKE) do-gds, \
 	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
 	@cat $(ENGINE_REPORTS)/final.rpt
 

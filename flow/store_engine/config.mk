@@ -73,7 +73,10 @@ export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/global_route.tcl
 # (runs/r11) it ends in about 30 minutes at four threads (runs/r12).
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# Final
+# Final, with the ECO on the routed database (eco.tcl, named on the final
+# stage's command line). Its hold margin is smaller than the flow's, since it
+# times extracted wires.
+export ECO_HOLD_MARGIN        = 5
 export PRE_FINAL_REPORT_TCL   = $(FLOW_LIB)/final.tcl
 export POST_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/final_report.tcl
 LANE_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)

@@ -1,1 +1,96 @@
-# ECO stage on the final database: no change is pending
+# ECO on the routed database, before the final report: slew and hold repair
+# on extracted parasitics, the new and resized cells legalised with every
+# other cell locked, and only their nets routed again. The result replaces
+# the copy of 5_route.odb that the fill step wrote as 6_1_fill.odb.
+
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(DESIGN_FLOW_DIR)/regions.tcl
+source $::env(DESIGN_FLOW_DIR)/reports.tcl
+
+set block [flow::block]
+set report $::env(REPORTS_DIR)/eco.rpt
+file delete $report
+
+# Parasitics
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_route_eco.spef
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+        $::env(DESIGN_FLOW_DIR)/eco_extract.tcl >& $::env(LOG_DIR)/6_1_eco_extract.log} message]} {
+    flow::fail "extraction for the ECO failed: $message"
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# Constraints as the clock tree stage repaired them
+flow::read_built_constraints
+set_case_analysis 0 [get_ports test_mode]
+set_false_path -from [get_ports {core_rst_n fab_rst_n}] -to [all_outputs]
+set_propagated_clock [all_clocks]
+flow::stage_summary $report "routed, before the ECO"
+
+# Cells as they stand, to find what repair adds or resizes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# Repair
+repair_design
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+utl::info FLW 970 "ECO: [llength $changed] cells added or resized"
+
+# Legalise the changed cells alone
+if {[llength $changed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    flow::join_regions
+    flow::move_off_lanes
+    detailed_placement {*}$::env(LEGALISE_ARGS)
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Routing of the nets that touch a changed cell
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental
+if {[llength $changed]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+        {*}[expr {[info exists ::env(OR_SEED)] ? "-or_seed $::env(OR_SEED)" : ""}]
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 971 "ECO: $rerouted net wires removed and routed again, $violations violations"
+    if {$violations > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
+        flow::fail "the ECO's detailed routing ended with $violations violations"
+    }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+flow::stage_summary $report "after the ECO, on the parasitics from before it"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

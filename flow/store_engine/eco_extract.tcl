@@ -1,0 +1,8 @@
+# Parasitics of the routed database for the ECO, in a session of its own:
+# extraction drops the router's patches from the database in memory, so the
+# session that repairs and writes the database must not extract.
+
+read_db $::env(RESULTS_DIR)/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
