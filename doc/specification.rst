@@ -109,11 +109,11 @@ front end owns the operation table and therefore also the completion port.
      - spine
    * - L2 retiming
      - Registers each lane's write bus once more before the engine port.
-     - east column
+     - spine or east column, at the middle of the lane's run
    * - credit and ack registers
-     - Register ``l2x<i>_credit`` and ``l2x<i>_ack_*`` at the east edge
-       before they travel west to the lane and the tracker.
-     - east column
+     - Register ``l2x<i>_credit`` and ``l2x<i>_ack_*`` on their way west to
+       the lane and the tracker, in the same block as the write registers.
+     - with the L2 retiming
    * - AHB-Lite block
      - ``LANE_ENABLE``, ``ERROR_STATUS``, ``CONFIG_STATUS`` and
        ``PARAMETERS`` on ``fab_clk``.
@@ -165,7 +165,8 @@ Latency
 ~~~~~~~
 
 The SM response port goes straight to the lane, and the write leaves the
-engine from the retiming register in the east column. Without contention (a
+engine from the lane's retiming register, which sits at the middle of the
+lane's run to the east edge. Without contention (a
 credit free and no collision in the staging bank) the path has seven
 registers.
 
@@ -204,7 +205,7 @@ registers.
    * - 7
      - retiming register (``l2x<i>_wr_*``)
      - L2 retiming
-     - top, east column
+     - top, spine or east column
 
 The requirement is at most eight cycles. The eighth cycle belongs to the SM's
 scoreboard, which counts on it, so no stage may be added to the path. The
@@ -656,15 +657,20 @@ add 10 x 16.72 x 42 = 7,022 um2. At 52% utilisation (cells and macros over the
 core area) the lane needs 10,822 / 0.52 = 20,800 um2. With the required aspect
 of 1:1.5 that is 118 x 177 um, long side east-west, for 20,886 um2 and 51.8%.
 
-The routed lane of run 6 measures 177.89 x 118.96 um at the die and 176.80 x
-117.72 um (1.502:1) at the core, with 51.5% of the core placed and 53.9%
-after the clock tree and repair. The flow sizes the core at 49.3% of the
-synthesised area, because the scan swap adds flop area after sizing. The
-engine die that follows is 790.55 x 374.92 um. The lane's die area of about
-21,200 um2 is a goal in the lane's sign-off configuration.
+A core sized at synthesis came out too small. Scan, the clock tree and hold
+repair grew the cells from 3,776 um2 at synthesis to 4,284 um2 on the routed
+lane of run 10, which put that core at 54.3%. Most of the growth is hold
+buffers: after the tree, repair put 4,378 of them on the lane, 2,759 of them
+on scan paths, where one flop's output meets the next flop's scan input with
+no logic between. The core is therefore sized from the routed lane. Its
+4,284 um2 of cells and 7,022 um2 of macros at 52% need 21,742 um2, which at
+1:1.5 is 180.6 x 120.4 um. Rounded up to whole sites and rows, the core is
+180.63 x 120.42 um and the die 181.71 x 121.50 um (22,078 um2, against the
+limit of 22,200 um2). The engine die that follows is 805.84 x 380 um
+(306,219 um2, against 307,000 um2).
 
 The description below is in the south row's orientation, with the SM edge at
-y = 0 and the spine edge at y = 118. Lanes in the north row are the same
+y = 0 and the spine edge at y = 121.5. Lanes in the north row are the same
 layout mirrored about the x axis.
 
 .. list-table:: Lane bands, south to north
@@ -790,16 +796,17 @@ on the spine.
      - the L2 buses, derived below
    * - east column
      - 40
-     - retiming, credit and ack registers and the fan-out of the L2 pins
+     - the near lanes' retiming, credit and ack registers and the fan-out of
+       the L2 pins
    * - west column
      - 15
      - AHB-Lite block, crossings, clock and reset entry, scan ports
    * - width
-     - 787
-     - 15 + 4 x 177 + 3 x 8 + 40
+     - 805.84
+     - 15 + 4 x 181.71 + 3 x 8 + 40
    * - height
-     - 373
-     - 6 + 118 + 125 + 118 + 6
+     - 380
+     - 6 + 121.5 + 125 + 121.5 + 6
 
 Each lane's L2 link has 358 nets (347 for the write bus, 1 for the credit and
 10 for the ack), so 8 x 358 = 2,864 nets cross the spine's east end. They run
@@ -809,21 +816,31 @@ after the clock trunk, the supply vias and the repeaters, each um of spine
 gives 36.5 x 0.75 x 0.85 = 23.2 tracks, and the buses need 2,864 / 23.2 =
 123 um. We take 125 um, which the first global route of the top will confirm.
 
-The east column registers the write buses and spreads the 2,864 pins over
-the whole 373 um east edge. About two thirds of the pins lie north or south
+The east column spreads the 2,864 pins over the whole 380 um east edge. About two thirds of the pins lie north or south
 of the spine, so some 950 nets turn north and as many south inside the column.
 Its 40 um give 1,458 vertical tracks on M5 and M7, about 1,090 at the
 router's 75%. The pins go on M4, where one pin on every other track gives
-3,885 places for the 2,864 pins. The retiming, credit and ack registers, about
-2,860 flops with their port buffers, fill little of the column's 14,900 um2.
+3,885 places for the 2,864 pins.
+
+Each lane's retiming block (write registers, credit and ack registers, and
+the valid gate with its reset synchroniser) sits at the middle of the lane's
+run: from the centre of the lane's L2 pins east along the spine to the east
+edge, then north or south to the lane's pins there. The lane's side of that
+run has 620 ps and the port's side 572 ps at the write bus, and 600 ps and
+572 ps at the credit, so halving the run leaves each cycle about the same
+share. For lanes 0, 1, 4 and 5 and for lanes 2 and 6 the middle lies in the
+spine, and the block is held in a box of about 12 um by 40 um on the lane's
+side of the spine. For lanes 3 and 7 it lies in the east column, where the
+block keeps the stretch of the column beside its own pins. The block adds no
+register to the path, so the latency stays at seven cycles.
 The west column (15 x 373 = 5,600 um2) holds the ``fab_clk`` logic, the
 core side of the crossings, the top's reset synchronisers and the 126 pins of
 the west edge. The AHB-Lite block and the crossings are a few hundred flops, so
 the column is sized by its pins and the clock entry rather than by area.
 
 Relative to the engine's south-west corner, the south row's lanes start at
-y = 6 and the north row's at y = 249. Lane ``i`` of a row starts at
-x = 15 + 185 x (i mod 4).
+y = 6 and the north row's at y = 252.5. Lane ``i`` of a row starts at
+x = 15 + 189.71 x (i mod 4).
 
 Pins
 ~~~~
@@ -877,9 +894,11 @@ Power grid and IR drop
 ----------------------
 
 The static drop may be 2.5% of the supply on each rail. Because a lane's drop
-adds to the drop of the top's grid above it, the budget is split into 0.8%
-inside the lane and 1.7% at the top, and each level is judged against its own
-share. Every macro is taken to draw 2.5 mW, which is 25 mW per lane and
+adds to the drop of the top's grid above it, the budget is split into 0.6%
+inside the lane and 1.9% at the top, and each level is judged against its own
+share. The split follows the lane's measured 0.37%. The top's grid is designed
+to 1.8% or less on both rails, so that neither rail rests on the last tenth
+of its share. Every macro is taken to draw 2.5 mW, which is 25 mW per lane and
 200 mW for the engine. The logic's power comes from the activity of the
 testbench's workload run.
 
@@ -892,9 +911,15 @@ are as dense as the deck allows: 1.8 um wide every 3.125 um, VDD and VSS in
 turn. That pitch divides the bumps' 50 um, so each bump lands on a strap of
 its own net. A lane draws about 95 mA, and with a 1.6 um strap of each net
 every 25 um the run from a lane to its bumps alone dropped about 21 mV on
-VDD, against the top's 11.9 mV. The top's drop is judged with the supply fed only at the
-bumps, VDD and VSS each on a 50 um grid, and not with all straps fed, which
-would hide most of the drop.
+VDD, against the top's 13.3 mV (1.9% of 0.7 V). The spine's own cells hang
+on the M1 and M2 rails, strapped by M5 every 2.7 um and M6 every 5.4 um.
+At 5.4 um on M5 their rails and lower straps took 7.6 mV of drop.
+
+The top's drop is judged with the supply fed only at the bumps, and not with
+all straps fed, which would hide most of the drop. VDD and VSS each have a
+bump every 50 um in both directions, 16 um square. Both rails use the same
+rows, and the VSS columns sit 25 um east of the VDD columns, so that each
+rail gets the same number of bumps and lanes see the same feed on both.
 
 Clocking
 --------
@@ -907,12 +932,12 @@ the top's own registers. The lane clock pins sit at the middle of each lane's
 spine edge, at x = 103.5, 288.5, 473.5 and 658.5. The tree splits east and west
 to x = 196 and 566, then again to the lane pins, then runs 62.5 um north or
 south to the pins, so each lane's branch is 185 + 92.5 + 62.5 = 340 um.
-Branches of the same kind go to the east column, the tracker and the crossings'
+Branches of the same kind go to each lane's retiming block, the tracker and the crossings'
 core side in the west column, which is fed from the centre and not from the
 trunk on its way in.
 
-The engine's port registers are the lanes' SM-side registers and the east
-column's registers. They must arrive within 30 ps of their mean at the slow
+The engine's port registers are the lanes' SM-side registers and the
+retiming blocks' registers. They must arrive within 30 ps of their mean at the slow
 and at the fast corner. A lane's registers see the arrival at its clock pin
 plus the lane's own insertion delay, which is taken at each corner from the
 lane's timing view. The branches to the top's registers are made longer by
@@ -1035,12 +1060,12 @@ its cycle, and at 470 + 40 = 510 ps the lane still has 412 ps for a path that
 ends at the response input register.
 
 On the spine side the outputs go from the lane's output register to the top's
-retiming register in the east column, or to the tracker or the crossing.
-The longest of these wires, from lane 0 to the east column, is about 760 um of
-buffered wire. The top is given 620 ps for that wire and the retiming
+retiming register, or to the tracker or the crossing. The retiming register
+sits at the middle of the lane's run to the east edge, so the longest of these
+wires, from lane 0, is about 380 um of buffered wire. The top is given 620 ps for that wire and the retiming
 register's setup, and the lane keeps 952 - 620 - 30 = 302 ps for its clock to
-output and its output buffer. The inputs come the other way from the east-edge
-registers, the tracker's completion register and the crossing's core-side
+output and its output buffer. The inputs come the other way from the retiming
+block's credit register, the tracker's completion register and the crossing's core-side
 register. The top is given 600 ps for its clock to output and the wire back,
 and the lane keeps 952 - 600 - 30 = 322 ps for its input buffer and the setup
 of the register at its pin.
@@ -1066,7 +1091,7 @@ Estimated critical paths
      - about 420 ps
      - sign-off timing (an estimate, typical-only view)
    * - lane output register to retiming register
-     - 620 to 720 ps
+     - about 400 ps at the middle of the longest run
      - flat timing of both levels
 
 Each is held against 922 ps, the period less the setup uncertainty.
@@ -1115,7 +1140,7 @@ will.
      - no overflow in 125 um
      - first global route of the top
    * - static IR drop per rail
-     - 0.8% lane, 1.7% top
+     - 0.6% lane, 1.9% top
      - sign-off power grid check
    * - M6 bands, pin sides, layers, orientation, chains
      - as above
