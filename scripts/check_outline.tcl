@@ -83,12 +83,28 @@ foreach kind {cell macro tap filler} {
 if {$design eq "store_lane"} {
     # Standard cells and macros over the core. Taps, fillers and decaps are
     # physical only and left out.
+    # The 52% holds for the routed lane. Before routing, the tree and hold
+    # repair are still to come, which added 2.8 points on run 10's lane, so
+    # a placed lane may sit up to 4 points lower.
     set used [expr {[dict get $area cell] + [dict get $area macro]}]
     set utilisation [expr {100.0 * $used / ($core_width * $core_height)}]
-    verdict utilisation [expr {abs($utilisation - 52.0) <= 2.0}] [format \
-        "%.1f%%: %d cells %.0f um2 and %d macros %.0f um2 over a core of %.0f um2 (52 +/- 2); left out %d taps %.0f um2, %d fillers and decaps %.0f um2" \
+    set text [format \
+        "%.1f%%: %d cells %.0f um2 and %d macros %.0f um2 over a core of %.0f um2; left out %d taps %.0f um2, %d fillers and decaps %.0f um2" \
         $utilisation [dict get $count cell] [dict get $area cell] [dict get $count macro] [dict get $area macro] \
         [expr {$core_width * $core_height}] [dict get $count tap] [dict get $area tap] [dict get $count filler] [dict get $area filler]]
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        verdict utilisation [expr {abs($utilisation - 52.0) <= 2.0}] "routed, 52 +/- 2: $text"
+    } else {
+        verdict utilisation [expr {$utilisation >= 48.0 && $utilisation <= 54.0}] \
+            "placed, 48 to 54 before the tree and repair: $text"
+    }
 
     set aspect [expr {$core_width / $core_height}]
     verdict core_aspect [expr {abs($aspect - 1.5) <= 0.02}] [format \

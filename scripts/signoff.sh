@@ -90,6 +90,8 @@ build lane_flow 240 make lane-views || finish
         openroad -no_init -no_splash -exit -threads "$side" scripts/clock_report.tcl
     check lane_outline 15 env OUTLINE_DB=$lane/6_final.odb \
         openroad -no_init -no_splash -exit -threads "$side" scripts/check_outline.tcl
+    check lane_floorplan 15 env CHECK_DB=$lane/6_final.odb \
+        openroad -no_init -no_splash -exit -threads "$side" scripts/check_floorplan.tcl
     check lane_slvt 15 python3 scripts/slvt_share.py $lane/6_final.odb --name store_lane
 ) &
 lane_side=$!
@@ -107,6 +109,8 @@ check top_clocks 30 env CLOCK_DB=$top/6_final.odb CLOCK_SPEF=$top/6_final.spef C
     openroad -no_init -no_splash -exit -threads $cores scripts/clock_report.tcl
 check top_outline 15 env OUTLINE_DB=$top/6_final.odb \
     openroad -no_init -no_splash -exit -threads $cores scripts/check_outline.tcl
+check top_floorplan 15 env CHECK_DB=$top/6_final.odb \
+    openroad -no_init -no_splash -exit -threads $cores scripts/check_floorplan.tcl
 check top_slvt 15 python3 scripts/slvt_share.py $top/6_final.odb --name store_engine
 
 # Both levels flat, and the RTL's reset behaviour
