@@ -1,0 +1,524 @@
+Integrating the store engine
+============================
+
+The store engine is delivered as one hard macro, ``store_engine``, which the
+chip places once in each processing cluster. Inside it, eight copies of the
+lane partition ``store_lane`` sit in two rows of four around a spine that
+holds the completion trackers, the L2 retiming registers, the AHB-Lite block
+and the clock and reset entry. Lane *i* serves SM *i* on the engine's north or
+south edge and writes to L2 crossbar port *i* on its east edge. Ports,
+handshakes and registers are defined in *Interfaces of the store engine*,
+and the floorplan and clocking are derived in *Store engine specification*.
+
+The outline below is the resized one: the lane's core grows to 180.63 x
+120.42 um so that the routed lane sits at 52% utilisation, and the engine
+follows from it. Where a figure can only come from a run on that outline, the
+figure of the last run on the previous outline is given, with that run named.
+
+Outline and orientation
+-----------------------
+
+The engine's die is 805.84 x 380.00 um, with its origin at the south-west
+corner. The lane's die is 181.71 x 121.50 um, a 180.63 x 120.42 um core
+inside a margin of 0.54 um.
+
+.. list-table:: Engine outline
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - size (um)
+     - direction
+   * - west column
+     - 15
+     - width
+   * - four lanes
+     - 4 x 181.71
+     - width
+   * - three lane channels
+     - 3 x 8
+     - width
+   * - east column
+     - 40
+     - width
+   * - **die width**
+     - **805.84**
+     -
+   * - south and north margins
+     - 2 x 6
+     - height
+   * - two lane rows
+     - 2 x 121.50
+     - height
+   * - spine
+     - 125
+     - height
+   * - **die height**
+     - **380.00**
+     -
+
+.. list-table:: Lane placement inside the engine
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - instances, west to east
+     - x of each lane (um)
+     - y (um)
+     - orientation
+   * - ``u_lane0`` to ``u_lane3``
+     - 15.00, 204.71, 394.42, 584.13
+     - 6.00
+     - R0
+   * - ``u_lane4`` to ``u_lane7``
+     - 15.00, 204.71, 394.42, 584.13
+     - 252.50
+     - MX
+
+The floorplan moves each lane by less than one routing track so that its pins
+land on the top's tracks. The spine runs from y = 127.5 to 252.5 um and the
+east column from x = 765.84 um to the east edge. The lane channels hold no
+standard cells.
+
+The engine may be placed R0, MX, MY or R180, but never turned by 90 degrees.
+M6 is a horizontal layer, and the bands that carry the cluster buses across
+the engine (below) are rows of M6 tracks. In R0 the SM ports face north and
+south, the L2 ports face east toward the crossbar, and the AHB-Lite, clock and
+test ports face west.
+
+Pins
+----
+
+All signal pins are on the die edge, one free track between neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 8 38
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - placement
+   * - ``sm0_*`` to ``sm3_*``
+     - 4 x 427
+     - south
+     - M5
+     - across from the lane pin that each one feeds, within that lane's
+       width
+   * - ``sm4_*`` to ``sm7_*``
+     - 4 x 427
+     - north
+     - M5
+     - as for the south row
+   * - ``l2x<i>_*``
+     - 8 x 358
+     - east
+     - M4
+     - spread over the whole edge outside the bands, lane by lane from the
+       south: 3, 2, 1, 0, 4, 5, 6, 7
+   * - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``,
+       ``scan_en``, ``test_mode``
+     - 6
+     - west
+     - M4
+     - y = 187.0 to 193.0 um, the middle of the spine
+   * - ``ahb_*``
+     - 82
+     - west
+     - M4
+     - y = 129.5 to 185.0 um
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - 38
+     - west
+     - M4
+     - y = 195.0 to 250.5 um
+   * - ``VDD``, ``VSS``
+     -
+     - top face
+     - M9
+     - bumps, see `Supply`_
+
+The SM pins of a lane go through one port buffer and about 6 um of wire to the
+lane's own pins, so the chip should bring each SM's bus to the stretch of edge
+in front of its lane. The L2 pins are ordered so that lanes 0 and 4, whose
+buses run furthest along the spine, sit next to the spine.
+
+Cluster-bus bands
+-----------------
+
+A third of the lanes' M6 tracks is kept free for cluster buses that cross the
+engine. The free tracks form horizontal bands that line up across each lane
+row and run through the channels and both columns from the west edge to the
+east edge. Each lane has 12 bands of 53 tracks (3.392 um) on a 9.6 um period,
+centred on the lane, which is 636 of its 1,898 M6 tracks (33.5%). The north
+row is mirrored, so its bands lie at the mirrored heights.
+
+.. list-table:: Band positions on the engine, y in um
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - band
+     - south row
+     - north row
+   * - 1
+     - 12.208 to 15.600
+     - 258.800 to 262.192
+   * - 2
+     - 21.808 to 25.200
+     - 268.400 to 271.792
+   * - 3
+     - 31.408 to 34.800
+     - 278.000 to 281.392
+   * - 4
+     - 41.008 to 44.400
+     - 287.600 to 290.992
+   * - 5
+     - 50.608 to 54.000
+     - 297.200 to 300.592
+   * - 6
+     - 60.208 to 63.600
+     - 306.800 to 310.192
+   * - 7
+     - 69.808 to 73.200
+     - 316.400 to 319.792
+   * - 8
+     - 79.408 to 82.800
+     - 326.000 to 329.392
+   * - 9
+     - 89.008 to 92.400
+     - 335.600 to 338.992
+   * - 10
+     - 98.608 to 102.000
+     - 345.200 to 348.592
+   * - 11
+     - 108.208 to 111.600
+     - 354.800 to 358.192
+   * - 12
+     - 117.808 to 121.200
+     - 364.400 to 367.792
+
+These positions come from the flow's band rule applied to the 121.50 um lane
+at the lane origins above, so a lane row's bands move with it by less than a
+track. Inside a band the engine has no M6 wire, pin, strap or via landing on
+M6. The engine's LEF obstructs every layer that it uses over the whole die,
+except M6 inside the bands, which stays open from the west edge to the east
+edge. The chip routes the cluster buses there on M6 only, and places no via
+to M6 inside a band over the engine.
+
+``make handoff`` checks the abstract of each level against its routed
+database with ``scripts/check_abstract.tcl``, and ``make
+top-final-floorplan`` runs the project's floorplan check on the routed top as
+CI does on the placed lane.
+
+Supply
+------
+
+The engine has one supply, ``VDD`` and ``VSS``, and its drop is figured on
+0.7 V. It is fed only through bumps on M9, which the LEF gives as pins of
+``VDD`` and ``VSS``. Each net has a 16 x 16 um bump every 50 um in both
+directions. Both nets use the same rows, on the 380 um die at y = 15 +
+50\ *k* um (*k* = 0 to 7), and the ``VSS`` columns sit 25 um east of the
+``VDD`` columns, so that both rails get the same number of bumps. The
+floorplan stage logs the columns of each net (``FLW-0950``). The chip must
+land a bump of the same net on every one of these pins. The engine's
+drop is judged with every bump held at the supply, so the bumps, the package
+and the chip's own grid come on top of the engine's share.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+   :widths: 14 86
+
+   * - layer
+     - straps
+   * - M9, M8
+     - 1.8 um wide, ``VDD`` and ``VSS`` in turn every 3.125 um, M9 vertical
+       and M8 horizontal, over the whole die
+   * - M7
+     - 0.544 um wide in pairs every 10.8 um, landing on the lanes' M6 supply
+       pins through V6 vias
+   * - M6, M5
+     - the spine's and columns' own straps, M6 every 5.4 um with none in a
+       band, M5 every 2.7 um
+   * - M1, M2
+     - standard-cell rails
+
+The static drop may be 2.5% of the supply on each rail, shared between the
+lane (0.6%) and the top (1.9%, 13.3 mV), because their drops add.
+
+.. figure-from: r10
+
+.. list-table:: Current per rail in the testbench's workload run (runs/r10), at 0.7 V
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - power (mW)
+     - per copy (mA)
+     - engine (mA)
+   * - each lane (eight)
+     - 66.49
+     - 95
+     - 760
+   * - the top's own cells
+     - 40.6
+     -
+     - 58
+   * - **engine**
+     - **572.49**
+     -
+     - **818**
+
+The same current enters at ``VDD`` and leaves at ``VSS``. Sign-off counts
+each staging macro at 2.5 mW, as the specification's limits set it, so the
+macros' share (200 mW of the engine's) is an estimate.
+
+Clocks
+------
+
+``core_clk`` (1.05 GHz, 952 ps) and ``fab_clk`` (250 MHz, asynchronous to it)
+both enter on the west edge at the spine's centre line. A buffered trunk
+carries ``core_clk`` east to the middle of the centre channel of the south
+row (x = 390.42, y = 190.0 um on the resized die), and branches of matched
+length go from there to each lane's clock pin, each lane's L2 retiming block,
+the trackers and the core side of the crossings. ``fab_clk`` clocks only the AHB-Lite block
+and the fabric side of the crossings in the west column.
+
+Each copy's Liberty view holds the insertion delay from ``core_clk`` to the
+registers at its corner, as the clock-tree-path arcs of the clock pin. The
+top's own flow balances its tree against the lanes from the same arcs of the
+lane's views, and the chip can balance its tree against the engine in the same
+way.
+
+.. figure-from: r10
+
+The routed top of runs/r09 is the last run that recorded the engine's
+arrivals. runs/r10 rebuilt the top and did not record them. In runs/r09 the
+engine's port registers were clocked 900.7 ps after ``core_clk`` at SS and
+587.4 ps at FF on average, and the lanes' clock pins 576.1 to 611.2 ps (SS) and
+382.7 to 412.6 ps (FF) after it. A lane adds its own tree of about 288 ps
+from its clock pin to its registers (runs/r07, the lane that runs/r10
+rebuilt).
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-stage
+synchronisers in each domain that they clear. The chip may release them in
+either order, and each may be reset alone. Both clocks must run during a
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - reset
+     - minimum assertion
+     - also resets
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles and 4 ``fab_clk`` cycles, whichever is longer
+       (61 ns at the functional clocks)
+     - the SMs' shared-memory ports and the L2 ports' credit and ack logic,
+       which the chip must reset with the same signal
+   * - ``fab_rst_n``
+     - 4 ``fab_clk`` cycles (16 ns)
+     - nothing outside the engine
+
+After ``core_rst_n`` rises at the engine port, an SM may offer its first
+command beat in the first cycle. ``sm<i>_cmd_ready`` stays low until the
+configuration has crossed from the fabric side, about 20 ns later. The L2
+port may send its first credit pulse no earlier than 8 ``core_clk`` cycles
+after the rise, because a pulse that comes earlier can be lost in the
+synchronisers and credit registers that are still in reset.
+
+After ``fab_rst_n`` rises the configuration crosses again in the same way, and
+traffic already accepted continues. What each reset alone does at every port
+is listed in *Interfaces of the store engine*, section Resets.
+
+Port budgets
+------------
+
+Budgets are external delays, counted from the mean clock arrival at the
+engine's port registers. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and
+each output loaded with 5 fF. The minimum delay is 0 on every port. The
+setup uncertainty is 30 ps on ``core_clk`` and 120 ps on ``fab_clk``, and the
+hold uncertainty 8 ps on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - ports
+     - clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+     - direction
+   * - ``sm<i>_cmd_valid``, ``_first``, ``_last``, ``_data``,
+       ``sm<i>_req_ready``
+     - core
+     - 430
+     - 430
+     - in
+   * - ``sm<i>_cmd_ready``, ``sm<i>_req_valid``, ``sm<i>_req_addr``
+     - core
+     - 430
+     - 430
+     - out
+   * - ``sm<i>_rsp_*``
+     - core
+     - 470
+     - 470
+     - in
+   * - ``sm<i>_bar_*``
+     - core
+     - 470
+     - 470
+     - out
+   * - ``l2x<i>_wr_*``
+     - core
+     - 380
+     - 380
+     - out
+   * - ``l2x<i>_credit``, ``l2x<i>_ack_*``
+     - core
+     - 380
+     - 380
+     - in
+   * - ``ahb_*``
+     - fabric
+     - 1,600
+     - 1,600
+     - in and out
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - core
+     - 100
+     - 3,000
+     - in, out
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - fabric
+     - 100
+     - 3,000
+     - in, out
+
+In ``func`` the clocks run at 952 ps and 4 ns, and in ``shift`` both at 10 ns.
+The resets are bounded from their ports by one ``core_clk`` period, without
+clock latency, in each mode. The constraints of both modes are one committed
+file, ``constraints/store_engine.sdc``, which picks the mode from
+``SIGNOFF_MODE`` and sources the sign-off command's ``sdc.tcl`` for the mean
+clock arrival.
+
+Scan and test
+-------------
+
+The engine has full mux-D scan with 19 chains, each on one clock. While
+``scan_en`` is low the chains carry nothing and every ``scan_out`` is held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - clock
+     - registers
+   * - 2\ *i*, 2\ *i*\ +1
+     - ``core_clk``
+     - lane *i*
+   * - 16, 17
+     - ``core_clk``
+     - the top's core registers
+   * - 18
+     - ``fab_clk``
+     - the AHB-Lite block and the fabric side of the crossings
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - mode
+     - held
+     - clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``core_clk`` 952 ps, ``fab_clk`` 4 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both at 10 ns
+
+``test_mode`` bypasses every reset synchroniser, so that in test the reset
+ports drive the logic directly. It must be low in functional operation. The
+scan flops (``SDFH``) have only an inverted output, so each flop inverts.
+The hand-off's ``store_engine_scan_chains.tsv`` gives each chain's order and
+the inversion of each flop, and its last row the inversion seen at
+``scan_out``. The reset synchronisers'
+flops keep their asynchronous reset and are on no chain, and no chain ends on
+a synchroniser's first stage.
+
+Hand-off files
+--------------
+
+``make handoff`` writes both levels under ``build/handoff/<design>/`` from
+the routed databases that the flow has left in ``build/``. It runs no flow
+stage, and it stops with a message when a routed database, its GDS merge log
+or any output is missing, or when the merge left a cell other than the
+staging macro without layout. Every timing view is written in an openroad
+session of its own with one corner loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``<design>.gds``
+     - the flow's final GDS (``6_final.gds``)
+   * - ``<design>.lef``
+     - abstract with the M6 bands open
+   * - ``<design>_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing views at SS, FF and TT, with the clock ports undriven,
+       ``scan_en`` free and ``test_mode`` at 0. The engine's are timed on
+       the lane's views of the same hand-off.
+   * - ``<design>.v``
+     - the final netlist, without physical-only cells
+   * - ``<design>_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - the final extraction
+   * - ``<design>_func.sdc``, ``<design>_shift.sdc``
+     - the committed constraints that the sign-off configuration lists for
+       the mode, after a line that sets ``SIGNOFF_MODE``
+   * - ``<design>_scan_chains.tsv``
+     - chain order and inversion
+
+The kit's extraction rules hold a single process model, and the flow reads its
+one extraction at every corner, so the three SPEF files are the same
+extraction. The sign-off command extracts its own parasitics from the layout.
+
+What was not checked
+--------------------
+
+* The first lane routed on the resized outline passes the floorplan check,
+  with its 12 bands holding 636 of 1,898 M6 tracks, and its abstract leaves
+  the bands open. No top had been built on it at the time of writing, so the
+  band positions on the engine, the pin stretches, the lane origins and the
+  clock centre above follow from the flow's scripts, which the first routed
+  run of the resized top will confirm. The engine's hand-off files have not
+  been written yet.
+* The insertion delays and the current per rail come from runs on the
+  previous outline, as marked.
+* The kit has no layout for ``fakeram_256x64``. Its cell in the GDS, placed
+  80 times, is empty, so the chip's layout must take it from the memory
+  release.
+* Anything that rests on the macro's timing (218 ps clock to output, a
+  typical-only view derated by 10%) is an estimate until a characterised view
+  exists.
+* The sign-off command judges neither a level's Liberty against its layout
+  nor whether the two levels' budgets match. The flat timing of both levels
+  (``scripts/flat_timing.sh``) covers that.
+* The bump count and columns on the resized die have not been read.
+
+.. figure-from: r10
+
+The engine is not signed off. On the previous outline, runs/r10 left setup at
+-105.0 ps (SS) and hold at -31.9 ps (FF) on the paths between the lanes and
+the east column and trackers, 1,514 pins over the slew limit, port-register
+skew of 81.4 ps, a static drop of 6.56% on ``VDD`` and 6.70% on ``VSS``, and
+two M6 shorts at lane 7. The flat timing of both levels missed by 107.7 ps
+(setup, SS) and 38.4 ps (hold, FF) on paths between them. ``signoff/pending``
+holds each miss with its figure.
