@@ -173,7 +173,7 @@ top-gpl-stage: top-floorplan
 .PHONY: top-place
 top-place: top-gpl-stage
 	$(call stage,store_engine,place,$(ENGINE_RESULTS)/3_3_place_gp.odb $(ENGINE_RESULTS)/2_floorplan.sdc \
-	  $(ENGINE_SETTINGS) flow/common/resize.tcl, \
+	  $(ENGINE_SETTINGS) flow/common/resize.tcl flow/store_engine/resize_post.tcl flow/store_engine/regions.tcl, \
 	  $(ENGINE_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc, \
 	  $(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc)
 	$(call stage,store_engine,report,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc \
@@ -233,10 +233,11 @@ top-route: top-grt
 .PHONY: top-final
 top-final: top-route
 	$(call stage,store_engine,final,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc \
-	  $(ENGINE_SETTINGS) flow/common/final.tcl $(addprefix flow/store_engine/,final_pre.tcl final_report.tcl clock_tree.tcl reports.tcl \
-	  eco.tcl eco_extract.tcl regions.tcl) $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/common/final.tcl flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl \
+	  $(addprefix flow/store_engine/,final_pre.tcl final_report.tcl clock_tree.tcl reports.tcl eco_level.tcl regions.tcl) \
+	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
 	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl \
-	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/eco.tcl && $(ENGINE_MAKE) do-gds, \
+	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl && $(ENGINE_MAKE) do-gds, \
 	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
 	@cat $(ENGINE_REPORTS)/final.rpt
 
@@ -271,8 +272,8 @@ lane-route: lane-grt
 .PHONY: lane-final
 lane-final: lane-route
 	$(call stage,store_lane,final,$(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc \
-	  $(LANE_SETTINGS) flow/common/final.tcl, \
-	  $(LANE_MAKE) do-finish && $(LANE_MAKE) do-gds, \
+	  $(LANE_SETTINGS) $(LANE_TCL) flow/common/final.tcl flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl, \
+	  $(LANE_MAKE) do-finish POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl && $(LANE_MAKE) do-gds, \
 	  $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v)
 
 # Sign-off

@@ -43,7 +43,7 @@ export BUMP_SIZE          = 16
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/place_post.tcl
-export POST_RESIZE_TCL        = $(FLOW_LIB)/resize.tcl
+export POST_RESIZE_TCL        = $(DESIGN_FLOW_DIR)/resize_post.tcl
 # Repair drops some buffers over the lanes; the nearest free row can be half a
 # lane away, beyond the legaliser's default reach.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 70}
@@ -73,8 +73,8 @@ export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/global_route.tcl
 # (runs/r11) it ends in about 30 minutes at four threads (runs/r12).
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# Final, with the ECO on the routed database (eco.tcl, named on the final
-# stage's command line). Its hold margin is smaller than the flow's, since it
+# Final, with the ECO on the routed database (flow/common/eco.tcl with
+# eco_level.tcl, named on the final stage's command line). Its hold margin is smaller than the flow's, since it
 # times extracted wires.
 export ECO_HOLD_MARGIN        = 5
 export PRE_FINAL_REPORT_TCL   = $(FLOW_LIB)/final.tcl

@@ -50,5 +50,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # Routing: M1 to M6, the bands on M6 kept by their obstructions
 export MIN_CLK_ROUTING_LAYER  = M4
 
-# Final
+# Final, with the ECO on the routed database (flow/common/eco.tcl, named on
+# the final stage's command line). Routing moved the clock arrivals enough to
+# leave a scan input 12 ps short of hold at FF (runs/r13), which the tree
+# stage's repair had met on its estimate.
+export ECO_HOLD_MARGIN        = 5
 export PRE_FINAL_REPORT_TCL   = $(FLOW_LIB)/final.tcl

@@ -1,20 +1,34 @@
 # ECO on the routed database, before the final report: slew and hold repair
 # on extracted parasitics, the new and resized cells legalised with every
 # other cell locked, and only their nets routed again. The result replaces
-# the copy of 5_route.odb that the fill step wrote as 6_1_fill.odb.
+# the copy of 5_route.odb that the fill step wrote as 6_1_fill.odb. A level
+# adds its own constraints and legalisation steps in eco_level.tcl.
 
 source $::env(FLOW_LIB)/setup.tcl
-source $::env(DESIGN_FLOW_DIR)/regions.tcl
-source $::env(DESIGN_FLOW_DIR)/reports.tcl
+set level_hooks $::env(DESIGN_FLOW_DIR)/eco_level.tcl
+if {[file exists $level_hooks]} {
+    source $level_hooks
+}
 
 set block [flow::block]
 set report $::env(REPORTS_DIR)/eco.rpt
 file delete $report
 
+proc flow::eco_summary {file title} {
+    utl::teeFileAppendBegin $file
+    utl::report "$title"
+    foreach corner {slow fast} {
+        utl::report [format "  %-6s setup WNS %8.1f ps, TNS %10.1f ps; hold WNS %8.1f ps, TNS %10.1f ps" $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    }
+    utl::teeFileEnd
+}
+
 # Parasitics
 set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_route_eco.spef
 if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-        $::env(DESIGN_FLOW_DIR)/eco_extract.tcl >& $::env(LOG_DIR)/6_1_eco_extract.log} message]} {
+        $::env(FLOW_LIB)/eco_extract.tcl >& $::env(LOG_DIR)/6_1_eco_extract.log} message]} {
     flow::fail "extraction for the ECO failed: $message"
 }
 foreach corner {slow fast} {
@@ -23,10 +37,11 @@ foreach corner {slow fast} {
 
 # Constraints as the clock tree stage repaired them
 flow::read_built_constraints
-set_case_analysis 0 [get_ports test_mode]
-set_false_path -from [get_ports {core_rst_n fab_rst_n}] -to [all_outputs]
+if {[info commands flow::eco_constraints] ne ""} {
+    flow::eco_constraints
+}
 set_propagated_clock [all_clocks]
-flow::stage_summary $report "routed, before the ECO"
+flow::eco_summary $report "routed, before the ECO"
 
 # Cells as they stand, to find what repair adds or resizes
 set before [dict create]
@@ -58,9 +73,10 @@ if {[llength $changed]} {
             lappend locked $inst
         }
     }
-    flow::join_regions
-    flow::move_off_lanes
-    detailed_placement {*}$::env(LEGALISE_ARGS)
+    if {[info commands flow::eco_before_legalise] ne ""} {
+        flow::eco_before_legalise
+    }
+    detailed_placement {*}[expr {[info exists ::env(LEGALISE_ARGS)] ? $::env(LEGALISE_ARGS) : ""}]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -81,8 +97,7 @@ foreach inst $changed {
 }
 global_route -end_incremental
 if {[llength $changed]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-        {*}[expr {[info exists ::env(OR_SEED)] ? "-or_seed $::env(OR_SEED)" : ""}]
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     utl::info FLW 971 "ECO: $rerouted net wires removed and routed again, $violations violations"
     if {$violations > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
@@ -92,5 +107,5 @@ if {[llength $changed]} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-flow::stage_summary $report "after the ECO, on the parasitics from before it"
+flow::eco_summary $report "after the ECO, new nets without parasitics"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

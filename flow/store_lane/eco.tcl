@@ -1,1 +1,0 @@
-# ECO stage on the final database: no change is pending
