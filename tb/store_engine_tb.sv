@@ -319,12 +319,123 @@ module store_engine_tb;
       .hrdata   (ahb_hrdata)
   );
 
+  // A lane of its own beside the engine. Inside the engine a lane's outputs
+  // toward the spine meet the top's registers, which hide some of what the
+  // lane does in reset, so its reset rules are checked on this one.
+  logic         bare_cmd_valid = 0;
+  logic         bare_cmd_ready;
+  logic         bare_cmd_first = 0;
+  logic         bare_cmd_last = 0;
+  logic [127:0] bare_cmd_data = '0;
+  logic         bare_req_valid;
+  logic [17:0]  bare_req_addr;
+  logic         bare_rsp_valid = 0;
+  logic [255:0] bare_rsp_data = '0;
+  logic         bare_bar_valid;
+  logic [15:0]  bare_bar_id;
+  logic         bare_bar_error;
+  logic         bare_wr_valid;
+  logic [48:0]  bare_wr_addr;
+  logic [255:0] bare_wr_data;
+  logic [31:0]  bare_wr_strb;
+  logic [8:0]   bare_wr_tag;
+  logic         bare_credit = 0;
+  logic         bare_total_valid;
+  logic [2:0]   bare_total_slot;
+  logic [19:0]  bare_total_bytes;
+  logic         bare_descriptor_error;
+  logic         bare_framing_error;
+  logic [1:0]   bare_scan_out;
+
+  store_lane u_bare_lane (
+      .core_clk        (core_clk),
+      .core_rst_n      (core_rst_n),
+      .scan_en         (scan_en),
+      .test_mode       (test_mode),
+      .scan_in         (2'b00),
+      .scan_out        (bare_scan_out),
+      .sm_cmd_valid    (bare_cmd_valid),
+      .sm_cmd_ready    (bare_cmd_ready),
+      .sm_cmd_first    (bare_cmd_first),
+      .sm_cmd_last     (bare_cmd_last),
+      .sm_cmd_data     (bare_cmd_data),
+      .sm_req_valid    (bare_req_valid),
+      .sm_req_ready    (1'b1),
+      .sm_req_addr     (bare_req_addr),
+      .sm_rsp_valid    (bare_rsp_valid),
+      .sm_rsp_data     (bare_rsp_data),
+      .sm_bar_valid    (bare_bar_valid),
+      .sm_bar_id       (bare_bar_id),
+      .sm_bar_error    (bare_bar_error),
+      .l2_wr_valid     (bare_wr_valid),
+      .l2_wr_addr      (bare_wr_addr),
+      .l2_wr_data      (bare_wr_data),
+      .l2_wr_strb      (bare_wr_strb),
+      .l2_wr_tag       (bare_wr_tag),
+      .l2_credit       (bare_credit),
+      .trk_total_valid (bare_total_valid),
+      .trk_total_slot  (bare_total_slot),
+      .trk_total_bytes (bare_total_bytes),
+      .trk_cpl_valid   (1'b0),
+      .trk_cpl_slot    (3'd0),
+      .cfg_valid       (1'b1),
+      .cfg_enable      (1'b1),
+      .err_descriptor  (bare_descriptor_error),
+      .err_framing     (bare_framing_error)
+  );
+
+  // Its SM, shared memory and L2 credits, which only a directed case uses
+  beat_item bare_beats[$];
+  longint   bare_responses_due[$];
+  int       bare_credits;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bare_beats.delete();
+      bare_responses_due.delete();
+      bare_credits = 0;
+      bare_cmd_valid <= 0;
+      bare_rsp_valid <= 0;
+      bare_credit <= 0;
+    end else begin
+      // Beats back to back while the lane is ready
+      if (bare_cmd_valid && bare_cmd_ready)
+        void'(bare_beats.pop_front());
+      bare_cmd_valid <= bare_beats.size() > 0;
+      if (bare_beats.size() > 0) begin
+        bare_cmd_first <= bare_beats[0].first;
+        bare_cmd_last <= bare_beats[0].last;
+        bare_cmd_data <= bare_beats[0].data;
+      end
+
+      // Every read answered three cycles after it is taken
+      if (bare_req_valid)
+        bare_responses_due.push_back(core_cycle + 3);
+      if (bare_responses_due.size() > 0 && bare_responses_due[0] <= core_cycle + 1) begin
+        void'(bare_responses_due.pop_front());
+        bare_rsp_valid <= 1;
+        bare_rsp_data <= {8{32'(core_cycle)}};
+      end else begin
+        bare_rsp_valid <= 0;
+      end
+
+      bare_credit <= bare_credits > 0;
+      if (bare_credits > 0)
+        bare_credits--;
+    end
+  end
+
   // Port rules that hold in every run
   function automatic void check_core_quiet(string when);
     for (int i = 0; i < LANES; i++)
       if (cmd_ready[i] || req_valid[i] || bar_valid[i] || wr_valid[i])
         fail($sformatf("lane %0d %s: cmd_ready %0d req_valid %0d bar_valid %0d wr_valid %0d",
                        i, when, cmd_ready[i], req_valid[i], bar_valid[i], wr_valid[i]));
+    if (bare_cmd_ready || bare_req_valid || bare_bar_valid || bare_wr_valid || bare_total_valid ||
+        bare_descriptor_error || bare_framing_error)
+      fail($sformatf("bare lane %s: cmd_ready %0d req_valid %0d bar_valid %0d l2_wr_valid %0d trk_total_valid %0d err_descriptor %0d err_framing %0d",
+                     when, bare_cmd_ready, bare_req_valid, bare_bar_valid, bare_wr_valid, bare_total_valid,
+                     bare_descriptor_error, bare_framing_error));
   endfunction
 
   int fab_reset_core_edges;
@@ -1036,6 +1147,9 @@ module store_engine_tb;
     reset_while_high("wr_valid", -1);
     wait_idle("after a reset with writes issuing", 3000);
 
+    // The lane's own write valid, which the retiming register hides
+    reset_while_bare_write();
+
     for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < LANES; i++)
         for (int n = 0; n < 3; n++)
@@ -1086,6 +1200,42 @@ module store_engine_tb;
         finish_run();
       end
     end
+    assert_resets(1, 0, core_reset_cycles, 0);
+    release_resets();
+  endtask
+
+  // A one-sector command into the bare lane, and a core reset between edges
+  // once its l2_wr_valid is high
+  task automatic reset_while_bare_write();
+    tile t;
+    int waited;
+    t = new;
+    t.global_base = {$urandom, $urandom} & 49'h1_ffff_ffff_ffe0;
+    t.barrier_id = 16'hbeef;
+    t.box[0] = 32;
+    t.size[0] = 32;
+    for (int k = 0; k < 6; k++) begin
+      beat_item item;
+      item = new;
+      item.first = k == 0;
+      item.last = k == 5;
+      item.data = t.beat(k);
+      bare_beats.push_back(item);
+    end
+    bare_credits = 1;
+
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.3);
+      if (++waited > 300) begin
+        fail("bare lane issued no write");
+        finish_run();
+      end
+    end while (!bare_wr_valid);
+    if (bare_wr_addr != t.global_base || bare_wr_strb != 32'hffff_ffff || bare_wr_tag[5:0] != 6'd32)
+      fail($sformatf("bare lane wrote %h with strobe %h and tag %h, expected %h, all bytes, count 32",
+                     bare_wr_addr, bare_wr_strb, bare_wr_tag, t.global_base));
     assert_resets(1, 0, core_reset_cycles, 0);
     release_resets();
   endtask
@@ -1476,6 +1626,7 @@ module store_engine_tb;
     case_full_table();
     case_one_beat_then_header();
     case_second_ack_first();
+    case_queue_backlog();
     case_reset_in_flight();
   endtask
 
@@ -1673,6 +1824,22 @@ module store_engine_tb;
     wait_idle("second write acked first", 2000);
     for (int i = 0; i < LANES; i++)
       check_pulses("second write acked first", i, 1);
+  endtask
+
+  // A command, a one-beat command and a header right behind them, into an
+  // idle lane. The first is handed to the walker only once its start address
+  // is summed, a few cycles after its last beat, so the third operation waits
+  // in the last position of the walker's queue.
+  task automatic case_queue_backlog();
+    count_pulses();
+    for (int i = 0; i < LANES; i++) begin
+      send_tile(i, small_tile(i, 2), 0, 0);
+      send_beat(i, 1, 1, small_tile(i, 1).beat(0), 0);
+      send_tile(i, small_tile(i, 2), 0, 0);
+    end
+    wait_idle("three operations queued for the walker", 2000);
+    for (int i = 0; i < LANES; i++)
+      check_pulses("three operations queued for the walker", i, 3);
   endtask
 
   // A core reset with writes, credits and acks in flight, the first credit

@@ -1,0 +1,174 @@
+Test plan
+=========
+
+The store engine is verified by one self-checking testbench,
+``store_engine_tb``, which drives all eight lanes of ``store_engine`` at the
+engine's ports. Each lane has its own SM agent, shared-memory agent and L2
+port agent, and one AHB-Lite master drives the register block on
+``fab_clk``. The bench predicts every shared-memory read, every L2 write and
+every barrier completion from the reference model
+(``model/store_engine_ref.sv``) and compares them as they happen. The lane
+partition has no bench of its own. Its sign-off runs the same bench with the
+lane standing as ``dut.u_lane0``, so the lane is tested where it is placed.
+
+Beside the engine the bench holds one more ``store_lane``, ``u_bare_lane``,
+on the same clock and reset. Inside the engine the lane's outputs toward the
+spine end at the top's registers, which hide part of what the lane does in a
+reset (the retiming register in the east column, for example, clears its own
+valid). The bare lane lets the bench see the lane's own ports, and the
+bench gives it traffic only in the directed case described below.
+
+Runs
+----
+
+Every run starts both resets, waits for the configuration to land and reads
+``PARAMETERS`` for ``TRACKED_OPS``. Each run ends only when every lane is idle
+and ``ERROR_STATUS`` agrees with the errors that the run provoked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - Sustained streaming on all eight lanes in every swizzle mode, with the
+       staging buffer wrapped at least twice. The rate must be at least 0.99
+       sectors per lane and cycle, and the run prints it as a figure and
+       gives the activity for power.
+   * - ``latency``
+     - Single sectors at shared-memory latencies from 1 to 28 cycles. Every
+       write must leave the engine exactly 7 cycles after its response.
+       Streaming latency is printed and not judged.
+   * - ``credit``
+     - Twelve credits returned 4 cycles after each write sustain full rate,
+       also after a core reset in mid-traffic with stale credit pulses in the
+       reset. Lanes starved at 1 to 3 credits, a grant of 255 used before any
+       returns, 255 credits banked before the command arrives, and R1 (writes
+       outstanding at a core reset, then a grant of 4).
+   * - ``core_reset``
+     - A core reset alone in mid-traffic with stale responses, credits and
+       acks presented during it, and commands offered in the first cycle
+       after it. A reset after each of 0 to 6 beats of a command, responses
+       with no read outstanding, minimum-length resets back to back and
+       together with the fabric reset. Resets between edges while
+       ``sm_cmd_ready``, ``sm_req_valid``, ``l2x<i>_wr_valid`` or
+       ``sm_bar_valid`` is high, and while the bare lane presents a write on
+       ``l2_wr_valid``. Traffic in test mode.
+   * - ``fab_reset``
+     - A fabric reset alone in mid-traffic, with an AHB-Lite read waiting
+       through it. Core, fabric and both resets in each of 45 core cycles
+       after a ``LANE_ENABLE`` write and after an error event, so that every
+       phase of both handshakes is hit, and a cleared error must never
+       return.
+   * - ``framing``
+     - Discarding up to the next ``first``, early and late ``last``, a
+       ``first`` that cuts an open command and one-beat commands, first with
+       a free table and then with a single free entry in each slot.
+   * - ``completion``
+     - Two operations of a lane done in the same cycle leave lowest slot
+       first, in both slot orders (R5). Zero-byte, one-beat and malformed
+       commands into an idle lane, an ack in each cycle around the total, a
+       full table whose waiting header is taken in the cycle after the
+       completion, a one-beat command into the last free entry with a header
+       behind it, and acks out of order. Three operations waiting in the
+       walker's queue at once. A core reset with writes, credits and acks in
+       flight and the first credit 8 cycles after the release.
+   * - ``swizzle``
+     - All four swizzle modes at every row phase, with ``smem_base`` at each
+       row offset (R6).
+   * - ``reuse``
+     - All-ones sectors and then sparse sectors through the same staging
+       slots, so that a macro model that ORs writes fails (R7).
+   * - ``descriptor``
+     - 78 descriptor cases on every lane and in every table slot: each
+       malformed rule (R8), clipping at both edges of each dimension, zero
+       sizes, wrap of the global address, boxes of up to 256 elements and
+       coordinates with their high bits set.
+   * - ``smem_latency``
+     - Shared-memory latency from 1 to 100 cycles. Full rate up to 28 cycles,
+       and about 32 sectors per round trip beyond the cap of 32 outstanding
+       reads (R9). Then a shared memory that stalls its requests.
+   * - ``ahb``
+     - Register reset values, reserved bits, writes to read-only registers,
+       ERROR responses, write-one-to-clear, error reports within 8
+       ``fab_clk`` cycles, back-to-back transfers, ``LANE_ENABLE`` changed in
+       mid-traffic and a ``LANE_ENABLE`` write held through a core reset.
+
+Some rules are checked in every cycle of every run. Every handshake and valid
+output of the engine, and of the bare lane also ``trk_total_valid``,
+``err_descriptor`` and ``err_framing``, must be low while ``core_rst_n`` is
+low and already 50 ps after it falls. ``ahb_hreadyout`` must be low in a
+fabric reset, ``sm<i>_cmd_ready`` low from the fifth core cycle of a fabric
+reset and while the lane is disabled, and ``scan_out`` zero in functional
+mode. A lane may never have more than 32 reads outstanding, issue more writes
+than the credits granted since its last reset, or hold back beats 1 to 5 of a
+started command.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, at each level. Before the cases below were added it
+caught 28 of 30 and 19 of 20 in the lane, and 30 of 30 and 18 of 20 in the
+engine. With them it catches 29 of 30 and 20 of 20 in the lane, and 30 of 30
+and 19 of 20 in the engine. Three of the five survivors are caught by the new
+cases. The other two change nothing that any input sequence can show at the
+ports, and they stay listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - place
+     - change
+     - answer
+   * - ``lane_formatter``, ``l2_wr_valid = valid_q & rst_n``
+     - The reset term is stuck at 1, so the lane's write valid stays high
+       until the next edge after ``core_rst_n`` falls. The retiming register
+       clears its own valid, so ``l2x<i>_wr_valid`` stays correct.
+     - ``core_reset`` resets the bare lane between edges while its
+       ``l2_wr_valid`` is high, and the port rule above fails.
+   * - ``lane_op_table``, walker queue, placing a header
+     - The header is not placed in the last queue position, so the third
+       queued operation is never walked and never completes.
+     - ``completion`` sends a six-beat command, a one-beat command and a
+       third command back to back into an idle lane. The first is handed to
+       the walker only after the multiplier has summed its start address, a
+       few cycles after its last beat, so the third header arrives with two
+       operations still queued.
+   * - ``lane_op_table``, walker queue, shift of the last position
+     - The last position loses its entry at every edge without a take, so
+       the third queued operation is dropped.
+     - the same case in ``completion``
+   * - ``lane_staging``, ``data_enable_a``, the term
+       ``data_read & ~data_read_slot[0]``
+     - Bit 0 of the read slot is stuck at 0, so a read of bank B also
+       enables bank A.
+     - none, see below
+   * - ``lane_staging``, ``data_enable_a``, the same term
+     - The whole term is stuck at 1, so bank A is enabled in every cycle
+       that does not write it.
+     - none, see below
+
+Both staging mutants only add reads of bank A's data macros (D0 to D3) in
+cycles when the staging read goes to bank B or no slot is read. Neither
+changes a write enable, address or write data, so the contents of every macro
+stay as they were. The read register takes D\ *k* or D\ *k*\ +4 by
+``data_bank``, which is bit 0 of the read slot registered in the same cycle as
+the read.
+
+* When the read slot is odd, ``data_bank`` is 1 in the next cycle and the
+  register takes bank B. The extra read of bank A is never selected. This
+  covers the first mutant completely, so no output changes at all.
+* When no slot is read, the word that the read register takes is paired
+  with a low ``read_valid``. It reaches only ``l2_wr_data`` and
+  ``l2x<i>_wr_data``, in cycles where the write valid is low, and the
+  interface gives the write bus no meaning then. In the design as written
+  the register takes the output of an idle macro in those cycles, which the
+  macro model leaves unknown, so there is no value that a check could
+  expect.
+
+Neither mutant can therefore be shown by any input sequence, at
+``TRACKED_OPS`` = 3 or any other value. All they change is the power of the
+extra macro reads.
