@@ -96,8 +96,45 @@ foreach inst $changed {
     }
 }
 global_route -end_incremental
+
+# The router can stop with DRT-1231 on pins of nets that were not touched,
+# whose access the existing wires now block. Those nets lose their wires too
+# and the router runs again.
+proc flow::eco_detailed_route {} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+        set text [utl::redirectStringEnd]
+        puts $text
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {[llength $pins] == 0} {
+            flow::fail "the ECO's detailed routing stopped: $message"
+        }
+        set cleared 0
+        global_route -start_incremental
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [[flow::block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                flow::fail "the ECO's router names a pin of no instance: $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        global_route -end_incremental
+        utl::info FLW 972 "ECO routing, attempt $attempt: [expr {[llength $pins] / 2}] pins without access, $cleared nets cleared"
+    }
+    flow::fail "the ECO's detailed routing still stopped after $attempt attempts"
+}
+
 if {[llength $changed]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    flow::eco_detailed_route
     set violations [detailed_route_num_drvs]
     utl::info FLW 971 "ECO: $rerouted net wires removed and routed again, $violations violations"
     if {$violations > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
