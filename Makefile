@@ -226,18 +226,26 @@ top-route: top-grt
 	@grep -E "Number of violations|violations after" $(ENGINE_LOGS)/5_2_route.log | tail -1
 	@grep -E "ANT-000[12]" $(ENGINE_LOGS)/5_2_route.log | tail -2
 
+# ECO=1 runs an ECO on the routed database in the final stage of either level
+# (flow/common/eco.tcl, after the fill step): hold and slew repair on
+# extracted parasitics and an incremental route. It is not part of the flow
+# yet, since its detailed route reported 235 spacing markers between supply
+# rails and clock wires that the full route had left clean (runs/r13).
+ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
+ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl)
+
 # Until the lane is routed it has no layout, and its cell stays empty in the GDS.
-# The top's own steps in this stage, the ECO after the fill step (eco.tcl) and
-# the step before the final report (final_pre.tcl, which sources the common
-# one), go on the command line, so that only this stage depends on them.
+# The top's own step before the final report (final_pre.tcl, which sources the
+# common one) goes on the command line, so that only this stage depends on it.
 .PHONY: top-final
 top-final: top-route
 	$(call stage,store_engine,final,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc \
-	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/common/final.tcl flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl \
-	  $(addprefix flow/store_engine/,final_pre.tcl final_report.tcl clock_tree.tcl reports.tcl eco_level.tcl regions.tcl) \
+	  $(ENGINE_SETTINGS) flow/common/final.tcl $(ECO_INPUTS) \
+	  $(addprefix flow/store_engine/,final_pre.tcl final_report.tcl clock_tree.tcl reports.tcl) \
+	  $(if $(filter 1,$(ECO)),flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl) \
 	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
 	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl \
-	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl && $(ENGINE_MAKE) do-gds, \
+	    $(ECO_HOOK) && $(ENGINE_MAKE) do-gds, \
 	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
 	@cat $(ENGINE_REPORTS)/final.rpt
 
@@ -272,8 +280,8 @@ lane-route: lane-grt
 .PHONY: lane-final
 lane-final: lane-route
 	$(call stage,store_lane,final,$(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc \
-	  $(LANE_SETTINGS) $(LANE_TCL) flow/common/final.tcl flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl, \
-	  $(LANE_MAKE) do-finish POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl && $(LANE_MAKE) do-gds, \
+	  $(LANE_SETTINGS) flow/common/final.tcl $(ECO_INPUTS), \
+	  $(LANE_MAKE) do-finish $(ECO_HOOK) && $(LANE_MAKE) do-gds, \
 	  $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v)
 
 # Sign-off

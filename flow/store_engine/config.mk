@@ -73,9 +73,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/global_route.tcl
 # (runs/r11) it ends in about 30 minutes at four threads (runs/r12).
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# Final, with the ECO on the routed database (flow/common/eco.tcl with
-# eco_level.tcl, named on the final stage's command line). Its hold margin is smaller than the flow's, since it
-# times extracted wires.
+# Final. ECO_HOLD_MARGIN is the hold margin of the ECO that make's ECO=1
+# adds to this stage; it times extracted wires, so it is smaller than the
+# flow's.
 export ECO_HOLD_MARGIN        = 5
 export PRE_FINAL_REPORT_TCL   = $(FLOW_LIB)/final.tcl
 export POST_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/final_report.tcl
