@@ -4,7 +4,10 @@ Design review
 The table lists the faults that were found in the plan before design work
 began, each with a case that fails under the plan as it then stood. Rows R1 to
 R12 come from the design review of the plan, and rows S1 to S4 from a second
-reading of it, and D1 from the lane's first directed runs. The fix is the one
+reading of it, and D1 from the lane's first directed runs. Rows R13 to R16
+come from a review of the change after the first full pass (retiming
+registers at the middle of each lane's run, the drop budget split 0.6% and
+1.9%, the lane resized to 52% routed). The fix is the one
 now in the specification, and the last column names the testbench run or the
 flow step that shows the case handled.
 
@@ -144,6 +147,51 @@ flow step that shows the case handled.
        columns (centroids at x = 144 and 142 um in run 6) rather than above
        the metadata pair, and the lane routed clean there.
      - runs/r06: the routed lane at 51.5% placed, 53.9% final
+   * - R13
+     - Splitting the drop budget anew does not close VSS. The spread model
+       on the denser M8 and M9 gave 1.92% on VDD and 2.28% on VSS. With the
+       lane at 0.37%, the top may take 2.13% at most, and 0.37 + 2.28 = 2.65%
+       is over 2.5%. VSS had 112 bumps against 128 for VDD, because its rows
+       sat half a pitch off on a 380 um die.
+     - high
+     - Both rails get the same feed: the same bump rows, VSS columns half a
+       pitch east of VDD's (128 bumps each), the same M7 straps and vias.
+       The spine's M5 straps go to every 2.7 um. The top's grid is designed
+       to 1.8% or less on both rails.
+     - runs/r13: bump counts from the flow (FLW-0950, 128 and 128); the
+       drop figures are in the run record
+   * - R14
+     - Sign-off sinks each lane's 66.5 mW at one point and read 6.56% and
+       6.70%. The spread model changed the grid and the current model at
+       once, so neither figure showed whether the grid or the model was
+       short.
+     - high
+     - Every grid change is judged with the sign-off command as well as the
+       spread model (``scripts/grid_drop.py``). The ir row becomes a
+       ``tool:`` row only where the spread model passes by a clear margin and
+       the drop is shown to sit at the command's sink node.
+     - runs/r13 names the figures of both for the grid of this change
+   * - R15
+     - A tree of matched wire lengths leaves the spine's registers early by
+       the lanes' internal insertion delay, and wire-matched delay does not
+       track from SS to FF.
+     - high
+     - Each retiming block has its own clock branch, balanced against the
+       lanes' pins plus their insertion delay from the lane's views, with
+       delay pads of the lane tree's branch type (BUFx8). The blocks sit at
+       the middle of each lane's run, where the lane's and the port's
+       budgets (620 and 572 ps) leave each cycle about the same share.
+     - runs/r13: the balance rounds at the tree stage and
+       ``scripts/clock_report.tcl`` at SS and FF
+   * - R16
+     - A moved retiming block could present a write in reset, if the port's
+       valid came from a synchronously reset flop.
+     - medium
+     - The valid gate and its reset synchroniser are part of the retiming
+       block (``engine_l2_retime``), so they move with it, and the port's
+       valid falls as soon as ``core_rst_n`` falls.
+     - core_reset run (reset in the cycle a write is presented); gate-level
+       simulation of the routed top in the sign-off run
    * - S1
      - After a reset the lane discarded beats up to the next ``last``. An SM
        that restarts cleanly sends a whole command, so the lane threw away
