@@ -136,3 +136,21 @@ have no figure.
      - 0
      - not run
      - die 790.55 x 374.92 um
+   * - r13
+     - lane, core sized from its routed area
+     - GDS; sign-off run in both modes
+     - +37.7
+     - 0
+     - -10.5 (FF, one scan input)
+     - 0
+     - router 0, deck 0
+     - die 22,078, core 21,751, cells 4,264, macros 7,022
+   * - r14
+     - engine on run 13's lane, retiming at the middle of each run
+     - global route (in progress)
+     - -96.8 placed, -22.6 after the tree
+     - -7,467 placed, -172 after the tree
+     - -6.5 (FF) after the tree
+     - see record
+     - not run
+     - die 805.84 x 380 um

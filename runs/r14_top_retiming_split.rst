@@ -1,0 +1,95 @@
+Run 14: the top with each lane's retiming block at the middle of its run
+========================================================================
+
+The first top on run 13's resized lane, from ``make signoff`` in a clean
+clone of commit 361df25 at ``NUM_CORES=10``. Its changes against run 12:
+
+- each lane's L2 retiming block (write registers, credit and ack registers,
+  the valid gate and its reset synchroniser) sits at the middle of the
+  lane's run to the east edge, with a clock branch of its own;
+- routing halos of 0.3 um round every lane, on the layers the lane
+  obstructs, with each edge's pin layer left free;
+- VSS bumps in the VDD rows, 25 um east (128 bumps on each rail, against
+  128 and 112), M5 straps every 2.7 um;
+- delay pads of the lane tree's branch type (BUFx8), clock drivers a size
+  up after the tree, a hold margin of 10 ps;
+- the route stage stops on routing violations;
+- the engine die follows the resized lane: 805.84 x 380 um (306,219 um2).
+
+Floorplan
+---------
+
+The blocks land where the run's halves come out equal::
+
+    [INFO FLW-0934] L2 retiming 0 in the spine at 460.46 131.76 to 495.23 143.91 um, 728 cells, run of 742.8 um from x 106.5
+    [INFO FLW-0934] L2 retiming 1 in the spine at 535.90 131.76 to 570.67 143.91 um, 728 cells, run of 514.2 um from x 296.2
+    [INFO FLW-0934] L2 retiming 2 in the spine at 650.05 131.76 to 684.83 143.91 um, 728 cells, run of 363.1 um from x 485.9
+    [INFO FLW-0934] L2 retiming 3 in the east column at 767.88 0.54 to 805.25 54.81 um, 728 cells, run of 229.0 um from x 675.6
+    [INFO FLW-0937] 360 routing halo strips of 0.3 um round the lanes
+    [INFO FLW-0950] VDD: 128 bumps in 16 columns from x 4.76, rows from y 15.00
+    [INFO FLW-0950] VSS: 128 bumps in 16 columns from x 32.89, rows from y 15.00
+
+Lanes 4 to 7 mirror lanes 0 to 3 on the north side of the spine.
+
+Placement: a port driver 515 um from its pin
+--------------------------------------------
+
+The first attempt placed at -464.3 ps::
+
+    wire6742/Y (BUFx24_ASAP7_75t_L)    1829.0 ps slew, 606.0 ps    l2x5_wr_data[247] (out)
+
+Timing-driven global placement had put a buffer on each long L2 port net,
+and the placement step's port-buffer move took only cells named
+``input``/``output``. One of lane 5's landed at (550, 2.4) um, on the die's
+south edge under lane 2. Neither the clock tree stage's repair nor moving
+repair's cells off the lanes before legalisation (also added in this run)
+mended it: the tree stage ended at -474.3 ps. A lone buffer on a port net
+now goes beside its pin like the port buffers (6,325 moved), and placement
+came out at -96.8 ps (TNS -7.47 ns), the worst from ``u_l2_retime0`` to its
+port through an ``INVx1``.
+
+Clock tree
+----------
+
+::
+
+    [INFO FLW-0944] Lane clock latency from the lane's views: slow 257.2 ps, fast 159.9 ps
+    [INFO FLW-0946] Core clock balance, round 3: branches 907.8 to 929.0 ps at slow against 918.0, +0 delay buffers of 22.7 ps
+    slow   mean   913.5, registers   -9.0 to  +47.8, lanes with their latency   +0.4 to   +2.9
+    fast   mean   577.2, registers   -4.7 to  +35.5, lanes with their latency   +7.1 to   +8.8
+
+Each retiming block's 360 registers arrive within 3 ps of each other and
+within 12 ps of the lanes' registers at both corners. The port registers
+that still spread to +47.8 ps are the trackers' (branch ``spine3``, 873.8
+to 983.8 ps at SS). Their leaf nets span up to 72 x 98 um, and a BUFx24
+still gives 180.9 ps of slew at SS on the estimate, so the driver sizing
+cannot mend them::
+
+    [INFO FLW-0962] Clock drivers, round 3: worst slew 180.9 ps at slow against 45.0, 2 drivers one size up
+    CK 180.9 net40077 wire40078(BUFx24_ASAP7_75t_L) 5 loads, u_tracker3/report_bytes[16] CLK, 72 x 98 um
+
+The tracker trees need clusters of a smaller diameter. After the tree
+(``clock_tree.rpt``)::
+
+    setup WNS at slow                       -22.6 ps
+    setup TNS at slow                      -172.1 ps
+    hold WNS at fast                         -6.5 ps
+    standard cells, no taps or fill         35742
+
+Global route
+------------
+
+Before repair the global route read -137.7 ps (TNS -47.8 ns over 535
+endpoints), the worst at ``l2x4_wr_addr[30]``. ``repair_design`` buffered
+623 nets with slew misses (935 buffers, 664 s at ten threads). During
+``repair_timing`` the worst path became the configuration valid from the
+west column to lane 7 (``u_lane7/cfg_valid``, -121 ps), a run of about
+700 um in one cycle that the retiming change does not touch.
+
+Not reached
+-----------
+
+When this record was written the top was in global routing. Detailed
+routing, the final stage, the sign-off run and flat timing of this version
+have not run, so the drop, the routing halos and the hold after routing are
+not judged.
