@@ -101,7 +101,7 @@ cell area, routed                      4,284 um2         4,264 um2
 setup WNS at SS (sign-off)             +26.0 ps          +37.7 ps
 hold WNS at FF (sign-off)              +0.28 ps          -10.5 ps (1)
 clock-pin slew at TT (own report)      95.5 ps           52.6 ps
-power in the workload run              66.49 mW          66.67 mW
+power in the workload run              66.49 mW          66.45 mW
 router violations                      0                 0
 =====================================  ================  ================
 

@@ -39,7 +39,7 @@ release 1.0 has not been cut.
 | top clock tree | port registers within 30 ps of their mean, clock-pin slew at most 60 ps (TT) | port skew 81.4 ps, slew 162.2 ps before this change | runs/r10 |
 | lane static IR drop | 0.6% | 0.37% (run 7's lane; judged again in run 13) | runs/r07, r13 |
 | lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r13, sign-off |
-| lane power | | 66.67 mW in the workload run, 2.5 mW per SRAM (an estimate: the SRAM has only a typical view) | runs/r13, sign-off |
+| lane power | | 66.45 mW in the workload run, 2.5 mW per SRAM (an estimate: the SRAM has only a typical view) | runs/r13, sign-off |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r13 |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI, `make top-synth` |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
