@@ -245,9 +245,7 @@ and the chip's own grid come on top of the engine's share.
 The static drop may be 2.5% of the supply on each rail, shared between the
 lane (0.6%) and the top (1.9%, 13.3 mV), because their drops add.
 
-.. figure-from: r10
-
-.. list-table:: Current per rail in the testbench's workload run (runs/r10), at 0.7 V
+.. list-table:: Current per rail in the testbench's workload run (runs/r10, previous outline), at 0.7 V
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -289,15 +287,14 @@ top's own flow balances its tree against the lanes from the same arcs of the
 lane's views, and the chip can balance its tree against the engine in the same
 way.
 
-.. figure-from: r10
-
-The routed top of runs/r09 is the last run that recorded the engine's
-arrivals. runs/r10 rebuilt the top and did not record them. In runs/r09 the
-engine's port registers were clocked 900.7 ps after ``core_clk`` at SS and
-587.4 ps at FF on average, and the lanes' clock pins 576.1 to 611.2 ps (SS) and
-382.7 to 412.6 ps (FF) after it. A lane adds its own tree of about 288 ps
-from its clock pin to its registers (runs/r07, the lane that runs/r10
-rebuilt).
+The last routed top that recorded the engine's arrivals is run 9's, on the
+previous outline: the engine's port registers were clocked 900.7 ps after
+``core_clk`` at SS and 587.4 ps at FF on average. On the resized lane the
+top's clock tree stage of run 14 (placement parasitics, not routed) put the
+lanes' clock pins at 656.7 to 659.2 ps (SS) and 424.5 to 426.1 ps (FF) after
+``core_clk``, and the port registers at 913.5 ps (SS) and 577.2 ps (FF) on
+average. A lane adds its own tree from its clock pin to its port registers,
+267.0 ps at SS and 161.8 ps at FF on the routed lane of run 13.
 
 Resets
 ------
@@ -511,14 +508,14 @@ What was not checked
 * The sign-off command judges neither a level's Liberty against its layout
   nor whether the two levels' budgets match. The flat timing of both levels
   (``scripts/flat_timing.sh``) covers that.
-* The bump count and columns on the resized die have not been read.
-
-.. figure-from: r10
+* The drop of the grid on the resized die has not been judged by the
+  sign-off command (128 bumps on each rail, 16 columns each, run 14).
 
 The engine is not signed off. On the previous outline, runs/r10 left setup at
 -105.0 ps (SS) and hold at -31.9 ps (FF) on the paths between the lanes and
 the east column and trackers, 1,514 pins over the slew limit, port-register
 skew of 81.4 ps, a static drop of 6.56% on ``VDD`` and 6.70% on ``VSS``, and
 two M6 shorts at lane 7. The flat timing of both levels missed by 107.7 ps
-(setup, SS) and 38.4 ps (hold, FF) on paths between them. ``signoff/pending``
-holds each miss with its figure.
+(setup, SS) and 38.4 ps (hold, FF) on paths between them. The top of run 14,
+on the resized lane, has not yet been routed in detail or judged.
+``signoff/pending`` holds each miss with its figure.
