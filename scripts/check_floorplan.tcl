@@ -284,8 +284,19 @@ foreach inst [$block getInsts] {
 }
 lassign $core cx0 cy0 cx1 cy1
 set utilization [expr {100.0 * $used / (double($cx1 - $cx0) * ($cy1 - $cy0))}]
-if {$design eq "store_lane"} {
-    verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] [format "%.1f%% of the core (52 +/- 2)" $utilization]
+# The 52% holds once routed. A placed lane has the tree and hold repair still
+# to come (2.8 points on run 10's lane), so it may sit up to 4 points lower.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$design eq "store_lane" && $routed} {
+    verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] [format "%.1f%% of the core, routed (52 +/- 2)" $utilization]
+} elseif {$design eq "store_lane"} {
+    verdict utilization [expr {$utilization >= 48.0 && $utilization <= 54.0}] [format "%.1f%% of the core, placed (48 to 54)" $utilization]
 } else {
     puts [format "note  utilization: %.1f%% of the core" $utilization]
 }
