@@ -147,10 +147,10 @@ have no figure.
      - die 22,078, core 21,751, cells 4,264, macros 7,022
    * - r14
      - engine on run 13's lane, retiming at the middle of each run
-     - global route (in progress)
-     - -96.8 placed, -22.6 after the tree
-     - -7,467 placed, -172 after the tree
-     - -6.5 (FF) after the tree
-     - see record
+     - global route; detailed routing started
+     - -118.0 (-107.8 with scan_en held at 0)
+     - -1,080
+     - +22.1 (SS), -5.7 (FF)
+     - 0
      - not run
      - die 805.84 x 380 um

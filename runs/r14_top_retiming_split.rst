@@ -81,10 +81,36 @@ Global route
 
 Before repair the global route read -137.7 ps (TNS -47.8 ns over 535
 endpoints), the worst at ``l2x4_wr_addr[30]``. ``repair_design`` buffered
-623 nets with slew misses (935 buffers, 664 s at ten threads). During
-``repair_timing`` the worst path became the configuration valid from the
-west column to lane 7 (``u_lane7/cfg_valid``, -121 ps), a run of about
-700 um in one cycle that the retiming change does not touch.
+623 nets with slew misses (935 buffers, 664 s at ten threads), and
+``repair_timing`` left -118.0 ps (``global_route.rpt``)::
+
+    setup WNS at slow                      -118.0 ps
+    setup TNS at slow                     -1079.8 ps
+    hold WNS at fast                         -5.7 ps
+    standard cells, no taps or fill         36860
+
+No layer overflows (14.76% of the resources; M4 23.1%, M6 22.6%). The
+flow's own constraints leave ``scan_en`` free, so they also time shift
+paths at the functional period. With ``scan_en`` and ``test_mode`` held at
+0, as the sign-off command's ``func`` mode holds them, the same database
+reads -107.8 ps at SS (TNS -5.84 ns) and -15.4 ps of hold at FF::
+
+    u_lane3/scan_in[1] (store_lane)      1667.74 1775.52 -107.77 (VIOLATED)
+    u_lane7/cfg_valid (store_lane)       1674.17 1779.92 -105.75 (VIOLATED)
+    u_lane3/cfg_valid (store_lane)       1686.70 1772.45  -85.75 (VIOLATED)
+    u_error_cdc/pending[15]$_SDFF_PN0_/D 1839.36 1924.14  -84.78 (VIOLATED)
+    l2x4_wr_data[110] (output)           1547.83 1599.56  -51.73 (VIOLATED)
+
+The L2 write paths, which missed by 105 ps in run 10, now miss by about
+50 ps. The worst paths are now the ones that the retiming change does not
+touch: the configuration valid from the west column to the far lanes, the
+lanes' error flags to the error crossing in the west column, and the top's
+scan chain into lane 3, each a run of about 700 um in one cycle. The next
+step is to place the core side of the configuration and error crossings at
+the spine's centre, where no lane is more than about 400 um away, and to
+judge it at the global route. Detailed routing was started on this
+database all the same, since it is the only way to judge the routing halos
+and the grid in this session.
 
 Not reached
 -----------
