@@ -158,8 +158,8 @@ flow step that shows the case handled.
        pitch east of VDD's (128 bumps each), the same M7 straps and vias.
        The spine's M5 straps go to every 2.7 um. The top's grid is designed
        to 1.8% or less on both rails.
-     - runs/r13: bump counts from the flow (FLW-0950, 128 and 128); the
-       drop figures are in the run record
+     - runs/r14: 128 bumps on each rail (FLW-0950). The drop of this grid
+       has not yet been judged, by the command or the spread model
    * - R14
      - Sign-off sinks each lane's 66.5 mW at one point and read 6.56% and
        6.70%. The spread model changed the grid and the current model at
@@ -170,7 +170,7 @@ flow step that shows the case handled.
        spread model (``scripts/grid_drop.py``). The ir row becomes a
        ``tool:`` row only where the spread model passes by a clear margin and
        the drop is shown to sit at the command's sink node.
-     - runs/r13 names the figures of both for the grid of this change
+     - open: run 14's grid has not reached a sign-off run
    * - R15
      - A tree of matched wire lengths leaves the spine's registers early by
        the lanes' internal insertion delay, and wire-matched delay does not
@@ -181,8 +181,10 @@ flow step that shows the case handled.
        delay pads of the lane tree's branch type (BUFx8). The blocks sit at
        the middle of each lane's run, where the lane's and the port's
        budgets (620 and 572 ps) leave each cycle about the same share.
-     - runs/r13: the balance rounds at the tree stage and
-       ``scripts/clock_report.tcl`` at SS and FF
+     - runs/r14, tree stage: each retiming block's registers within 3 ps
+       of each other and the lanes with their insertion delay within +0.4
+       to +2.9 ps (SS) and +7.1 to +8.8 ps (FF) of the port registers' mean.
+       The routed tree is not yet judged
    * - R16
      - A moved retiming block could present a write in reset, if the port's
        valid came from a synchronously reset flop.
