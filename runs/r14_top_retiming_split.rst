@@ -108,14 +108,55 @@ lanes' error flags to the error crossing in the west column, and the top's
 scan chain into lane 3, each a run of about 700 um in one cycle. The next
 step is to place the core side of the configuration and error crossings at
 the spine's centre, where no lane is more than about 400 um away, and to
-judge it at the global route. Detailed routing was started on this
-database all the same, since it is the only way to judge the routing halos
-and the grid in this session.
+judge it at the global route. Detailed routing went ahead on this
+database all the same, since it was the only way to judge the routing
+halos and the grid in this session.
+
+Detailed routing and sign-off timing
+------------------------------------
+
+Detailed routing ended clean, so the routing halos keep the top's wires off
+the lane edges (run 10 had ended with two M6 shorts at lane 7)::
+
+    [INFO DRT-0199]   Number of violations = 11757.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    route_check: detailed routing ended with no violations
+
+The final stage and GDS completed (``top_flow PASS``). The full sign-off
+run could not finish before the end of the session, so the command was run
+on the timing checks alone (``--only routing,slack,clocks,electrical``, its
+own ``--out``)::
+
+    fail setup/func/SS: -0.038604 ns, sm5_req_ready to u_lane5/sm_req_ready; 8 of 11578 endpoints miss
+    fail output_setup/func/SS: -0.11801 ns, u_l2_retime0/l2x_wr_data[144]$_DFF_P_/QN to l2x0_wr_data[144]; 489 of 3074 endpoints miss
+    fail hold/func/FF: -0.030539 ns, u_tracker1/ack_hit[1]$_SDFF_PN0_/QN to u_l2_retime0/l2x_wr_data[68]$_DFF_P_/SI; 530 of 11546 endpoints miss
+    fail slew/func/SS: 617 pins over; worst u_l2_retime0/l2x_wr_addr[2]$_DFF_P_/D 1.514 ns (at most 0.32)
+
+=====================================  ================  ================
+top, sign-off at SS / FF               run 10            run 14
+=====================================  ================  ================
+register-to-register setup             -105.0 ps         -38.6 ps (8)
+output setup (retiming to L2 port)     met               -118.0 ps (489)
+hold at FF                             -31.9 ps (96)     -30.5 ps (530)
+slew misses at SS                      1,514 pins        617 pins
+router violations                      2 shorts          0
+=====================================  ================  ================
+
+The lane-to-retiming half of the far lanes' runs now has slack, and the
+retiming-to-port half misses: the port's side is slower per um than the
+lane's, through the turn in the east column and the weak first stage after
+each register (an ``INVx2`` driving 32 fF at 216 ps of slew). The balance
+point should move east of the middle for lanes 0 and 4, by about 120 ps of
+wire. The 530 hold misses at FF are scan links from the trackers into the
+retiming blocks, now that the blocks sit among the trackers in the spine.
+The slew misses are the lane-to-retiming nets, which the repair after
+global routing did not buffer.
 
 Not reached
 -----------
 
-When this record was written the top was in global routing. Detailed
-routing, the final stage, the sign-off run and flat timing of this version
-have not run, so the drop, the routing halos and the hold after routing are
-not judged.
+The sign-off command's other checks (drc, lvs, power, ir, gate-level
+simulation and the rest), flat timing, the scan shift and the top's clock
+report were not run on this database, so the drop and the routed tree are
+not judged by the command.

@@ -18,8 +18,9 @@ unless the run column says otherwise. The lane, resized to 52% of its routed
 area, passes every sign-off check in both modes but one hold path of 10.5 ps
 at a scan input, and passes all of the project's own checks (runs/r13). The
 top, with each lane's L2 retiming block moved to the middle of the lane's run
-and the supply grid finished, was rebuilt on that lane in the same run; how
-far it got is in runs/r14. Open items, with their best figures, are in
+and the supply grid finished, was rebuilt on that lane in the same run and
+routed with no violations; the sign-off command has judged only its timing
+checks so far (runs/r14). Open items, with their best figures, are in
 `signoff/pending`. The hand-off views (`make handoff`), the integration note
 (`doc/integration.rst`) and the rebank note (`doc/rebank_note.rst`) are in;
 release 1.0 has not been cut.
@@ -34,7 +35,7 @@ release 1.0 has not been cut.
 | lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 30 ps of their mean | slew 52.6 ps, port registers 16.9 ps (SS) and 12.6 ps (FF) from the mean | runs/r13, `scripts/clock_report.tcl` |
 | lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.63 x 120.42 um (1.500:1), 51.9% routed, die 22,078 um2 | runs/r13, `scripts/check_outline.tcl` |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r14 |
-| top routed timing | 952 ps at SS | setup -105.0 ps (SS), hold -31.9 ps (FF) before this change; this change's figures in runs/r14 | runs/r10, r14 |
+| top routed timing | 952 ps at SS | setup -38.6 ps between registers and -118.0 ps from the retiming registers to the L2 pins (SS), hold -30.5 ps (FF), 617 slew misses; router 0 violations | runs/r14, sign-off timing checks only |
 | top static IR drop | 1.9% per rail (lane 0.6%) | 6.56% VDD, 6.70% VSS before the grid was finished; this change's figures in runs/r14 | runs/r10, r14 |
 | top clock tree | port registers within 30 ps of their mean, clock-pin slew at most 60 ps (TT) | port skew 81.4 ps, slew 162.2 ps before this change | runs/r10 |
 | lane static IR drop | 0.6% | 0.37% (run 7's lane; judged again in run 13) | runs/r07, r13 |
