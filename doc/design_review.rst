@@ -158,8 +158,9 @@ flow step that shows the case handled.
        pitch east of VDD's (128 bumps each), the same M7 straps and vias.
        The spine's M5 straps go to every 2.7 um. The top's grid is designed
        to 1.8% or less on both rails.
-     - runs/r14: 128 bumps on each rail (FLW-0950). The drop of this grid
-       has not yet been judged, by the command or the spread model
+     - runs/r14: 128 bumps on each rail (FLW-0950); the spread model reads
+       1.05% (VDD) and 0.81% (VSS) with an estimate of the cells' power. The
+       command has not yet judged this grid
    * - R14
      - Sign-off sinks each lane's 66.5 mW at one point and read 6.56% and
        6.70%. The spread model changed the grid and the current model at

@@ -153,10 +153,40 @@ retiming blocks, now that the blocks sit among the trackers in the spine.
 The slew misses are the lane-to-retiming nets, which the repair after
 global routing did not buffer.
 
+The clocks check::
+
+    fail port_skew/func/SS/core_clk: 0.054501 ns (at most 0.0476), u_l2_retime0/l2x_wr_data[19]$_DFF_P_/CLK at 0.9484, mean 0.8939; 356 of 2874 port registers over
+    fail slew/func/TT: 145.1 ps (at most 60), u_tracker3/report_bytes[16]$_DFF_P_/CLK; 146 of 4277 pins over
+
+The slew misses sit on the tracker trees whose leaf nets span up to 100 um,
+as the tree stage had shown on the estimate (180.9 ps at SS). Port skew
+improved from 81.4 to 54.5 ps, but the retiming branches of the far lanes
+arrive about 55 ps after the mean on the routed wires, where the tree stage
+had matched them within 3 ps on the M5 estimate.
+
+Supply, spread model only
+-------------------------
+
+``scripts/grid_drop.py`` on the final database, with each lane at its
+sign-off power of run 13 (66.45 mW) and, for want of a sign-off power run of
+this top, the top's cells at run 10's 40.6 mW shared by cell area (an
+estimate, not the workload's activity)::
+
+    PASS  VDD: 7.33 mV (1.05%) = lanes 6.43 mV + cells 0.90 mV, limit 13.30 mV (1.9%)
+    PASS  VSS: 5.65 mV (0.81%) = lanes 5.22 mV + cells 0.43 mV, limit 13.30 mV (1.9%)
+
+Run 12's grid read 1.92% and 2.28% on the same model, with the cells at
+their measured power. VSS, with as many bumps as VDD now, no longer trails
+it. The cells' part rests on the area-shared estimate and must be read
+again with the workload's power. The command's own ``ir`` check has not run on this grid (R14).
+
 Not reached
 -----------
 
 The sign-off command's other checks (drc, lvs, power, ir, gate-level
-simulation and the rest), flat timing, the scan shift and the top's clock
-report were not run on this database, so the drop and the routed tree are
-not judged by the command.
+simulation and the rest), flat timing, the scan shift and the top's own
+clock report were not run on this database, so the drop is not judged by
+the command. A trial that holds the core side of the configuration and
+error crossings at the spine's centre reached the tree stage (-28.9 ps)
+in a separate build before the session ended; it is not part of this
+commit and decided nothing yet.
