@@ -123,10 +123,18 @@ the lane edges (run 10 had ended with two M6 shorts at lane 7)::
     [INFO DRT-0199]   Number of violations = 0.
     route_check: detailed routing ended with no violations
 
+The sign-off command's routing check, which runs the router's checker
+afresh and traces every wire for opens, shorts and wires outside the die,
+passed all of its items; it failed only on the pending row of run 10's
+shorts, which is now removed::
+
+    FAIL  routing      6 of 7 items passed, 1608 s
+        fail pending/*: nothing fails under the pending row store_engine:routing: remove the row
+
 The final stage and GDS completed (``top_flow PASS``). The full sign-off
 run could not finish before the end of the session, so the command was run
-on the timing checks alone (``--only routing,slack,clocks,electrical``, its
-own ``--out``)::
+on its routing, timing, clock and electrical checks alone (``--only
+routing,slack,clocks,electrical``, its own ``--out``). The timing checks::
 
     fail setup/func/SS: -0.038604 ns, sm5_req_ready to u_lane5/sm_req_ready; 8 of 11578 endpoints miss
     fail output_setup/func/SS: -0.11801 ns, u_l2_retime0/l2x_wr_data[144]$_DFF_P_/QN to l2x0_wr_data[144]; 489 of 3074 endpoints miss

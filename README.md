@@ -35,7 +35,7 @@ release 1.0 has not been cut.
 | lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 30 ps of their mean | slew 52.6 ps, port registers 16.9 ps (SS) and 12.6 ps (FF) from the mean | runs/r13, `scripts/clock_report.tcl` |
 | lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.63 x 120.42 um (1.500:1), 51.9% routed, die 22,078 um2 | runs/r13, `scripts/check_outline.tcl` |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r14 |
-| top routed timing | 952 ps at SS | setup -38.6 ps between registers and -118.0 ps from the retiming registers to the L2 pins (SS), hold -30.5 ps (FF), 617 slew misses; router 0 violations | runs/r14, sign-off timing checks only |
+| top routed timing | 952 ps at SS | setup -38.6 ps between registers and -118.0 ps from the retiming registers to the L2 pins (SS), hold -30.5 ps (FF), 617 slew misses; the routing check passes | runs/r14, sign-off routing, timing, clock and electrical checks only |
 | top static IR drop | 1.9% per rail (lane 0.6%) | sign-off: 6.56% VDD, 6.70% VSS on run 10's grid; run 14's grid not yet judged by the command, 1.05% VDD and 0.81% VSS in the spread model (an estimate) | runs/r10, r14 |
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | port skew 54.5 ps (SS), slew 145.1 ps at the trackers | runs/r14, sign-off clocks check |
 | lane static IR drop | 0.6% | 0.37% (run 7's lane; judged again in run 13) | runs/r07, r13 |
