@@ -145,8 +145,9 @@ flow::place_edge_pins $l2_ports east M4 $die_y1 $die_y2 $bands
 # run to the L2 pins into two cycles of about equal length. The run goes from
 # the lane's L2 pins into the spine, east along it and then north or south in
 # the east column to the lane's pins on the east edge; the registers sit at
-# its middle. For the far lanes that point lies in the spine, for the near
-# ones in the east column, where each lane keeps the stretch beside its pins.
+# its middle, moved east for the difference of the two halves' budgets. For
+# the far lanes that point lies in the spine, for the near ones in the east
+# column, where each lane keeps the stretch beside its pins.
 # The blocks hold their valid gate and its reset synchroniser, so these move
 # with them.
 set east_box [[dict get $lanes 3] getBBox]
@@ -171,6 +172,14 @@ lappend edges [flow::snap_down $core_y2 $row $core_y1]
 # A spine block keeps to about a third of its box, 12 um high, on the lane's
 # side of the spine
 set block_height [flow::snap_up 12.0 $row]
+# The two halves of a run have unequal budgets. The lane's outputs leave its
+# registers at about 440 ps of a 952 ps cycle and have the rest up to the
+# retiming register's setup; the register's outputs have the cycle less the
+# L2 side's 380 ps and the register's own clock-to-output. On run 14's routed
+# top the lane's half of lane 1's run kept 301 ps and the port's half missed
+# by 130 ps, over about equal lengths at some 1.5 ps/um. The blocks therefore
+# sit this far east of the run's middle (um).
+set retime_shift 70.0
 set block_density 0.35
 set spine_gap 4.0
 set taken {}
@@ -209,7 +218,7 @@ for {set k 0} {$k < 8} {incr k} {
     set port_span [flow::pin_span [flow::ports l2x${index}_*]]
     set port_y [expr {([lindex $port_span 0] + [lindex $port_span 1]) / 2.0}]
     set run [expr {($core_x2 - $lane_x) + abs($port_y - $lane_y)}]
-    set middle_x [expr {$lane_x + $run / 2.0}]
+    set middle_x [expr {$lane_x + $run / 2.0 + $retime_shift}]
 
     set name l2_retime$index
     set region [odb::dbRegion_create [flow::block] $name]
@@ -250,6 +259,42 @@ for {set k 0} {$k < 8} {incr k} {
     utl::info FLW 934 [format "L2 retiming %d in the %s at %.2f %.2f to %.2f %.2f um, %d cells, run of %.1f um from x %.1f" \
         $index $place $x1 $y1 $x2 $y2 [llength $members] $run $lane_x]
 }
+
+# Crossings
+# The core side of the configuration and error crossings talks to all eight
+# lanes in one cycle. Left to the placer, both sat by the AHB-Lite block in
+# the west column, about 700 um from lanes 3 and 7 (-106 ps at lane 7's
+# cfg_valid in run 14's global route). They are held at the spine's centre,
+# where no lane pin is more than about 400 um away; the fab side has several
+# nanoseconds to spare for the longer wires to the AHB-Lite block.
+set crossing_members {}
+set crossing_area 0.0
+foreach cell [[flow::block] getInsts] {
+    if {[regexp {^u_(config|error)_cdc/} [$cell getName]]} {
+        lappend crossing_members $cell
+        set master [$cell getMaster]
+        set crossing_area [expr {$crossing_area + [flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+    }
+}
+if {[llength $crossing_members] == 0} {
+    flow::fail "no cells of u_config_cdc or u_error_cdc"
+}
+set west_lane [[dict get $lanes 1] getBBox]
+set east_lane [[dict get $lanes 2] getBBox]
+set centre_x [expr {([flow::um [$west_lane xMax]] + [flow::um [$east_lane xMin]]) / 2.0}]
+set centre_y [expr {($spine_low + $spine_high) / 2.0}]
+set width [flow::snap_up [expr {$crossing_area / $block_density / $block_height}] $site]
+set x1 [flow::snap_down [expr {$centre_x - $width - 10.0}] $site $core_x1]
+set y1 [flow::snap_down [expr {$centre_y + 4.0}] $row $core_y1]
+set region [odb::dbRegion_create [flow::block] crossings]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [flow::dbu $x1] [flow::dbu $y1] [flow::dbu [expr {$x1 + $width}]] [flow::dbu [expr {$y1 + $block_height}]]
+set group [odb::dbGroup_create $region crossings]
+foreach cell $crossing_members {
+    $group addInst $cell
+}
+utl::info FLW 938 [format "Crossings at %.2f %.2f to %.2f %.2f um, %d cells" \
+    $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $block_height}] [llength $crossing_members]]
 
 # West edge, within the spine: clocks and resets at its middle, where the
 # clock trunk starts, AHB-Lite below and scan above
