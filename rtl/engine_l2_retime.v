@@ -13,7 +13,7 @@ module engine_l2_retime (
     output reg          lane_credit,
 
     output wire         l2x_wr_valid,
-    output reg  [48:0]  l2x_wr_addr,
+    output wire [48:0]  l2x_wr_addr,
     output reg  [255:0] l2x_wr_data,
     output reg  [31:0]  l2x_wr_strb,
     output reg  [8:0]   l2x_wr_tag,
@@ -26,6 +26,7 @@ module engine_l2_retime (
 );
 
     reg wr_valid;
+    reg [48:5] wr_addr;
 
     // Write toward the L2 port
     always @(posedge clk) begin
@@ -35,8 +36,10 @@ module engine_l2_retime (
             wr_valid <= lane_wr_valid;
     end
 
+    // A sector's address has bits 4:0 at 0 (the lane ties its own low), so
+    // those bits take no register and no wire along the run.
     always @(posedge clk) begin
-        l2x_wr_addr <= lane_wr_addr;
+        wr_addr     <= lane_wr_addr[48:5];
         l2x_wr_data <= lane_wr_data;
         l2x_wr_strb <= lane_wr_strb;
         l2x_wr_tag  <= lane_wr_tag;
@@ -55,6 +58,8 @@ module engine_l2_retime (
     );
 
     assign l2x_wr_valid = wr_valid & local_rst_n;
+    assign l2x_wr_addr  = {wr_addr, 5'b0};
+    wire unused_addr_bits = &{1'b0, lane_wr_addr[4:0]};
 
     // Credit and ack from the L2 port, dropped in reset
     always @(posedge clk) begin

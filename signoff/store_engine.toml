@@ -98,6 +98,18 @@ names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]",
 reason = "no register has bits above 15, and reserved bits read as zero"
 
 [[allow]]
+what = "constant_output"
+names = ["l2x0_wr_addr[0]", "l2x0_wr_addr[1]", "l2x0_wr_addr[2]", "l2x0_wr_addr[3]", "l2x0_wr_addr[4]",
+         "l2x1_wr_addr[0]", "l2x1_wr_addr[1]", "l2x1_wr_addr[2]", "l2x1_wr_addr[3]", "l2x1_wr_addr[4]",
+         "l2x2_wr_addr[0]", "l2x2_wr_addr[1]", "l2x2_wr_addr[2]", "l2x2_wr_addr[3]", "l2x2_wr_addr[4]",
+         "l2x3_wr_addr[0]", "l2x3_wr_addr[1]", "l2x3_wr_addr[2]", "l2x3_wr_addr[3]", "l2x3_wr_addr[4]",
+         "l2x4_wr_addr[0]", "l2x4_wr_addr[1]", "l2x4_wr_addr[2]", "l2x4_wr_addr[3]", "l2x4_wr_addr[4]",
+         "l2x5_wr_addr[0]", "l2x5_wr_addr[1]", "l2x5_wr_addr[2]", "l2x5_wr_addr[3]", "l2x5_wr_addr[4]",
+         "l2x6_wr_addr[0]", "l2x6_wr_addr[1]", "l2x6_wr_addr[2]", "l2x6_wr_addr[3]", "l2x6_wr_addr[4]",
+         "l2x7_wr_addr[0]", "l2x7_wr_addr[1]", "l2x7_wr_addr[2]", "l2x7_wr_addr[3]", "l2x7_wr_addr[4]"]
+reason = "sector addresses are 32-byte aligned, so bits 4:0 are always zero and take no retiming register"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
          "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
