@@ -20,5 +20,10 @@ foreach {branch net_name} $roots {
 lappend nets [[flow::port_net fab_clk] getName]
 utl::info FLW 945 "Tree builder on [llength $nets] nets"
 
+# The trackers' registers spread over the spine, and their trees' nets ran
+# up to 72 x 98 um with the tool's defaults: 180.9 ps of slew at SS on the
+# estimate under a BUFx24, and 145.1 ps at TT at sign-off (runs/r14). Smaller
+# clusters and a buffer every 60 um keep each net short enough for a BUFx12.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_max_diameter 40 -distance_between_buffers 60 \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $nets]]

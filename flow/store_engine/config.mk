@@ -63,8 +63,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CLOCK_SEGMENT          = 90
 export CLOCK_LANE_LATENCY    =
 # Hold margin for the routes that follow repair: run 10's routed top missed
-# hold by 31.9 ps at FF where placement had met it
-export HOLD_SLACK_MARGIN      = 10
+# hold by 31.9 ps at FF where placement had met it, and run 14's by 30.5 ps
+# where global routing had left -5.7 ps at a margin of 10
+export HOLD_SLACK_MARGIN      = 15
 
 # Routing: M7 is the only layer over the lanes, whose abstract blocks M1 to M6
 export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_FLOW_DIR)/global_route_pre.tcl
@@ -72,6 +73,12 @@ export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/global_route.tcl
 # Repair on the global route's parasitics. With the channels empty of cells
 # (runs/r11) it ends in about 30 minutes at four threads (runs/r12).
 export SKIP_INCREMENTAL_REPAIR = 0
+# Repair aims below the limits: on run 14's routed top 618 pins were over the
+# slew limit where repair after global routing had left none, most of them
+# by up to 25% on the long spine nets, whose extracted coupling exceeds the
+# estimate.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
 
 # Final. ECO_HOLD_MARGIN is the hold margin of the ECO that make's ECO=1
 # adds to this stage; it times extracted wires, so it is smaller than the
