@@ -1,7 +1,8 @@
 # After the clock tree: the SRAMs hang on the register tree, the constraints
 # are read again on the built tree (the flow no longer holds SDC_FILE here, so
-# the path comes as CONSTRAINTS_SDC) with a flow-only hold margin on the scan
-# inputs, weak clock drivers go up a size, then setup and hold repair.
+# the path comes as CONSTRAINTS_SDC) with flow-only margins on the scan inputs
+# and the request ready, weak clock drivers go up a size, then setup and hold
+# repair.
 
 flow::attach_macro_clocks
 flow::read_built_constraints
@@ -12,7 +13,17 @@ flow::read_built_constraints
 # had met it by 15 ps on the global route. The scan inputs have 200 ps of
 # setup budget to spare, so the flow holds them to 30 ps more hold: their
 # earliest arrival is taken 30 ps before the clock.
-set_input_delay {*}[at_mean_arrival core_clk] -min -30 [get_ports scan_in*]
+set reference [at_mean_arrival core_clk]
+set_input_delay {*}$reference -min -30 [get_ports scan_in*]
+
+# The request ready reaches the lane from an engine pin through a port
+# buffer, with 20 ps less budget than the lane's constraints give it. On
+# run 14's routed top, its clock branches trimmed (runs/r15), it missed setup
+# by 27 ps and hold by about 20 ps at the lanes' pins, where the lane alone kept
+# +49 and +19 ps. The flow repairs it for 60 ps less setup and 30 ps more hold
+# than the lane's constraints ask (450 ps and 0 ps).
+set_input_delay {*}$reference -max [expr {450 + 60}] [get_ports sm_req_ready]
+set_input_delay {*}$reference -min -30 [get_ports sm_req_ready]
 set_wire_rc -clock -layer M5
 flow::strengthen_clock_drivers 45
 estimate_parasitics -placement
