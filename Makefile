@@ -241,11 +241,11 @@ ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/
 top-final: top-route
 	$(call stage,store_engine,final,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc \
 	  $(ENGINE_SETTINGS) flow/common/final.tcl flow/common/eco_extract.tcl $(ECO_INPUTS) \
-	  $(addprefix flow/store_engine/,final_pre.tcl final_report.tcl clock_tree.tcl clock_trim.tcl reports.tcl) \
+	  $(addprefix flow/store_engine/,final_pre.tcl fill_post.tcl names.tcl final_report.tcl clock_tree.tcl clock_trim.tcl reports.tcl) \
 	  $(if $(filter 1,$(ECO)),flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl) \
 	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
 	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl \
-	    $(ECO_HOOK) && $(ENGINE_MAKE) do-gds, \
+	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/fill_post.tcl ECO=$(ECO) && $(ENGINE_MAKE) do-gds, \
 	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
 	@cat $(ENGINE_REPORTS)/final.rpt
 

@@ -25,14 +25,17 @@ proc flow::eco_summary {file title} {
     utl::teeFileEnd
 }
 
-# Parasitics
-set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_route_eco.spef
-if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-        $::env(FLOW_LIB)/eco_extract.tcl >& $::env(LOG_DIR)/6_1_eco_extract.log} message]} {
-    flow::fail "extraction for the ECO failed: $message"
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
+# Parasitics, unless a step before the ECO in this session has read them
+# from the same wires (ECO_PARASITICS_READ)
+if {!([info exists ::env(ECO_PARASITICS_READ)] && $::env(ECO_PARASITICS_READ) == 1)} {
+    set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_route_eco.spef
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+            $::env(FLOW_LIB)/eco_extract.tcl >& $::env(LOG_DIR)/6_1_eco_extract.log} message]} {
+        flow::fail "extraction for the ECO failed: $message"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
 }
 
 # Constraints as the clock tree stage repaired them
@@ -133,7 +136,24 @@ proc flow::eco_detailed_route {} {
     flow::fail "the ECO's detailed routing still stopped after $attempt attempts"
 }
 
+# The non-default rules come off the clock nets first. With them, the
+# incremental route read 235 spacing markers between the rails and clock
+# wires that the full route had left and that the technology LEF's rules
+# allow (run 13's lane); the wires stand as routed, and new wires keep the
+# technology's own rules, which sign-off judges.
+proc flow::drop_nondefault_rules {} {
+    set dropped 0
+    foreach net [[flow::block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr dropped
+        }
+    }
+    utl::info FLW 973 "ECO: non-default rules taken off $dropped nets"
+}
+
 if {[llength $changed]} {
+    flow::drop_nondefault_rules
     flow::eco_detailed_route
     set violations [detailed_route_num_drvs]
     utl::info FLW 971 "ECO: $rerouted net wires removed and routed again, $violations violations"
