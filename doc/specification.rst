@@ -109,7 +109,7 @@ front end owns the operation table and therefore also the completion port.
      - spine
    * - L2 retiming
      - Registers each lane's write bus once more before the engine port.
-     - spine or east column, at the middle of the lane's run
+     - spine or east column, 70 um east of the middle of the lane's run
    * - credit and ack registers
      - Register ``l2x<i>_credit`` and ``l2x<i>_ack_*`` on their way west to
        the lane and the tracker, in the same block as the write registers.
@@ -121,7 +121,7 @@ front end owns the operation table and therefore also the completion port.
    * - crossings
      - Four-phase handshakes that carry the configuration to ``core_clk``
        and the error events to ``fab_clk``.
-     - west column
+     - spine, at its centre
    * - reset and clock entry
      - Top synchronisers for ``core_rst_n`` and ``fab_rst_n``, the entry of
        both clocks, and the scan ports.
@@ -165,8 +165,8 @@ Latency
 ~~~~~~~
 
 The SM response port goes straight to the lane, and the write leaves the
-engine from the lane's retiming register, which sits at the middle of the
-lane's run to the east edge. Without contention (a
+engine from the lane's retiming register, which sits a little east of the
+middle of the lane's run to the east edge. Without contention (a
 credit free and no collision in the staging bank) the path has seven
 registers.
 
@@ -800,7 +800,7 @@ on the spine.
        the L2 pins
    * - west column
      - 15
-     - AHB-Lite block, crossings, clock and reset entry, scan ports
+     - AHB-Lite block, clock and reset entry, scan ports
    * - width
      - 805.84
      - 15 + 4 x 181.71 + 3 x 8 + 40
@@ -823,20 +823,30 @@ router's 75%. The pins go on M4, where one pin on every other track gives
 3,885 places for the 2,864 pins.
 
 Each lane's retiming block (write registers, credit and ack registers, and
-the valid gate with its reset synchroniser) sits at the middle of the lane's
-run: from the centre of the lane's L2 pins east along the spine to the east
-edge, then north or south to the lane's pins there. The lane's side of that
-run has 620 ps and the port's side 572 ps at the write bus, and 600 ps and
-572 ps at the credit, so halving the run leaves each cycle about the same
-share. For lanes 0, 1, 4 and 5 and for lanes 2 and 6 the middle lies in the
+the valid gate with its reset synchroniser) sits on the lane's run: from the
+centre of the lane's L2 pins east along the spine to the east edge, then
+north or south to the lane's pins there. The lane's side of that run has
+620 ps and the port's side 572 ps at the write bus, and 600 ps and 572 ps at
+the credit, which would put the block at the middle. The port's side also
+carries the register's own clock to output and a weaker first stage, and on
+run 14's routed top the lane's side of lane 1's run kept 301 ps where the
+port's side missed by 130 ps over about equal lengths. The block therefore
+sits 70 um east of the middle. Bits 4:0 of the write address are always 0,
+so they take no register and no wire along the run; the engine drives them
+low at its pins. For lanes 0, 1, 4 and 5 and for lanes 2 and 6 the middle lies in the
 spine, and the block is held in a box of about 12 um by 40 um on the lane's
 side of the spine. For lanes 3 and 7 it lies in the east column, where the
 block keeps the stretch of the column beside its own pins. The block adds no
 register to the path, so the latency stays at seven cycles.
-The west column (15 x 373 = 5,600 um2) holds the ``fab_clk`` logic, the
-core side of the crossings, the top's reset synchronisers and the 126 pins of
-the west edge. The AHB-Lite block and the crossings are a few hundred flops, so
-the column is sized by its pins and the clock entry rather than by area.
+The west column (15 x 373 = 5,600 um2) holds the AHB-Lite block, the top's
+reset synchronisers and the 126 pins of the west edge. It is sized by its pins
+and the clock entry rather than by area. The configuration and error
+crossings talk to all eight lanes in one ``core_clk`` cycle, so both sit at
+the spine's centre, in a box of about 9 x 12 um west of the centre channel,
+where no lane pin is more than about 400 um away; from the west column,
+lane 7's ``cfg_valid`` missed by 106 ps at run 14's global route. Their
+``fab_clk`` side has several nanoseconds for the longer wires back to the
+AHB-Lite block.
 
 Relative to the engine's south-west corner, the south row's lanes start at
 y = 6 and the north row's at y = 252.5. Lane ``i`` of a row starts at
@@ -948,6 +958,17 @@ the slow corner, the wire part of that delay does not shrink at the fast
 corner as the buffers do, and lane 0's port registers would be about 58 ps
 early against the 30 ps limit. The clock tree report at SS and FF checks the
 result.
+
+The branches are balanced on an estimate of M5 wires, and the router then
+puts each branch on its own mix of M4 to M7: on run 14's routed top the
+branches moved by -52 to +30 ps against the estimate, and the global route's
+own estimate was further off still (10 to 113 ps late). So the final stage
+trims the branches once more on the extracted wires of the routed top. Each
+branch's own buffers (its chain and delay pads) are L cells, and the trim
+swaps some of them, from the branch's head, to the R cell of the same size,
+which has the same footprint and pins, so that no wire changes. On run 14's
+database this took the branches from 863.8 to 943.5 ps at SS to 939.7 to
+958.2 ps.
 
 ``fab_clk`` also enters at the west edge and clocks only the west column.
 
@@ -1061,8 +1082,8 @@ ends at the response input register.
 
 On the spine side the outputs go from the lane's output register to the top's
 retiming register, or to the tracker or the crossing. The retiming register
-sits at the middle of the lane's run to the east edge, so the longest of these
-wires, from lane 0, is about 380 um of buffered wire. The top is given 620 ps for that wire and the retiming
+sits a little east of the middle of the lane's run to the east edge, so the
+longest of these wires, from lane 0, is about 450 um of buffered wire. The top is given 620 ps for that wire and the retiming
 register's setup, and the lane keeps 952 - 620 - 30 = 302 ps for its clock to
 output and its output buffer. The inputs come the other way from the retiming
 block's credit register, the tracker's completion register and the crossing's core-side
@@ -1091,7 +1112,7 @@ Estimated critical paths
      - about 420 ps
      - sign-off timing (an estimate, typical-only view)
    * - lane output register to retiming register
-     - about 400 ps at the middle of the longest run
+     - about 400 ps on the longest run
      - flat timing of both levels
 
 Each is held against 922 ps, the period less the setup uncertainty.
