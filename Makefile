@@ -227,10 +227,12 @@ top-route: top-grt
 	@grep -E "ANT-000[12]" $(ENGINE_LOGS)/5_2_route.log | tail -2
 
 # ECO=1 runs an ECO on the routed database in the final stage of either level
-# (flow/common/eco.tcl, after the fill step): hold and slew repair on
-# extracted parasitics and an incremental route. It is not part of the flow
-# yet, since its detailed route reported 235 spacing markers between supply
-# rails and clock wires that the full route had left clean (runs/r13).
+# (flow/common/eco.tcl, after the fill step; at the top after the clock trim):
+# hold and slew repair on extracted parasitics and an incremental route. It is
+# not part of the flow: on the lane its route reported 235 spacing markers
+# between supply rails and clock wires (runs/r13), and on run 14's trimmed top
+# its incremental route had not ended after 75 minutes at four threads
+# (runs/r15).
 ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
 ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl)
 

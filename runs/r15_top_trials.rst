@@ -102,7 +102,29 @@ routed database, passed at every corner (14 of 16 items)::
         fail slew/func/TT: 145.1 ps (at most 60), u_tracker3/report_bytes[16]$_DFF_P_/CLK; 146 of 4277 pins over
 
 The trim is in the final stage of run 16. Its hold misses need a repair on
-the trimmed tree, which the next section tries.
+the trimmed tree, which the next section tried.
+
+An ECO on the trimmed tree
+--------------------------
+
+``flow/common/eco.tcl`` ran on the trimmed database (``ECO=1`` through the
+top's fill-step hook, ``flow/store_engine/fill_post.tcl``, four threads). A
+second trim on the trimmed database changed nothing (the same 939.7 to
+958.2 ps), and the ECO's own timing on the extraction agreed with the
+sign-off command's to 0.3 ps::
+
+    routed, before the ECO
+      slow   setup WNS    -90.3 ps, TNS    -6265.0 ps; hold WNS    -12.3 ps, TNS      -18.9 ps
+      fast   setup WNS    128.2 ps, TNS        0.0 ps; hold WNS    -18.9 ps, TNS     -715.7 ps
+
+Repair added 550 buffers on 547 nets with slew misses and 607 hold buffers,
+and left hold at -18.6 ps at ``u_lane3/sm_req_ready``, whose setup is short
+too (the request ready's window, above). Legalisation placed all 1,092 new
+and resized cells. The non-default rules came off 136 clock nets before the
+incremental route, which had not ended when the run's 90-minute limit
+stopped it, about 75 minutes into the route at four threads. The ECO
+therefore stays out of the flow, and the trimmed top's hold misses stay open
+until a repair that fits the final stage is found.
 
 The lanes' request ready
 ------------------------
