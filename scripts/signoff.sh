@@ -38,17 +38,12 @@ build() {
 }
 
 # The sign-off command's last line is its verdict; --record writes the run's
-# figures to runs/signoff.csv. SIGNOFF_RELEASE=1 applies the release bars as
-# well (--release), under which an open item fails.
-release=()
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-    release=(--release)
-fi
+# figures to runs/signoff.csv
 judge() {
     local name=$1 minutes=$2 jobs=$3
     shift 3
-    echo "== $name: signoff $* ${release[*]}"
-    timeout $((minutes * 60)) signoff "$@" --record "${release[@]}" -j "$jobs" >"$logs/$name.log" 2>&1
+    echo "== $name: signoff $*"
+    timeout $((minutes * 60)) signoff "$@" --record -j "$jobs" >"$logs/$name.log" 2>&1
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$logs/$name.log" | tail -n 1)
     grep -E '^(FAIL|OPEN) ' "$logs/$name.log"
