@@ -179,13 +179,26 @@ flow step that shows the case handled.
      - high
      - Each retiming block has its own clock branch, balanced against the
        lanes' pins plus their insertion delay from the lane's views, with
-       delay pads of the lane tree's branch type (BUFx8). The blocks sit at
-       the middle of each lane's run, where the lane's and the port's
-       budgets (620 and 572 ps) leave each cycle about the same share.
+       delay pads of the lane tree's branch type (BUFx8). The final stage
+       trims every branch again on the routed top's extracted wires, by
+       swapping its own buffers from L to R cells of the same footprint,
+       since neither the tree stage's nor the global route's wire estimate
+       holds on the routed wires. Each block sits 70 um east of the middle
+       of its lane's run, chosen from the slack measured on both halves of
+       the routed run, the port's half with the east column's turn.
      - runs/r14, tree stage: each retiming block's registers within 3 ps
        of each other and the lanes with their insertion delay within +0.4
-       to +2.9 ps (SS) and +7.1 to +8.8 ps (FF) of the port registers' mean.
-       The routed tree is not yet judged
+       to +2.9 ps (SS) and +7.1 to +8.8 ps (FF) of the port registers'
+       mean; on the routed wires the branches moved by -52 to +30 ps and
+       port skew read 54.5 ps. runs/r15: slack on both halves of each run;
+       the trim on run 14's routed top brought the branches from 863.8 to
+       943.5 ps to 939.7 to 958.2 ps at SS, and the sign-off clocks check
+       then passed port skew at every corner; global route of the moved
+       blocks at -26.7 ps against -118.0 ps. runs/r16: the rebuilt top with
+       both, trimmed from 888.5 to 976.0 ps to 969.8 to 990.8 ps at SS;
+       port skew 60.7 ps at one of 2,834 port registers (a tracker register,
+       whose tree the trim does not reach), output setup -22.9 ps over 18
+       endpoints against -118.0 ps over 489. Open in ``signoff/pending``
    * - R16
      - A moved retiming block could present a write in reset, if the port's
        valid came from a synchronously reset flop.

@@ -278,8 +278,11 @@ both enter on the west edge at the spine's centre line. A buffered trunk
 carries ``core_clk`` east to the middle of the centre channel of the south
 row (x = 390.42, y = 190.0 um on the resized die), and branches of matched
 length go from there to each lane's clock pin, each lane's L2 retiming block,
-the trackers and the core side of the crossings. ``fab_clk`` clocks only the AHB-Lite block
-and the fabric side of the crossings in the west column.
+the trackers and the crossings at the spine's centre. The final stage trims
+each branch on the routed top's extracted wires by swapping its own buffers
+from L to R cells of the same footprint (``flow/store_engine/clock_trim.tcl``).
+``fab_clk`` clocks only the AHB-Lite block in the west column and the fabric
+side of the crossings at the spine's centre.
 
 Each copy's Liberty view holds the insertion delay from ``core_clk`` to the
 registers at its corner, as the clock-tree-path arcs of the clock pin. The
@@ -287,14 +290,12 @@ top's own flow balances its tree against the lanes from the same arcs of the
 lane's views, and the chip can balance its tree against the engine in the same
 way.
 
-The last routed top that recorded the engine's arrivals is run 9's, on the
-previous outline: the engine's port registers were clocked 900.7 ps after
-``core_clk`` at SS and 587.4 ps at FF on average. On the resized lane the
-top's clock tree stage of run 14 (placement parasitics, not routed) put the
-lanes' clock pins at 656.7 to 659.2 ps (SS) and 424.5 to 426.1 ps (FF) after
-``core_clk``, and the port registers at 913.5 ps (SS) and 577.2 ps (FF) on
-average. A lane adds its own tree from its clock pin to its port registers,
-267.0 ps at SS and 161.8 ps at FF on the routed lane of run 13.
+On the routed top of run 16, after the final stage's clock trim, the lanes'
+clock pins sit 712.7 to 726.3 ps after ``core_clk`` at SS and 461.2 to
+491.1 ps at FF, and the top's port registers are clocked 978.8 ps (SS) and
+623.5 ps (FF) after it on average. A lane adds its own tree from its clock
+pin to its registers, 257.1 ps at SS and 160.1 ps at FF in its views (the
+middle of the shortest and longest clock-tree paths).
 
 Resets
 ------
@@ -490,15 +491,14 @@ extraction. The sign-off command extracts its own parasitics from the layout.
 What was not checked
 --------------------
 
-* The first lane routed on the resized outline passes the floorplan check,
-  with its 12 bands holding 636 of 1,898 M6 tracks, and its abstract leaves
-  the bands open. No top had been built on it at the time of writing, so the
-  band positions on the engine, the pin stretches, the lane origins and the
-  clock centre above follow from the flow's scripts, which the first routed
-  run of the resized top will confirm. The engine's hand-off files have not
-  been written yet.
-* The insertion delays and the current per rail come from runs on the
-  previous outline, as marked.
+* The lane passes the floorplan check with its 12 bands holding 636 of
+  1,898 M6 tracks, and the engine's abstract from ``make handoff`` leaves its
+  24 bands open from the west edge to the east edge (``check_abstract.tcl``,
+  4 of 4 checks, on run 14's routed top). Run 16's top was not put through
+  ``make handoff`` before the end of the session.
+* The current per rail comes from the runs marked; the cells' share at the
+  top rests on an area-shared estimate unless the sign-off power check of
+  run 16 gives it.
 * The kit has no layout for ``fakeram_256x64``. Its cell in the GDS, placed
   80 times, is empty, so the chip's layout must take it from the memory
   release.
@@ -508,14 +508,13 @@ What was not checked
 * The sign-off command judges neither a level's Liberty against its layout
   nor whether the two levels' budgets match. The flat timing of both levels
   (``scripts/flat_timing.sh``) covers that.
-* The drop of the grid on the resized die has not been judged by the
-  sign-off command (128 bumps on each rail, 16 columns each, run 14).
+* The sign-off command's drop (3.22% and 3.26%) places each lane's power at
+  one point; the spread model reads 1.44% on ``VDD`` (runs/r16). Neither has
+  been shown to stand for the chip's own analysis.
 
-The engine is not signed off. On the previous outline, runs/r10 left setup at
--105.0 ps (SS) and hold at -31.9 ps (FF) on the paths between the lanes and
-the east column and trackers, 1,514 pins over the slew limit, port-register
-skew of 81.4 ps, a static drop of 6.56% on ``VDD`` and 6.70% on ``VSS``, and
-two M6 shorts at lane 7. The flat timing of both levels missed by 107.7 ps
-(setup, SS) and 38.4 ps (hold, FF) on paths between them. The top of run 14,
-on the resized lane, has not yet been routed in detail or judged.
+The engine is not signed off. Release 1.0 (runs/r16) misses setup by
+22.9 ps (SS) and hold by 16.8 ps (FF), leaves 12 pins over the slew limit,
+one port register 60.7 ps from the mean and the trackers' clock pins at up
+to 287.3 ps of slew (TT), and a static drop of 3.22% on ``VDD`` and 3.26%
+on ``VSS`` as the sign-off command measures it.
 ``signoff/pending`` holds each miss with its figure.

@@ -147,10 +147,30 @@ have no figure.
      - die 22,078, core 21,751, cells 4,264, macros 7,022
    * - r14
      - engine on run 13's lane, retiming at the middle of each run
-     - global route; detailed routing started
-     - -118.0 (-107.8 with scan_en held at 0)
-     - -1,080
-     - +22.1 (SS), -5.7 (FF)
+     - GDS; sign-off routing, timing, clock and electrical checks
+     - global route -118.0; sign-off -38.6 between registers, -118.0 to the L2 pins
+     - -1,080 (global route)
+     - sign-off -30.5 (FF)
      - 0
-     - not run
+     - router 0; sign-off routing check passes
      - die 805.84 x 380 um
+   * - r15
+     - engine trials on run 14: crossings at the spine's centre and retiming
+       70 um east (global route); clock trim and ECO on run 14's routed top
+     - global route; routed database trimmed
+     - global route -26.7; trimmed, sign-off -26.9 between registers, -90.0 to the L2 pins
+     - -227 (global route)
+     - trimmed, sign-off -18.9 (FF)
+     - 0
+     - ECO route not finished
+     - die 805.84 x 380 um
+   * - r16
+     - release 1.0: both levels rebuilt, make signoff and --release from a
+       clean clone of 753ab8c
+     - GDS; sign-off run in full at both levels
+     - lane +35.8 (SIGNOFF PASS); engine -5.3 between registers, -22.9 to the L2 pins
+     - engine -7.4 between registers
+     - lane +7.0 (FF); engine -16.8 (FF)
+     - 0
+     - router 0 at both levels; lane deck 0
+     - lane 22,078; engine die 805.84 x 380 um

@@ -11,19 +11,25 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed lane of run 13](doc/images/store_lane_routed.png)
+![routed engine of run 16: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
 
-The design is **not signed off**. The figures below come from commit 361df25
-unless the run column says otherwise. The lane, resized to 52% of its routed
-area, passes every sign-off check in both modes but one hold path of 10.5 ps
-at a scan input, and passes all of the project's own checks (runs/r13). The
-top, with each lane's L2 retiming block moved to the middle of the lane's run
-and the supply grid finished, was rebuilt on that lane in the same run and
-routed with no violations; the sign-off command has judged only its timing
-checks so far (runs/r14). Open items, with their best figures, are in
-`signoff/pending`. The hand-off views (`make handoff`), the integration note
-(`doc/integration.rst`) and the rebank note (`doc/rebank_note.rst`) are in;
-release 1.0 has not been cut.
+**Release 1.0** is commit 753ab8c (the figures below come from `make signoff`
+run from a clean checkout of it, runs/r16, unless the run column says
+otherwise). The design is **not signed off**: the lane is, the engine top is
+not.
+
+- `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
+  --release` gave SIGNOFF PASS (29 checks passed; lock, frozen, antenna,
+  rebuilt and levels not applicable) on the lane that this commit builds, and
+  the project's own checks pass on it.
+- `store_engine` is routed to GDS with no routing violations, but misses
+  sign-off: slack (setup by 22.9 ps, hold by 16.8 ps), electrical (12 slew
+  pins), clocks (port skew at one register, the trackers' clock slew) and ir
+  (3.2% against 1.9%). Against run 14 the misses fell from -118.0 ps of setup,
+  -30.5 ps of hold and 617 slew pins.
+  Every other check of the sign-off command passes on it, lvs, gate-level
+  simulation and routing among them (runs/r16).
+- Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,18 +37,18 @@ release 1.0 has not been cut.
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (sign-off bench) |
 | latency, response to L2 write | at most 8 core cycles | 7 | bench `+test=latency` |
-| lane core clock | 952 ps at SS 0.63 V 100 C | setup +37.7 ps (SS); hold -10.5 ps (FF) at one scan input | runs/r13, sign-off |
-| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 30 ps of their mean | slew 52.6 ps, port registers 16.9 ps (SS) and 12.6 ps (FF) from the mean | runs/r13, `scripts/clock_report.tcl` |
-| lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.63 x 120.42 um (1.500:1), 51.9% routed, die 22,078 um2 | runs/r13, `scripts/check_outline.tcl` |
-| engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r14 |
-| top routed timing | 952 ps at SS | setup -38.6 ps between registers and -118.0 ps from the retiming registers to the L2 pins (SS), hold -30.5 ps (FF), 617 slew misses; the routing check passes | runs/r14, sign-off routing, timing, clock and electrical checks only |
-| top static IR drop | 1.9% per rail (lane 0.6%) | sign-off: 6.56% VDD, 6.70% VSS on run 10's grid; run 14's grid not yet judged by the command, 1.05% VDD and 0.81% VSS in the spread model (an estimate) | runs/r10, r14 |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | port skew 54.5 ps (SS), slew 145.1 ps at the trackers | runs/r14, sign-off clocks check |
-| lane static IR drop | 0.6% | 0.37% (run 7's lane; judged again in run 13) | runs/r07, r13 |
-| lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r13, sign-off |
-| lane power | | 66.45 mW in the workload run, 2.5 mW per SRAM (an estimate: the SRAM has only a typical view) | runs/r13, sign-off |
-| lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r13 |
-| top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded | CI, `make top-synth` |
+| lane core clock | 952 ps at SS 0.63 V 100 C | setup +35.8 ps (SS), hold +7.0 ps (FF) | runs/r16, sign-off |
+| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 50.1 ps, port skew 23.6 ps | runs/r16, sign-off clocks check |
+| lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.63 x 120.42 um (1.500:1), 51.9% routed, die 22,078 um2 | runs/r16, `scripts/check_outline.tcl` |
+| lane static IR drop | 0.6% per rail | 0.37% | runs/r16, sign-off |
+| lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
+| lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
+| engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
+| top routed timing | 952 ps at SS | setup -5.3 ps at the lanes' request ready, -22.9 ps from the retiming registers to the L2 pins (SS); hold -16.8 ps (FF, 167 endpoints in the trackers' scan links); 12 slew misses | runs/r16, sign-off `--release` run |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | port skew 60.7 ps at one of 2,834 port registers (SS); slew 287.3 ps at the trackers' leaf pins | runs/r16, sign-off clocks check |
+| top static IR drop | 1.9% per rail (lane 0.6%) | sign-off 3.22% VDD, 3.26% VSS, worst at the lanes, whose power it places at one point each | runs/r16, sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded; 44,660 placed after repair and the tree | CI, `make top-synth`; runs/r16 |
+| lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 29 of 30, 20 of 20; engine 30 of 30, 19 of 20 | sign-off mutants, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
@@ -62,9 +68,9 @@ count (12) for a local run.
 | `make lane-place`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-final` | the lane stage by stage, under `build/`; each stage restarts from the database of the one before |
 | `make lane-views` | the routed lane's abstract and one Liberty view per corner (slow, fast, typical), each written in a session of its own; `LANE_VIEW_STAGE=place` takes them from the placed lane instead |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the engine on the lane's views, which `make lane-views` must have written; editing `flow/store_engine/config.mk` reruns every top stage |
-| `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run --record` on each (the lane's beside the top's build), the scan shift beside the top's run, then the project's own checks; verdicts in `build/signoff_logs/summary.txt`, figures in `runs/signoff.csv` |
+| `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run --record` on each (the lane's beside the top's build), the scan shift beside the top's run, then the project's own checks; verdicts in `build/signoff_logs/summary.txt`, figures in `runs/signoff.csv`. The release bars (`signoff run ... --release`) run on their own, since the command refuses them together with `--record` |
 | `make handoff` | from the routed databases of both levels, under `build/handoff/`: GDS, LEF abstract, Liberty at slow, fast and typical (each corner in a session of its own), netlist, SPEF, and SDC for `func` and `shift` |
-| `ECO=1` on `lane-final` or `top-final` | an ECO on the routed database before the final report (`flow/common/eco.tcl`); not part of the flow, see runs/r13 |
+| `ECO=1` on `lane-final` or `top-final` | an ECO on the routed database before the final report (`flow/common/eco.tcl`; at the top after the clock trim); not part of the flow, see runs/r13 and r15 |
 | `make lane-gpl` | the lane through global placement, with its checks (CI) |
 | `make model` | the Murphi models of the completion and credit protocol (not in CI) |
 | `make ci` | the CI steps above |
