@@ -151,7 +151,7 @@ That is within the limit, but not by the clear margin that would make the
 miss the command's: the row stays a design row, and the drop at the sink
 node against the rest of the grid has not been shown.
 
-The project's own checks in ``make signoff`` passed at the lane (scan shift, clocks, outline, floorplan, SLVT); at the top they follow the sign-off run and had not ended when this record was written.
+The project's own checks in ``make signoff`` passed at the lane (scan shift, clocks, outline, floorplan, SLVT); at the top the scan shift passed (19 chains, 3,327 s of simulation); the others follow the sign-off run and had not ended when this record was written.
 
 Not done
 --------
