@@ -118,7 +118,7 @@ compared the limits) on the routed top. The checks that failed::
 The shift mode failed the same slew and hold items. Passed: lock, size,
 equiv, structure, crossings, design, rtl, grid, parasitics, corners,
 placement, coverage, macros, bench, power, exceptions, constrained, sdc,
-gatesim, lvs, routing and mutants. The deck (drc) had not ended when this record was written.
+gatesim, lvs, routing and mutants. The deck (drc) had not ended in this run when this record was written; in the ``make signoff`` run below it passed (3 of 3 items).
 
 =====================================  ================  ================
 top, sign-off                          run 14            run 16
@@ -151,7 +151,20 @@ That is within the limit, but not by the clear margin that would make the
 miss the command's: the row stays a design row, and the drop at the sink
 node against the rest of the grid has not been shown.
 
-The project's own checks in ``make signoff`` passed at the lane (scan shift, clocks, outline, floorplan, SLVT); at the top the scan shift passed (19 chains, 3,327 s of simulation); the others follow the sign-off run and had not ended when this record was written.
+``make signoff`` (its own ``signoff run --record`` on each level) gave::
+
+    lane_signoff     SIGNOFF PASS store_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    top_signoff      SIGNOFF FAIL store_engine (not signed off): 23 passed; failed: routing; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with the same slack, electrical, clocks and ir figures as above, and drc
+passed. Its routing check did not run to the end: one of its router
+processes was killed (exit -9) while the release run's sign-off of the same
+database ran beside it on the machine's 47 GB, and the release run's routing
+check passed all 6 items. The project's own checks passed at the lane (scan
+shift, clocks, outline, floorplan, SLVT); at the top the scan shift passed
+(19 chains, 3,327 s of simulation) and the outline passed, and the clock
+report failed on the trackers' slew at TT (287.3 ps); the floorplan, SLVT,
+flat timing and reset checks had not ended when this record was written.
 
 Not done
 --------

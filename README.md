@@ -28,7 +28,9 @@ not.
   (3.2% against 1.9%). Against run 14 the misses fell from -118.0 ps of setup,
   -30.5 ps of hold and 617 slew pins.
   Every other check of the sign-off command passes on it, lvs, gate-level
-  simulation and routing among them (runs/r16).
+  simulation, drc and routing among them (runs/r16; the `make signoff` run's
+  routing check was killed for memory beside the release run, whose routing
+  check passed).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
