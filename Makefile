@@ -226,15 +226,18 @@ top-route: top-grt
 	@grep -E "Number of violations|violations after" $(ENGINE_LOGS)/5_2_route.log | tail -1
 	@grep -E "ANT-000[12]" $(ENGINE_LOGS)/5_2_route.log | tail -2
 
-# ECO=1 runs an ECO on the routed database in the final stage of either level
-# (flow/common/eco.tcl, after the fill step; at the top after the clock trim):
-# hold and slew repair on extracted parasitics and an incremental route. It is
-# not part of the flow: on the lane its route reported 235 spacing markers
-# between supply rails and clock wires (runs/r13), and on run 14's trimmed top
-# its incremental route had not ended after 75 minutes at four threads
-# (runs/r15).
+# The top's final stage runs an ECO on the routed database after the clock
+# trim (TOP_ECO = 1; flow/common/eco.tcl through flow/store_engine/fill_post.tcl):
+# slew, setup and hold repair on extracted parasitics and an incremental
+# route. On run 16's routed top it added or resized 101 cells, and its
+# detailed route took 40 minutes at seven threads (runs/r17). For the lane it stays a
+# choice (ECO=1): there its route reported 235 spacing markers between supply
+# rails and clock wires (runs/r13), and the lane closes without it.
 ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
 ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl)
+TOP_ECO   ?= 1
+TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/clocks.tcl \
+                   flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl)
 
 # Until the lane is routed it has no layout, and its cell stays empty in the GDS.
 # The top's own step before the final report (final_pre.tcl, which sources the
@@ -242,12 +245,11 @@ ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/
 .PHONY: top-final
 top-final: top-route
 	$(call stage,store_engine,final,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc \
-	  $(ENGINE_SETTINGS) flow/common/final.tcl flow/common/eco_extract.tcl $(ECO_INPUTS) \
+	  $(ENGINE_SETTINGS) flow/common/final.tcl flow/common/eco_extract.tcl $(TOP_ECO_INPUTS) \
 	  $(addprefix flow/store_engine/,final_pre.tcl fill_post.tcl names.tcl final_report.tcl clock_tree.tcl clock_trim.tcl reports.tcl) \
-	  $(if $(filter 1,$(ECO)),flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl) \
 	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
 	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl \
-	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/fill_post.tcl ECO=$(ECO) && $(ENGINE_MAKE) do-gds, \
+	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/fill_post.tcl ECO=$(TOP_ECO) && $(ENGINE_MAKE) do-gds, \
 	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
 	@cat $(ENGINE_REPORTS)/final.rpt
 

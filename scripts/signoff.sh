@@ -113,6 +113,20 @@ check top_floorplan 15 env CHECK_DB=$top/6_final.odb \
     openroad -no_init -no_splash -exit -threads $cores scripts/check_floorplan.tcl
 check top_slvt 15 python3 scripts/slvt_share.py $top/6_final.odb --name store_engine
 
+# The sign-off command sinks each lane's power at one node at the lane's
+# centre (signoff/pending, store_engine:ir). The spread model stands in: the
+# lane's current over its V6 vias, at the lane's power from its own sign-off
+# run and the cells' power from the top's.
+grid_drop() {
+    local block_mw
+    block_mw=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' \
+        build/signoff/store_lane/report.json) || { echo "grid_drop: could not run: no lane power in build/signoff/store_lane/report.json"; return 2; }
+    openroad -python -no_init -no_splash -exit -threads 1 scripts/grid_drop.py --db "$1" \
+        --power build/signoff/store_engine/power/instances.tsv --block-mw "$block_mw" --out build/grid_drop
+}
+export -f grid_drop
+check top_grid_drop 60 bash -c 'grid_drop "$0"' $top/6_final.odb
+
 # Both levels flat, and the RTL's reset behaviour
 check flat_timing 120 scripts/flat_timing.sh --out build/flat_timing --threads $cores --require-met
 check reset_x 10 python3 scripts/reset_x.py --work build/reset_x

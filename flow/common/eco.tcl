@@ -1,4 +1,4 @@
-# ECO on the routed database, before the final report: slew and hold repair
+# ECO on the routed database, before the final report: slew, setup and hold repair
 # on extracted parasitics, the new and resized cells legalised with every
 # other cell locked, and only their nets routed again. The result replaces
 # the copy of 5_route.odb that the fill step wrote as 6_1_fill.odb. A level
@@ -54,9 +54,75 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Hold endpoints that repair leaves (RSZ-0064) get a delay buffer of their
+# own right before the pin, where the pin's setup slack is larger than the
+# buffer can take. On run 16's routed top the ECO's repair left the request
+# and response inputs of one lane at down to -6.4 ps of hold at FF, with 21
+# to 127 ps of setup slack at SS. A hardened block's input pins are padded
+# to a margin of their own: flat timing of run 16 read hold inside that lane
+# 13.5 ps worse than the lane's view did at its pins (runs/r17).
+namespace eval flow {
+    variable hold_pad BUFx2_ASAP7_75t_R
+    variable hold_pad_count 0
+}
+
+# An instance's pin by the timer's name, or NULL (a port). The database
+# escapes the brackets of instance names, so the timer's own pin is asked.
+proc flow::eco_iterm {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        return NULL
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    return [expr {$iterm eq "" ? "NULL" : $iterm}]
+}
+
+proc flow::eco_pad_hold {margin block_margin setup_floor} {
+    variable hold_pad
+    variable hold_pad_count
+    # The endpoints' names and slacks first: any other query of the timer,
+    # and any edit of the netlist, invalidates the paths found
+    set found [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {max($margin, $block_margin)}]] {
+        dict set found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set targets {}
+    set skipped 0
+    dict for {name hold} $found {
+        set iterm [flow::eco_iterm $name]
+        if {$iterm eq "NULL"} {
+            incr skipped
+            continue
+        }
+        set wanted [expr {[[[$iterm getInst] getMaster] isBlock] ? $block_margin : $margin}]
+        if {$hold >= $wanted} continue
+        set setup [get_property [get_pins $name] slack_max]
+        if {![string is double -strict $setup] || $setup < $setup_floor} {
+            incr skipped
+            continue
+        }
+        lappend targets $name
+    }
+    foreach name $targets {
+        lassign [flow::iterm_xy [flow::eco_iterm $name]] x y
+        set inst_name eco_hold_pad_${hold_pad_count}_
+        insert_buffer -buffer_cell $hold_pad -load_pins [get_pins $name] \
+            -buffer_name $inst_name -net_name ${inst_name}net \
+            -location [list [flow::um $x] [flow::um $y]]
+        incr hold_pad_count
+    }
+    utl::info FLW 974 "ECO: [llength $targets] hold endpoints padded with $hold_pad, $skipped left (setup under $setup_floor ps, or no pin)"
+    return [llength $targets]
+}
+
 # Repair
 repair_design
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
+foreach round {1 2} {
+    if {[flow::eco_pad_hold $::env(ECO_HOLD_MARGIN) 15.0 30.0] == 0} break
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -105,10 +171,10 @@ global_route -end_incremental
 # and the router runs again.
 proc flow::eco_detailed_route {} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        utl::redirectStringBegin
+        # Teed, so that the log shows the router's progress as it runs
+        utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-        set text [utl::redirectStringEnd]
-        puts $text
+        set text [utl::teeStringEnd]
         if {!$failed} {
             return
         }

@@ -1,7 +1,7 @@
-# After the tree: the regions back, weak clock drivers a size up, the core
-# clock's branches balanced with delay buffers, then the constraints read
-# again on the built tree (the flow no longer holds SDC_FILE here, so the path
-# comes as CONSTRAINTS_SDC) and setup and hold repair
+# After the tree: the regions back, long leaves split, weak clock drivers a
+# size up, the core clock's branches balanced with delay buffers, then the
+# constraints read again on the built tree (the flow no longer holds SDC_FILE
+# here, so the path comes as CONSTRAINTS_SDC) and setup and hold repair
 
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(DESIGN_FLOW_DIR)/clock_tree.tcl
@@ -11,6 +11,11 @@ source $::env(DESIGN_FLOW_DIR)/regions.tcl
 flow::restore_regions
 flow::join_regions
 
+# Leaves that span more than 40 um split first (clock_tree.tcl). By hand, with
+# the platform's M3 figures (36 ohm and 0.15 fF per um), such a leaf with
+# some twenty registers has about 15 ps of Elmore delay at its far end.
+flow::split_long_leaves 40.0
+
 # Balance
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
@@ -18,6 +23,8 @@ estimate_parasitics -placement
 flow::strengthen_clock_drivers 45
 set lane_latency [flow::lane_latencies]
 flow::balance_core_clock [dict get $lane_latency slow]
+flow::join_regions
+flow::move_off_lanes
 detailed_placement {*}$::env(LEGALISE_ARGS)
 
 # Repair

@@ -596,3 +596,93 @@ proc flow::lane_latencies {} {
         [dict get $latency source] [dict get $latency slow] [dict get $latency fast]]
     return $latency
 }
+
+# Leaf nets of the register branches that span more than max_span um split
+# into groups, each behind a buffer of its own at the group's centre. The
+# global router keeps its clock layers (M4 and up) for clock nets that drive
+# tree cells only; a net that reaches a register's clock pin is routed as a
+# signal, mostly on M2 and M3 (36 to 46 ohm per um). The trackers' leaves,
+# whose registers spread along the spine, ran up to 153 um there and gave
+# 287 ps of slew at TT at their registers (runs/r16). After the split each
+# leaf spans at most max_span um, and the net above it drives buffers only,
+# so it takes the clock layers.
+namespace eval flow {
+    variable split_count 0
+}
+
+proc flow::is_clock_tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[regexp {^(BUF|INV|ICG|HB|CKINV)} $master] || [[$inst getMaster] isBlock]}]
+}
+
+# Half perimeter of a list of {x y} points, in um
+proc flow::points_hpwl {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[flow::um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+}
+
+# Groups of {iterm x y} entries that each span at most max_span um: halves at
+# the median along the longer side, until a group fits or holds one entry
+proc flow::bisect_loads {entries max_span} {
+    set points [lmap entry $entries {lrange $entry 1 2}]
+    if {[llength $entries] <= 1 || [flow::points_hpwl $points] <= $max_span} {
+        return [list $entries]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [flow::bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+                   [flow::bisect_loads [lrange $sorted $half end] $max_span]]
+}
+
+proc flow::split_long_leaves {max_span} {
+    variable clock_buffer
+    variable split_count
+    set block [flow::block]
+    set nets_split 0
+    set buffers 0
+    set longest 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set entries {}
+        set skip 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set skip 1
+                break
+            }
+            if {[flow::is_clock_tree_cell $inst]} continue
+            lappend entries [list $iterm {*}[flow::iterm_xy $iterm]]
+        }
+        if {$skip || [llength $entries] < 2} continue
+        set span [flow::points_hpwl [lmap entry $entries {lrange $entry 1 2}]]
+        if {$span <= $max_span} continue
+        set longest [expr {max($longest, $span)}]
+        foreach group [flow::bisect_loads $entries $max_span] {
+            set x 0.0
+            set y 0.0
+            foreach entry $group {
+                set x [expr {$x + [lindex $entry 1]}]
+                set y [expr {$y + [lindex $entry 2]}]
+            }
+            set x [flow::um [expr {$x / [llength $group]}]]
+            set y [flow::um [expr {$y / [llength $group]}]]
+            flow::clock_buffer clock_leaf_split_$split_count $clock_buffer $x $y $net \
+                [lmap entry $group {lindex $entry 0}]
+            incr split_count
+            incr buffers
+        }
+        incr nets_split
+    }
+    utl::info FLW 963 [format "Clock leaves: %d nets over %.0f um (longest %.1f um) split behind %d buffers" \
+        $nets_split $max_span $longest $buffers]
+    return $buffers
+}
