@@ -51,7 +51,20 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# The fill cells go, and come back after legalisation as the same masters:
+# the final stage's environment no longer holds FILL_CELLS
+set fill_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set fill_masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
+foreach inst [$block getInsts] {
+    dict unset fill_masters [$inst getName]
+}
+set fill_masters [lsort -unique [dict values $fill_masters]]
+if {[llength $fill_masters] == 0} {
+    flow::fail "the ECO found no fill cells to remove"
+}
 global_route -start_incremental
 
 # Hold endpoints that repair leaves (RSZ-0064) get a delay buffer of their
@@ -228,7 +241,7 @@ if {[llength $changed]} {
     }
 }
 
-filler_placement $::env(FILL_CELLS)
+filler_placement $fill_masters
 global_connect
 flow::eco_summary $report "after the ECO, new nets without parasitics"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
