@@ -234,7 +234,7 @@ top-route: top-grt
 # choice (ECO=1): there its route reported 235 spacing markers between supply
 # rails and clock wires (runs/r13), and the lane closes without it.
 ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
-ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl)
+ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl ECO_DONT_USE='$(DONT_USE_LIST)')
 TOP_ECO   ?= 1
 TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/clocks.tcl \
                    flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl)
@@ -249,7 +249,8 @@ top-final: top-route
 	  $(addprefix flow/store_engine/,final_pre.tcl fill_post.tcl names.tcl final_report.tcl clock_tree.tcl clock_trim.tcl reports.tcl) \
 	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
 	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl \
-	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/fill_post.tcl ECO=$(TOP_ECO) && $(ENGINE_MAKE) do-gds, \
+	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/fill_post.tcl ECO=$(TOP_ECO) \
+	    ECO_DONT_USE='$(DONT_USE_LIST)' && $(ENGINE_MAKE) do-gds, \
 	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
 	@cat $(ENGINE_REPORTS)/final.rpt
 

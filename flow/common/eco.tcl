@@ -10,6 +10,14 @@ if {[file exists $level_hooks]} {
     source $level_hooks
 }
 
+# The final stage's environment no longer holds DONT_USE_CELLS, and without
+# it repair took an HB1xp67 for a long output net (222 ps at SS on run 17's
+# first ECO). The make file passes the list as ECO_DONT_USE.
+if {![info exists ::env(ECO_DONT_USE)] || [string trim $::env(ECO_DONT_USE)] eq ""} {
+    flow::fail "ECO_DONT_USE is not set: the ECO needs the flow's list of cells not to use"
+}
+set_dont_use $::env(ECO_DONT_USE)
+
 set block [flow::block]
 set report $::env(REPORTS_DIR)/eco.rpt
 file delete $report
