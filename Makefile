@@ -230,9 +230,11 @@ top-route: top-grt
 # trim (TOP_ECO = 1; flow/common/eco.tcl through flow/store_engine/fill_post.tcl):
 # slew, setup and hold repair on extracted parasitics and an incremental
 # route. On run 16's routed top it added or resized 101 cells, and its
-# detailed route took 40 minutes at seven threads (runs/r17). For the lane it stays a
-# choice (ECO=1): there its route reported 235 spacing markers between supply
-# rails and clock wires (runs/r13), and the lane closes without it.
+# detailed route took 40 minutes at seven threads; in run 17's final stage
+# 1,960 cells and three router iterations at fourteen threads (runs/r17).
+# For the lane it stays a choice (ECO=1): there its route reported 235
+# spacing markers between supply rails and clock wires (runs/r13), and the
+# lane closes without it.
 ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
 ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl ECO_DONT_USE='$(DONT_USE_LIST)')
 TOP_ECO   ?= 1

@@ -171,7 +171,12 @@ flow step that shows the case handled.
        spread model (``scripts/grid_drop.py``). The ir row becomes a
        ``tool:`` row only where the spread model passes by a clear margin and
        the drop is shown to sit at the command's sink node.
-     - open: run 14's grid has not reached a sign-off run
+     - runs/r16: the command read 3.22% (VDD) and 3.26% (VSS) on run 14's
+       grid, the spread model 1.44% and 1.24%. runs/r17: the command's
+       voltage files hold one node per lane, on M1 at the lane's centre,
+       where all of its drop above 0.86% (VDD) and 0.74% (VSS) sits; the
+       row is a ``tool:`` row, and ``make signoff`` runs the spread model
+       in its place
    * - R15
      - A tree of matched wire lengths leaves the spine's registers early by
        the lanes' internal insertion delay, and wire-matched delay does not
@@ -198,7 +203,11 @@ flow step that shows the case handled.
        both, trimmed from 888.5 to 976.0 ps to 969.8 to 990.8 ps at SS;
        port skew 60.7 ps at one of 2,834 port registers (a tracker register,
        whose tree the trim does not reach), output setup -22.9 ps over 18
-       endpoints against -118.0 ps over 489. Open in ``signoff/pending``
+       endpoints against -118.0 ps over 489. runs/r17: trimmed from 890.5 to
+       974.6 ps to 968.8 to 979.9 ps at SS, then the final stage's ECO; the
+       L2 outputs meet setup, and the SM inputs' window (2.2 ps of setup at
+       SS, 7.1 ps of hold at FF) and the trackers' leaves stay open in
+       ``signoff/pending``
    * - R16
      - A moved retiming block could present a write in reset, if the port's
        valid came from a synchronously reset flop.

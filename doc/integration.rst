@@ -290,10 +290,10 @@ top's own flow balances its tree against the lanes from the same arcs of the
 lane's views, and the chip can balance its tree against the engine in the same
 way.
 
-On the routed top of run 16, after the final stage's clock trim, the lanes'
-clock pins sit 712.7 to 726.3 ps after ``core_clk`` at SS and 461.2 to
-491.1 ps at FF, and the top's port registers are clocked 978.8 ps (SS) and
-623.5 ps (FF) after it on average. A lane adds its own tree from its clock
+On the routed top of run 17, after the final stage's clock trim, the lanes'
+clock pins sit 711.6 to 722.8 ps after ``core_clk`` at SS and 455.4 to
+488.7 ps at FF, and the L2 retiming registers are clocked 975.8 ps (SS) and
+621.4 ps (FF) after it on average. A lane adds its own tree from its clock
 pin to its registers, 257.1 ps at SS and 160.1 ps at FF in its views (the
 middle of the shortest and longest clock-tree paths).
 
@@ -494,8 +494,8 @@ What was not checked
 * The lane passes the floorplan check with its 12 bands holding 636 of
   1,898 M6 tracks, and the engine's abstract from ``make handoff`` leaves its
   24 bands open from the west edge to the east edge (``check_abstract.tcl``,
-  4 of 4 checks, on run 14's routed top). Run 16's top was not put through
-  ``make handoff`` before the end of the session.
+  4 of 4 checks at each level on run 17, where ``make handoff`` built all 12
+  files of each level).
 * The current per rail comes from the runs marked; the cells' share at the
   top rests on an area-shared estimate unless the sign-off power check of
   run 16 gives it.
@@ -508,13 +508,17 @@ What was not checked
 * The sign-off command judges neither a level's Liberty against its layout
   nor whether the two levels' budgets match. The flat timing of both levels
   (``scripts/flat_timing.sh``) covers that.
-* The sign-off command's drop (3.22% and 3.26%) places each lane's power at
-  one point; the spread model reads 1.44% on ``VDD`` (runs/r16). Neither has
-  been shown to stand for the chip's own analysis.
+* The sign-off command's drop (3.22% and 3.26%) sits at the one node where
+  it sinks each lane's power, on M1 at the lane's centre; every other node
+  reads at most 0.88% (``VDD``) and 0.74% (``VSS``), and the spread model,
+  which feeds each lane's current in over its 425 V6 vias, reads 1.44% and
+  1.24% (runs/r16, r17). Neither has been shown to stand for the chip's own
+  analysis.
 
-The engine is not signed off. Release 1.0 (runs/r16) misses setup by
-22.9 ps (SS) and hold by 16.8 ps (FF), leaves 12 pins over the slew limit,
-one port register 60.7 ps from the mean and the trackers' clock pins at up
-to 287.3 ps of slew (TT), and a static drop of 3.22% on ``VDD`` and 3.26%
-on ``VSS`` as the sign-off command measures it.
-``signoff/pending`` holds each miss with its figure.
+The engine is not signed off. Run 17 misses setup by 2.2 ps at the SM
+inputs and 10.1 ps at one scan output in the functional mode (SS), hold by
+7.1 ps at two of lane 2's command inputs (FF), leaves 3 pins over the slew
+limit on one reset net and two tracker clock leaves at 229.4 ps of slew
+(TT); flat timing reads the SM inputs up to 14.7 ps short of setup and
+16.6 ps short of hold. ``signoff/pending`` holds each miss with its figure
+and cause.

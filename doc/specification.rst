@@ -970,6 +970,21 @@ which has the same footprint and pins, so that no wire changes. On run 14's
 database this took the branches from 863.8 to 943.5 ps at SS to 939.7 to
 958.2 ps.
 
+The global router keeps the clock layers (M4 to M7) for clock nets that
+drive clock cells only; a net that reaches a register's clock pin is routed
+as a signal, mostly on M2 and M3. The tracker registers spread along the
+spine, and their leaf nets ran up to 153 um there, with 287 ps of slew at
+TT at their registers (runs/r16). So after the tree builder every leaf
+whose registers span more than 40 um (half perimeter) is split into groups
+of at most 40 um, each behind its own buffer at its centre, and the net
+above those buffers takes the clock layers.
+
+After the trim, the final stage repairs slew, setup and hold once more on
+the routed top's extracted wires, puts a delay buffer before each hold
+endpoint that repair leaves (a lane's input pins to 15 ps in the lane's
+view, since flat timing read hold inside a lane 13.5 ps worse than the
+view at its pins), and routes only the changed nets again.
+
 ``fab_clk`` also enters at the west edge and clocks only the west column.
 
 Timing budgets

@@ -174,3 +174,13 @@ have no figure.
      - 0
      - router 0 at both levels; lane deck 0
      - lane 22,078; engine die 805.84 x 380 um
+   * - r17
+     - engine from its clock tree stage on run 16's placement and lane:
+       long clock leaves split, the ECO in the final stage
+     - GDS; sign-off run without drc, bench, coverage and mutants
+     - engine -2.2 between ports and lanes, -10.1 to a scan output
+     - engine -8.8 between ports and lanes
+     - engine -7.1 (FF)
+     - 0
+     - router 0 at route and after the ECO; deck not run
+     - die 805.84 x 380 um
