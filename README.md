@@ -17,9 +17,11 @@ shape having been withdrawn from the memory release.
 checkout of it, and the release bars on each level). Run 17 (runs/r17) then
 rebuilt the engine top from its clock tree stage with the flow of this
 commit, on the same lane; the top's figures below come from run 17's
-sign-off run (every check but `drc`, `bench`, `coverage` and `mutants`, which
-judge what run 17 did not change or had not ended when its record was
-written), the lane's from run 16, unless the run column says otherwise.
+sign-off run (every check but `bench`, `coverage` and `mutants`, which judge
+the RTL and benches that run 17 did not change, and `drc`, which was left out
+for time: the deck passed run 16's layout, and run 17's ECO wiring has not
+been through it), the lane's from run 16, unless the run column says
+otherwise.
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
