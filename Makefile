@@ -228,10 +228,11 @@ top-route: top-grt
 
 # The top's final stage runs an ECO on the routed database after the clock
 # trim (TOP_ECO = 1; flow/common/eco.tcl through flow/store_engine/fill_post.tcl):
-# slew, setup and hold repair on extracted parasitics and an incremental
-# route. On run 16's routed top it added or resized 101 cells, and its
-# detailed route took 40 minutes at seven threads; in run 17's final stage
-# 1,960 cells and three router iterations at fourteen threads (runs/r17).
+# slew, setup and hold repair (setup and hold on extracted parasitics, slew
+# on wire-load models: runs/r17) and an incremental route. On run 16's
+# routed top it added or resized 101 cells, and its detailed route took 40
+# minutes at seven threads; in run 17's final stage 1,960 cells and three
+# router iterations at fourteen threads (runs/r17).
 # For the lane it stays a choice (ECO=1): there its route reported 235
 # spacing markers between supply rails and clock wires (runs/r13), and the
 # lane closes without it.

@@ -979,8 +979,9 @@ whose registers span more than 40 um (half perimeter) is split into groups
 of at most 40 um, each behind its own buffer at its centre, and the net
 above those buffers takes the clock layers.
 
-After the trim, the final stage repairs slew, setup and hold once more on
-the routed top's extracted wires, puts a delay buffer before each hold
+After the trim, the final stage repairs setup and hold once more on the
+routed top's extracted wires (and slew, so far on wire-load models only),
+puts a delay buffer before each hold
 endpoint that repair leaves (a lane's input pins to 15 ps in the lane's
 view, since flat timing read hold inside a lane 13.5 ps worse than the
 view at its pins), and routes only the changed nets again.

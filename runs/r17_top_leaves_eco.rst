@@ -230,8 +230,15 @@ against the 30 ps a pad needs. Lane 2's clock pin is the latest at FF
 its delay from SS to FF than the others (its share of wire delay was not
 measured). The three slew pins are on ``net37225``, the raw reset's
 distribution from ``place37226`` to the synchronisers of tracker 2 and
-retiming blocks 1 and 2; the ECO's ``repair_design`` left it, for a reason
-not found in this session.
+retiming blocks 1 and 2. The ECO's ``repair_design`` left it: the stage's
+log shows ``EST-0027 no estimated parasitics. Using wire load models.``
+right before it, so the resizer judged slew without the extracted wires
+that the ECO's timing reads, and found 6 nets only. The ECO's own setup
+and hold figures agreed with the sign-off command's on run 16 (setup -24.0
+against -22.9 ps, hold -16.8 against -16.8 ps), but its slew repair needs
+the wires too, for example an estimate from the global route's guides, in
+the next ECO. The ECO's header comment, which said that all three repairs
+read the extracted wires, was corrected after run 17; its code is run 17's.
 
 =====================================  ================  ================
 top, sign-off                          run 16            run 17

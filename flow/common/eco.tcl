@@ -1,5 +1,7 @@
-# ECO on the routed database, before the final report: slew, setup and hold repair
-# on extracted parasitics, the new and resized cells legalised with every
+# ECO on the routed database, before the final report: slew, setup and hold
+# repair, the setup and hold repair timed on extracted parasitics (the slew
+# repair, repair_design, reads wire-load models there: EST-0027, runs/r17),
+# the new and resized cells legalised with every
 # other cell locked, and only their nets routed again. The result replaces
 # the copy of 5_route.odb that the fill step wrote as 6_1_fill.odb. A level
 # adds its own constraints and legalisation steps in eco_level.tcl.
