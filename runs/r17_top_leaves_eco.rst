@@ -264,8 +264,8 @@ The command's voltage files of run 17 read as run 16's: the lane nodes 13.14
 to 22.57 mV on VDD and 15.17 to 22.80 mV on VSS, every other node (461,362
 cell pins) at most 6.13 mV (0.88%) and 5.17 mV (0.74%).
 
-Project checks on run 17's top: outline, floorplan (15 of 15) and SLVT
-pass; the clock report passes at SS and FF (port registers within 19.4 and
+Project checks on run 17's top: outline, floorplan (15 of 15), SLVT and
+the scan shift (19 chains, 2,623 s of simulation) pass; the clock report passes at SS and FF (port registers within 19.4 and
 27.4 ps of their mean, the retiming registers against the lanes within 14.0
 and 29.1 ps) and fails the clock slew at TT (229.4 ps at
 ``u_tracker7/report_bytes[9]``); ``make handoff`` built all 12 files of each
