@@ -597,8 +597,12 @@ proc flow::lane_latencies {} {
     return $latency
 }
 
-# Leaf nets of the register branches that span more than max_span um split
-# into groups, each behind a buffer of its own at the group's centre. The
+# Leaf nets of the register branches that span more than max_span um, from
+# their driver to their farthest register, split into groups of registers
+# that each span at most max_span um, each group behind a buffer of its own
+# at its centre. Run 17 measured the registers alone and so left two leaves
+# of spine 3 whose registers lie within 40 um of each other but 80 um from
+# their driver on M2 and M3 (229.4 ps of slew at TT, runs/r17). The
 # global router keeps its clock layers (M4 and up) for clock nets that drive
 # tree cells only; a net that reaches a register's clock pin is routed as a
 # signal, mostly on M2 and M3 (36 to 46 ohm per um). The trackers' leaves,
@@ -651,9 +655,13 @@ proc flow::split_long_leaves {max_span} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set entries {}
+        set driver {}
         set skip 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal]} {
+                set driver [flow::iterm_xy $iterm]
+                continue
+            }
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock]} {
                 set skip 1
@@ -662,8 +670,15 @@ proc flow::split_long_leaves {max_span} {
             if {[flow::is_clock_tree_cell $inst]} continue
             lappend entries [list $iterm {*}[flow::iterm_xy $iterm]]
         }
-        if {$skip || [llength $entries] < 2} continue
-        set span [flow::points_hpwl [lmap entry $entries {lrange $entry 1 2}]]
+        if {$skip || [llength $entries] == 0} continue
+        # The span counts the driver: a leaf whose registers lie close
+        # together but far from its driver is as long as one spread out
+        set points [lmap entry $entries {lrange $entry 1 2}]
+        if {[llength $driver] == 2} {
+            lappend points $driver
+        }
+        if {[llength $points] < 2} continue
+        set span [flow::points_hpwl $points]
         if {$span <= $max_span} continue
         set longest [expr {max($longest, $span)}]
         foreach group [flow::bisect_loads $entries $max_span] {
