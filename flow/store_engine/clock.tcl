@@ -1,5 +1,6 @@
 # After the tree: the regions back, long leaves split, weak clock drivers a
-# size up, the core clock's branches balanced with delay buffers, then the
+# size up, the spine branches' ungated leaves delayed to their branch's
+# median register, the core clock's branches balanced with delay buffers, then the
 # constraints read again on the built tree (the flow no longer holds SDC_FILE
 # here, so the path comes as CONSTRAINTS_SDC) and setup and hold repair
 
@@ -21,6 +22,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 flow::strengthen_clock_drivers 45
+# The spine branches' ungated leaves up to the branch's median register
+# (clock_tree.tcl), before the branches are balanced against each other
+flow::balance_spine_leaves 12.0
+estimate_parasitics -placement
 set lane_latency [flow::lane_latencies]
 flow::balance_core_clock [dict get $lane_latency slow]
 flow::join_regions

@@ -701,3 +701,88 @@ proc flow::split_long_leaves {max_span} {
         $nets_split $max_span $longest $buffers]
     return $buffers
 }
+
+# Registers of a spine branch behind the trackers' clock gates arrive after
+# a gate and two levels of the gated net's own tree; those on the branch's
+# ungated leaves arrive straight from the branch. On run 17's routed top the
+# ungated leaves' registers arrived at 884 to 911 ps at SS and the gated
+# ones at up to 1054 ps, so the trackers' port registers (report_bytes,
+# ungated) lay up to 61 ps before the port registers' mean, past the port
+# skew limit, which the branch's trim cannot reach (runs/r17, r18). Each
+# ungated leaf whose registers arrive more than max_error ps before the
+# branch's median register takes delay buffers ahead of its driver until it
+# comes within half a buffer of that median; a leaf below another leaf (a
+# split) moves with its parent and takes none of its own. Returns the count
+# of buffers added.
+proc flow::balance_spine_leaves {max_error} {
+    variable clock_pad
+    set block [flow::block]
+    set added 0
+    set pad_count 0
+    dict for {branch pins} [flow::core_clock_sinks] {
+        if {![string match spine* $branch]} continue
+        # Registers by the net at their clock pin; clock gates are not
+        # registers here
+        set groups [dict create]
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} continue
+            dict lappend groups [[$iterm getNet] getName] $pin
+        }
+        # A leaf's driver, when its input net carries no registers of its own
+        set drivers [dict create]
+        dict for {net_name group} $groups {
+            set net [$block findNet $net_name]
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            set input [[$driver findITerm A] getNet]
+            if {$input eq "NULL" || [dict exists $groups [$input getName]]} continue
+            dict set drivers $net_name $driver
+        }
+        sta::worst_slack_cmd max
+        set arrivals {}
+        foreach pin $pins {
+            lappend arrivals [flow::clock_arrival $pin slow]
+        }
+        set sorted [lsort -real $arrivals]
+        set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+        set branch_pads 0
+        for {set round 0} {$round < 4} {incr round} {
+            sta::worst_slack_cmd max
+            set changes 0
+            dict for {net_name driver} $drivers {
+                set sum 0.0
+                set group [dict get $groups $net_name]
+                foreach pin $group {
+                    set sum [expr {$sum + [flow::clock_arrival $pin slow]}]
+                }
+                set gap [expr {$target - $sum / [llength $group]}]
+                if {$gap <= $max_error} continue
+                # A pad of the flow's delay buffer takes some 24 ps at SS
+                # (the branch balance's step on run 18); the rounds correct it
+                set count [expr {max(1, int(round($gap / 24.0)))}]
+                lassign [$driver getLocation] x y
+                for {set k 0} {$k < $count} {incr k} {
+                    set input [[$driver findITerm A] getNet]
+                    set name clock_leaf_pad_$pad_count
+                    incr pad_count
+                    flow::clock_buffer $name $clock_pad [flow::um $x] [flow::um $y] $input \
+                        [list [$driver findITerm A]]
+                    incr branch_pads
+                    incr changes
+                }
+            }
+            if {$changes == 0} break
+            estimate_parasitics -placement
+        }
+        utl::info FLW 964 [format "Clock leaves of %s: %d of %d leaves ungated, %d delay buffers toward %.1f ps at slow" \
+            $branch [dict size $drivers] [dict size $groups] $branch_pads $target]
+        incr added $branch_pads
+    }
+    return $added
+}
