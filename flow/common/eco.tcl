@@ -153,26 +153,30 @@ proc flow::eco_pad_hold {margin block_margin setup_floor} {
     return [llength $targets]
 }
 
-# Repair. Slew and capacitance repair reads the resizer's own estimate of
-# the wires, which the extracted parasitics do not give it: on run 17 it
-# fell back to wire-load models (EST-0027), saw no wire on a long reset net
-# and left 3 slew misses there (runs/r17). It now repairs on the estimate
-# from placement, with the platform's layer resistance and capacitance and
-# the flow's slew and capacitance margins, and the extracted parasitics are
-# read again for the timing repair; nets that repair adds or changes keep
-# the resizer's estimate.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+# Repair
 # Setup is repaired to a margin of its own: on run 17 the repair ended at
 # +0.4 ps with the new nets unrouted, and the routed result read -15.2 ps
 repair_timing -setup -setup_margin $flow::eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
 foreach round {1 2} {
     if {[flow::eco_pad_hold $::env(ECO_HOLD_MARGIN) 15.0 30.0] == 0} break
+}
+
+# Slew and capacitance repair last. It reads the resizer's own estimate of
+# the wires, which the extracted parasitics do not give it: on run 17 it
+# fell back to wire-load models (EST-0027), saw no wire on a long reset net
+# and left 3 slew misses there (runs/r17). Here it repairs on the estimate
+# from placement, with the platform's layer resistance and capacitance and
+# the flow's slew and capacitance margins. It comes after the timing repair,
+# since with that estimate in place the setup repair stopped on GRT-0703
+# (a net's pin without a segment of the incremental global route) in both
+# orders tried on run 17's database; the extracted parasitics are read again
+# afterwards for the report.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 set changed {}
