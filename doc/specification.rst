@@ -975,13 +975,25 @@ drive clock cells only; a net that reaches a register's clock pin is routed
 as a signal, mostly on M2 and M3. The tracker registers spread along the
 spine, and their leaf nets ran up to 153 um there, with 287 ps of slew at
 TT at their registers (runs/r16). So after the tree builder every leaf
-whose registers span more than 40 um (half perimeter) is split into groups
-of at most 40 um, each behind its own buffer at its centre, and the net
-above those buffers takes the clock layers.
+that spans more than 40 um (half perimeter, from its driver to its farthest
+register) is split into groups of registers of at most 40 um, each behind
+its own buffer at its centre, and the net above those buffers takes the
+clock layers. Run 17 measured the registers alone and left two leaves whose
+registers lie close together but 80 um from their driver (229.4 ps at TT).
 
-After the trim, the final stage repairs setup and hold once more on the
-routed top's extracted wires (and slew, so far on wire-load models only),
-puts a delay buffer before each hold
+Inside each spine branch, the trackers' registers behind their clock gates
+arrive after the gate and two levels of the gated net's own tree, and those
+on the branch's ungated leaves straight from the branch: on run 17's routed
+top 884 to 911 ps at SS against up to 1054 ps, so the trackers' port
+registers (ungated) lay up to 61 ps before the port registers' mean. Each
+ungated leaf whose registers arrive more than 12 ps before its branch's
+median register therefore takes delay buffers ahead of its driver, before
+the branches are balanced against each other.
+
+After the trim, the final stage repairs setup (to 5 ps above zero, for the
+new nets' wires that the repair cannot see) and hold once more on the routed
+top's extracted wires, and slew and capacitance on the resizer's estimate
+from placement, puts a delay buffer before each hold
 endpoint that repair leaves (a lane's input pins to 15 ps in the lane's
 view, since flat timing read hold inside a lane 13.5 ps worse than the
 view at its pins), and routes only the changed nets again.
