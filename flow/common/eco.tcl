@@ -219,6 +219,31 @@ foreach inst $changed {
         }
     }
 }
+# The nets of any marker that the route stage's own check left
+# (5_route_drc.rpt) are routed again with them. On run 19 the route stage
+# ended with two M3 spacing markers of one net against a lane's obstruction.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set marked {}
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend marked $name
+        }
+    }
+    close $channel
+}
+foreach name [lsort -unique $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        flow::fail "the route stage's marker names no net: $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 975 "ECO: [llength [lsort -unique $marked]] nets of the route stage's markers routed again"
 global_route -end_incremental
 
 # The router can stop with DRT-1231 on pins of nets that were not touched,
