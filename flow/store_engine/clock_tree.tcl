@@ -708,12 +708,13 @@ proc flow::split_long_leaves {max_span} {
 # ungated leaves' registers arrived at 884 to 911 ps at SS and the gated
 # ones at up to 1054 ps, so the trackers' port registers (report_bytes,
 # ungated) lay up to 61 ps before the port registers' mean, past the port
-# skew limit, which the branch's trim cannot reach (runs/r17, r18). Each
-# ungated leaf whose registers arrive more than max_error ps before the
-# branch's median register takes delay buffers ahead of its driver until it
-# comes within half a buffer of that median; a leaf below another leaf (a
-# split) moves with its parent and takes none of its own. Returns the count
-# of buffers added.
+# skew limit, which the branch's trim cannot reach (runs/r17, r19). Each
+# leaf whose registers arrive more than max_error ps before the branch's
+# median register takes delay buffers ahead of its driver until it comes
+# within half a buffer of that median; a leaf below another leaf (a split)
+# moves with its parent and takes none of its own. On run 19 the gated
+# leaves arrived after the median: 103 buffers went ahead of 56 drivers,
+# none behind a clock gate. Returns the count of buffers added.
 proc flow::balance_spine_leaves {max_error} {
     variable clock_pad
     set block [flow::block]
@@ -780,7 +781,7 @@ proc flow::balance_spine_leaves {max_error} {
             if {$changes == 0} break
             estimate_parasitics -placement
         }
-        utl::info FLW 964 [format "Clock leaves of %s: %d of %d leaves ungated, %d delay buffers toward %.1f ps at slow" \
+        utl::info FLW 964 [format "Clock leaves of %s: %d of %d leaves with a driver of their own, %d delay buffers toward %.1f ps at slow" \
             $branch [dict size $drivers] [dict size $groups] $branch_pads $target]
         incr added $branch_pads
     }
