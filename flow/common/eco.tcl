@@ -1,6 +1,7 @@
 # ECO on the routed database, before the final report: slew, setup and hold
-# repair, the setup and hold repair timed on extracted parasitics, the slew
-# repair on the resizer's estimate from placement (runs/r17 and r18),
+# repair, the setup and hold repair timed on extracted parasitics (the slew
+# repair, repair_design, reads wire-load models there: EST-0027, runs/r17
+# and r19),
 # the new and resized cells legalised with every
 # other cell locked, and only their nets routed again. The result replaces
 # the copy of 5_route.odb that the fill step wrote as 6_1_fill.odb. A level
@@ -20,7 +21,7 @@ if {![info exists ::env(ECO_DONT_USE)] || [string trim $::env(ECO_DONT_USE)] eq 
 }
 set_dont_use $::env(ECO_DONT_USE)
 
-# The repair margins, checked before any change. The setup margin is the
+# The hold margin, checked before any change. The setup margin is the
 # level's (eco_level.tcl sets flow::eco_setup_margin), 0 ps where it sets none.
 namespace eval flow {
     variable eco_setup_margin
@@ -28,7 +29,7 @@ namespace eval flow {
 if {![info exists flow::eco_setup_margin]} {
     set flow::eco_setup_margin 0.0
 }
-foreach name {SLEW_MARGIN CAP_MARGIN ECO_HOLD_MARGIN} {
+foreach name {ECO_HOLD_MARGIN} {
     if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
         flow::fail "the ECO needs $name, a number, from the level's configuration"
     }
@@ -153,30 +154,21 @@ proc flow::eco_pad_hold {margin block_margin setup_floor} {
     return [llength $targets]
 }
 
-# Repair
+# Repair. Slew and capacitance repair reads wire-load models here (EST-0027:
+# the resizer has no estimate of its own on the extracted wires), so it does
+# not see a long net's wire (3 slew misses on one reset net in run 17). Run
+# 19 repaired them on the estimate from placement instead, after the timing
+# repair: it found 13 nets, but the incremental route then ended with 652
+# markers, the most-marked nets being the last ones made (by their numbers,
+# the slew repair's), and before the timing repair the same estimate stopped the setup repair on
+# GRT-0703 (runs/r19). So it stays on wire-load models.
+repair_design
 # Setup is repaired to a margin of its own: on run 17 the repair ended at
 # +0.4 ps with the new nets unrouted, and the routed result read -15.2 ps
 repair_timing -setup -setup_margin $flow::eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
 foreach round {1 2} {
     if {[flow::eco_pad_hold $::env(ECO_HOLD_MARGIN) 15.0 30.0] == 0} break
-}
-
-# Slew and capacitance repair last. It reads the resizer's own estimate of
-# the wires, which the extracted parasitics do not give it: on run 17 it
-# fell back to wire-load models (EST-0027), saw no wire on a long reset net
-# and left 3 slew misses there (runs/r17). Here it repairs on the estimate
-# from placement, with the platform's layer resistance and capacitance and
-# the flow's slew and capacitance margins. It comes after the timing repair,
-# since with that estimate in place the setup repair stopped on GRT-0703
-# (a net's pin without a segment of the incremental global route) in both
-# orders tried on run 17's database; the extracted parasitics are read again
-# afterwards for the report.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 set changed {}
