@@ -228,8 +228,8 @@ top-route: top-grt
 
 # The top's final stage runs an ECO on the routed database after the clock
 # trim (TOP_ECO = 1; flow/common/eco.tcl through flow/store_engine/fill_post.tcl):
-# setup and hold repair on extracted parasitics, slew repair on the
-# resizer's estimate from placement (runs/r17, r18), and an incremental route. On run 16's
+# setup and hold repair on extracted parasitics, slew repair on wire-load
+# models (runs/r17, r19), and an incremental route. On run 16's
 # routed top it added or resized 101 cells, and its detailed route took 40
 # minutes at seven threads; in run 17's final stage 1,960 cells and three
 # router iterations at fourteen threads (runs/r17).

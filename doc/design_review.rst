@@ -207,7 +207,13 @@ flow step that shows the case handled.
        974.6 ps to 968.8 to 979.9 ps at SS, then the final stage's ECO; the
        L2 outputs meet setup, and the SM inputs' window (2.2 ps of setup at
        SS, 7.1 ps of hold at FF) and the trackers' leaves stay open in
-       ``signoff/pending``
+       ``signoff/pending``. runs/r19: the spine branches' leaves padded to
+       their branch's median register; on the routed and trimmed top the
+       port registers lie within -7.9 to +6.3 ps of their mean at SS and
+       -19.8 to +12.1 ps at FF, and the sign-off clocks check passes at
+       every corner (port skew 7.9, 15.6 and 21.7 ps at SS, TT and FF, final
+       stage without the ECO); lane 2, which sets the trim's target with
+       only L cells, stays 30.3 ps after the port registers' mean at FF
    * - R16
      - A moved retiming block could present a write in reset, if the port's
        valid came from a synchronously reset flop.

@@ -986,14 +986,18 @@ arrive after the gate and two levels of the gated net's own tree, and those
 on the branch's ungated leaves straight from the branch: on run 17's routed
 top 884 to 911 ps at SS against up to 1054 ps, so the trackers' port
 registers (ungated) lay up to 61 ps before the port registers' mean. Each
-ungated leaf whose registers arrive more than 12 ps before its branch's
-median register therefore takes delay buffers ahead of its driver, before
-the branches are balanced against each other.
+leaf whose registers arrive more than 12 ps before its branch's median
+register therefore takes delay buffers ahead of its driver, before the
+branches are balanced against each other (on run 19, 103 buffers ahead of
+56 drivers, none behind a clock gate; the sign-off clocks check then passed
+on the routed top).
 
 After the trim, the final stage repairs setup (to 5 ps above zero, for the
 new nets' wires that the repair cannot see) and hold once more on the routed
-top's extracted wires, and slew and capacitance on the resizer's estimate
-from placement, puts a delay buffer before each hold
+top's extracted wires, and slew and capacitance on wire-load models (the
+resizer has no estimate of its own on extracted wires; repair on the
+estimate from placement left the ECO's route with 652 markers in run 19),
+puts a delay buffer before each hold
 endpoint that repair leaves (a lane's input pins to 15 ps in the lane's
 view, since flat timing read hold inside a lane 13.5 ps worse than the
 view at its pins), and routes only the changed nets again.

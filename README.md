@@ -21,7 +21,11 @@ sign-off run (every check but `bench`, `coverage` and `mutants`, which judge
 the RTL and benches that run 17 did not change, and `drc`, which was left out
 for time: the deck passed run 16's layout, and run 17's ECO wiring has not
 been through it), the lane's from run 16, unless the run column says
-otherwise.
+otherwise. Run 19 (runs/r19, which names its commits) rebuilt the top from its
+clock tree stage once more: its clock tree passes
+the sign-off clocks check on the routed top (final stage without the ECO),
+while its ECO failed in routing and was put back as in run 17, so its other
+figures are not sign-off's yet.
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
@@ -32,9 +36,10 @@ The design is **not signed off**: the lane is, the engine top is not.
   sign-off by a few picoseconds at the SM inputs' budget window (setup
   -2.2 ps at SS, hold -7.1 ps at FF at two of lane 2's command inputs),
   10.1 ps of output setup on one scan output in the functional mode, 3 slew
-  pins on one reset net, and the trackers' clock (slew 229.4 ps at TT on two
-  leaves, port skew); against run 16 the misses fell from -22.9 ps of setup,
-  -16.8 ps of hold over 167 endpoints and 12 slew pins. The command's static
+  pins on one reset net (run 17); against run 16 the misses fell from
+  -22.9 ps of setup, -16.8 ps of hold over 167 endpoints and 12 slew pins.
+  The trackers' clock, open in run 17 (slew 229.4 ps at TT, port skew
+  59.0 ps), passes in run 19 (33.2 ps, 7.9 ps). The command's static
   drop (3.2%) sits only at the node where it sinks each lane's power; the
   rest of the grid reads 0.88%, and the spread model, which stands in for it
   (a `tool:` row), reads 1.44% (runs/r16, r17).
@@ -54,7 +59,7 @@ The design is **not signed off**: the lane is, the engine top is not.
 | lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
 | top routed timing | 952 ps at SS | setup -2.2 ps at SS (7 SM inputs, request ready), output setup -10.1 ps (scan_out[14] in the functional mode); hold -7.1 ps at FF (2 of lane 2's command inputs); 3 slew misses on one reset net. Flat timing: setup -14.7 ps, hold -16.6 ps (FF), -20.0 ps (shift), all at the SM inputs and one tracker register | runs/r17, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | slew 229.4 ps at two tracker leaves (TT, 44 of 4,237 register pins over); port skew 59.0 ps at one of 2,834 port registers (SS, limit 47.6) | runs/r17, sign-off clocks check and `scripts/clock_report.tcl` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 33.2 ps (TT, 0 of 4,237 register pins over), port skew 7.9 / 15.6 / 21.7 ps at SS / TT / FF (limit 47.6); the project's stricter report misses by 2.4 ps at FF (30 ps about the mean) and at TT on the trackers' clock-gate inputs (134.8 ps) | runs/r19 (final stage without the ECO), sign-off clocks check and `scripts/clock_report.tcl` |
 | top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD, 1.24% VSS (stands in, `tool:` row); the command 3.22% and 3.26% at the one node where it sinks each lane's power, 0.88% and 0.74% at every other node | runs/r16 and r17, `scripts/grid_drop.py` and the sign-off ir check |
 | top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded; 47,448 placed after repair, the tree and the final ECO | CI, `make top-synth`; runs/r17 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
@@ -79,7 +84,7 @@ count (12) for a local run.
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the engine on the lane's views, which `make lane-views` must have written; editing `flow/store_engine/config.mk` reruns every top stage |
 | `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run --record` on each (the lane's beside the top's build), the scan shift beside the top's run, then the project's own checks; verdicts in `build/signoff_logs/summary.txt`, figures in `runs/signoff.csv`. The release bars (`signoff run ... --release`) run on their own, since the command refuses them together with `--record` |
 | `make handoff` | from the routed databases of both levels, under `build/handoff/`: GDS, LEF abstract, Liberty at slow, fast and typical (each corner in a session of its own), netlist, SPEF, and SDC for `func` and `shift` |
-| `TOP_ECO=0` on `top-final`, `ECO=1` on `lane-final` | the top's final stage runs an ECO on the routed database after the clock trim (`flow/common/eco.tcl`: setup and hold repair on the extracted wires, a delay buffer before each hold endpoint that repair leaves, slew repair on the resizer's estimate from placement (runs/r18), an incremental route); `TOP_ECO=0` leaves it out. At the lane it runs only with `ECO=1` (runs/r13, r17) |
+| `TOP_ECO=0` on `top-final`, `ECO=1` on `lane-final` | the top's final stage runs an ECO on the routed database after the clock trim (`flow/common/eco.tcl`: setup and hold repair on the extracted wires, slew repair on wire-load models (runs/r17, r19), a delay buffer before each hold endpoint that repair leaves, an incremental route); `TOP_ECO=0` leaves it out. At the lane it runs only with `ECO=1` (runs/r13, r17) |
 | `make lane-gpl` | the lane through global placement, with its checks (CI) |
 | `make model` | the Murphi models of the completion and credit protocol (not in CI) |
 | `make ci` | the CI steps above |
