@@ -137,9 +137,11 @@ The setup repair stopped at -3.2 ps on the request-ready inputs (it can
 only resize there), and the hold repair at -10.1 ps at lane 2's
 ``sm_cmd_last``, whose setup slack leaves no room for a pad. With the
 placement estimate in place after the timing repair, the slew repair found
-13 nets and ran without GRT-0703. The router's second attempt then went
-from 14,399 markers to 714 in three iterations and stayed at 652 to 655 for
-the rest.
+13 nets and ran without GRT-0703. The router's first attempt stopped on
+DRT-1231 at a scan pin of retiming block 2, with 573 markers at 90% of its
+first iteration; the ECO cleared that pin's net and started it again, and
+the second attempt went from 14,399 markers to 714 in three iterations and
+stayed at 652 to 655 for the rest.
 The router's markers after its last iteration (``eco_route_drc.rpt``): 310
 shorts, 176 end-of-line keep-outs, 84 metal spacings, 40 cut spacings, 36
 end-of-line spacings and 6 cut shorts, 436 of them between two nets; the
@@ -150,10 +152,12 @@ the slew repair's), then the scan output path's ``net27779``::
     [ERROR FLW-0901] the ECO's detailed routing ended with 652 violations
 
 So the final stage failed. Run 17's ECO, whose slew repair ran on
-wire-load models before the timing repair, had routed with no marker. The
-ECO's slew repair went back there (commit 1cda813); the setup margin and
-the reroute of the route stage's marker nets stay. The cause of the
-markers was not found beyond the nets they sit on.
+wire-load models before the timing repair, had routed with no marker and
+without a second attempt. The ECO's slew repair went back there (commit
+1cda813); the setup margin and the reroute of the route stage's marker
+nets stay. Whether the markers come from the slew repair's nets or from
+the second attempt's start was not settled: the third final stage below
+met the same DRT-1231 at the same pin.
 
 The final stage without the ECO
 -------------------------------

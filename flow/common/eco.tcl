@@ -158,10 +158,12 @@ proc flow::eco_pad_hold {margin block_margin setup_floor} {
 # the resizer has no estimate of its own on the extracted wires), so it does
 # not see a long net's wire (3 slew misses on one reset net in run 17). Run
 # 19 repaired them on the estimate from placement instead, after the timing
-# repair: it found 13 nets, but the incremental route then ended with 652
-# markers, the most-marked nets being the last ones made (by their numbers,
-# the slew repair's), and before the timing repair the same estimate stopped the setup repair on
-# GRT-0703 (runs/r19). So it stays on wire-load models.
+# repair: it found 13 nets. The ECO's route then stopped on DRT-1231 at one
+# scan pin, and its second attempt ended with 652 markers, the most-marked
+# nets being the last ones made (by their numbers, the slew repair's);
+# before the timing repair the same estimate had stopped the setup repair on
+# GRT-0703 (runs/r19). Until that is understood the repair stays on
+# wire-load models, with which run 17's ECO routed without a marker.
 repair_design
 # Setup is repaired to a margin of its own: on run 17 the repair ended at
 # +0.4 ps with the new nets unrouted, and the routed result read -15.2 ps
