@@ -15,8 +15,8 @@ shape having been withdrawn from the memory release.
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
 checkout of it, and the release bars on each level). Run 17 (runs/r17) then
-rebuilt the engine top from its clock tree stage with the flow of this
-commit, on the same lane; the top's figures below come from run 17's
+rebuilt the engine top from its clock tree stage, on the same lane; the
+top's figures below come from run 17's
 sign-off run (every check but `bench`, `coverage` and `mutants`, which judge
 the RTL and benches that run 17 did not change, and `drc`, which was left out
 for time: the deck passed run 16's layout, and run 17's ECO wiring has not
@@ -24,8 +24,9 @@ been through it), the lane's from run 16, unless the run column says
 otherwise. Run 19 (runs/r19, which names its commits) rebuilt the top from its
 clock tree stage once more: its clock tree passes
 the sign-off clocks check on the routed top (final stage without the ECO),
-while its ECO failed in routing and was put back as in run 17, so its other
-figures are not sign-off's yet.
+while the final stage with its ECO failed in routing (652 markers after a
+second routing attempt), and the ECO's slew repair was put back as in run
+17, so its other figures are not sign-off's yet.
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
