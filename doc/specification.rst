@@ -995,8 +995,8 @@ on the routed top).
 After the trim, the final stage repairs setup (to 5 ps above zero, for the
 new nets' wires that the repair cannot see) and hold once more on the routed
 top's extracted wires, and slew and capacitance on wire-load models (the
-resizer has no estimate of its own on extracted wires; with repair on the
-estimate from placement, the ECO's route ended with 652 markers in run 19),
+resizer has no estimate of its own on extracted wires; run 19 tried the
+estimate from placement, and the ECO's route failed with and without it),
 puts a delay buffer before each hold
 endpoint that repair leaves (a lane's input pins to 15 ps in the lane's
 view, since flat timing read hold inside a lane 13.5 ps worse than the

@@ -189,11 +189,12 @@ have no figure.
        leaf split from the driver, the spine branches' leaves balanced,
        the ECO's slew repair on the placement estimate
      - route stopped on 2 markers; final stage with the ECO failed in its
-       route (652 markers); final stage without the ECO, and sign-off's
-       clocks (passed), slack and electrical on it
+       route (652 markers), and again with the ECO's slew repair on
+       wire-load models (518, stopped); final stage without the ECO, and
+       sign-off's clocks (passed), slack and electrical on it
      - engine, no ECO: -9.4 between ports and lanes, -16.1 to the L2 pins
      - flow, no ECO: -97.4
      - engine, no ECO: -15.3 (FF)
      - 0
-     - route 2 (one net at a lane edge); ECO route 652; deck not run
+     - route 2 (one net at a lane edge); ECO route 652 and 518; deck not run
      - die 805.84 x 380 um

@@ -155,9 +155,8 @@ So the final stage failed. Run 17's ECO, whose slew repair ran on
 wire-load models before the timing repair, had routed with no marker and
 without a second attempt. The ECO's slew repair went back there (commit
 1cda813); the setup margin and the reroute of the route stage's marker
-nets stay. Whether the markers come from the slew repair's nets or from
-the second attempt's start was not settled: the third final stage below
-met the same DRT-1231 at the same pin.
+nets stay. The third final stage below settles that the markers do not
+come from the slew repair on the estimate.
 
 The final stage without the ECO
 -------------------------------
@@ -203,13 +202,33 @@ retiming blocks slowed most by the trim. At TT the worst pins are now the
 trackers' clock gates, fed from the spine branches' nets, which the leaf
 split leaves alone since it counts registers only.
 
-Not run on run 19: the rest of sign-off (the ECO's database does not
-exist), flat timing, the scan shift, the hand-off views. A third final
-stage, with the ECO of commit 1cda813, was started on run 19's routed
-database at the end of the session; its result is not part of this record.
+The third final stage, with the ECO of commit 1cda813 (slew repair on
+wire-load models before the timing repair), on run 19's routed database::
+
+    [INFO FLW-0974] ECO: 830 hold endpoints padded with BUFx2_ASAP7_75t_R, 67 left (setup under 30.0 ps, or no pin)
+    [INFO FLW-0970] ECO: 1466 cells added or resized
+    [INFO FLW-0975] ECO: 1 nets of the route stage's markers routed again
+    [ERROR DRT-1231] Pin u_l2_retime2/l2x_wr_data\[228\]$_DFF_P_/SI does not have access point
+    [INFO FLW-0972] ECO routing, attempt 1: 1 pins without access, 1 nets cleared
+
+Its first attempt stopped at the same pin, with 470 markers at 90% of its
+first iteration; the second went from 14,434 markers to 2,233, 1,667 and
+518, and stayed at 518 over the iterations that followed, when the session
+ended it. So the second attempt, which starts again over the whole top,
+is where the markers come from, with or without the slew repair's
+estimate; run 17's ECO needed no second attempt. The slew repair could go
+back on the estimate once the second attempt is mended.
+
+Not run on run 19: the rest of sign-off (no database with the ECO exists),
+flat timing, the scan shift, the hand-off views.
 
 Next
 ----
+
+- The ECO's second routing attempt: a pin that the first attempt finds
+  without access (here a scan input of retiming block 2, in both runs) is
+  to be freed before the route, not after a failed one, so that the router
+  runs once as in run 17.
 
 - The route stage: repair its own markers (rip up their nets and route
   again) before its check, so that a ``make`` gets past run 19's two.

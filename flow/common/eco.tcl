@@ -162,8 +162,11 @@ proc flow::eco_pad_hold {margin block_margin setup_floor} {
 # scan pin, and its second attempt ended with 652 markers, the most-marked
 # nets being the last ones made (by their numbers, the slew repair's);
 # before the timing repair the same estimate had stopped the setup repair on
-# GRT-0703 (runs/r19). Until that is understood the repair stays on
-# wire-load models, with which run 17's ECO routed without a marker.
+# GRT-0703 (runs/r19). A final stage on the same database with the repair
+# on wire-load models met the same DRT-1231 and its second attempt stopped
+# at 518 markers, so the markers come with the second attempt, not with the
+# estimate. The repair stays on wire-load models, with which run 17's ECO
+# routed without a marker, until the second attempt is mended.
 repair_design
 # Setup is repaired to a margin of its own: on run 17 the repair ended at
 # +0.4 ps with the new nets unrouted, and the routed result read -15.2 ps

@@ -24,9 +24,9 @@ been through it), the lane's from run 16, unless the run column says
 otherwise. Run 19 (runs/r19, which names its commits) rebuilt the top from its
 clock tree stage once more: its clock tree passes
 the sign-off clocks check on the routed top (final stage without the ECO),
-while the final stage with its ECO failed in routing (652 markers after a
-second routing attempt), and the ECO's slew repair was put back as in run
-17, so its other figures are not sign-off's yet.
+while the final stage with its ECO failed in routing (652 and 518 markers
+after a second routing attempt), so its other figures are not sign-off's
+yet.
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
