@@ -25,6 +25,19 @@ build-folder:
 	@mkdir -p $(PROJECT_ROOT)/build
 	@test -f $(LANE_SDC) || { echo "no lane constraints: $(LANE_SDC)"; exit 1; }
 
+# The top's route stage repair and check: where detailed routing ended with
+# violations, the nets of its markers are routed again in sessions of their
+# own (flow/common/route_repair.tcl); scripts/route_check.sh then reads the
+# last count, from the route step's log or the repair's last session. The
+# ORFS run target does not pass on a script's failure, so the repair leaves
+# a mark of its end. The lane's route stage has no repair: its check stops
+# it on any marker. $(call route_repair,ORFS_MAKE,RESULTS,LOGS)
+ROUTE_REPAIR_TCL = flow/common/route_repair.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl
+route_repair = rm -f $(2)/5_2_route_repair.done && \
+  $(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair && \
+  test -f $(2)/5_2_route_repair.done && \
+  scripts/route_check.sh $(3)/5_2_route.log $$(ls $(3)/5_2_route_repair_*.log 2>/dev/null)
+
 # Lane
 # ------------------------------------------------------------------------------
 
@@ -219,8 +232,8 @@ top-grt: top-cts
 .PHONY: top-route
 top-route: top-grt
 	$(call stage,store_engine,route,$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc \
-	  $(ENGINE_SETTINGS) scripts/route_check.sh, \
-	  $(ENGINE_MAKE) do-5_2_route && scripts/route_check.sh $(ENGINE_LOGS)/5_2_route.log && \
+	  $(ENGINE_SETTINGS) scripts/route_check.sh $(ROUTE_REPAIR_TCL), \
+	  $(ENGINE_MAKE) do-5_2_route && $(call route_repair,$(ENGINE_MAKE),$(ENGINE_RESULTS),$(ENGINE_LOGS)) && \
 	  $(ENGINE_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc, \
 	  $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc)
 	@grep -E "Number of violations|violations after" $(ENGINE_LOGS)/5_2_route.log | tail -1
@@ -236,10 +249,10 @@ top-route: top-grt
 # For the lane it stays a choice (ECO=1): there its route reported 235
 # spacing markers between supply rails and clock wires (runs/r13), and the
 # lane closes without it.
-ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
+ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
 ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl ECO_DONT_USE='$(DONT_USE_LIST)')
 TOP_ECO   ?= 1
-TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/clocks.tcl \
+TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/clocks.tcl \
                    flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl)
 
 # Until the lane is routed it has no layout, and its cell stays empty in the GDS.

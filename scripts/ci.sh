@@ -106,8 +106,10 @@ own_step reset_x reset_x:store_engine 10 python3 scripts/reset_x.py --work build
 step reset_x_self_test 10 python3 scripts/reset_x.py --self-test --work build/ci/reset_x
 
 # The route stages' violation check, on a log that ends with violations
-# (must fail) and on one that ends clean
-step route_check_self_test 1 bash -c '! scripts/route_check.sh tests/cases/route_check/violations.log && ! scripts/route_check.sh tests/cases/route_check/no_count.log && scripts/route_check.sh tests/cases/route_check/clean.log'
+# (must fail), on one without a count (must fail), on one that ends clean, and
+# on a route log followed by a repair session's log: the later count decides
+# (violations then clean passes, clean then violations fails)
+step route_check_self_test 1 bash -c 'c=tests/cases/route_check; ! scripts/route_check.sh $c/violations.log && ! scripts/route_check.sh $c/no_count.log && scripts/route_check.sh $c/clean.log && scripts/route_check.sh $c/violations.log $c/clean.log && ! scripts/route_check.sh $c/clean.log $c/violations.log && ! scripts/route_check.sh $c/clean.log $c/no_such.log'
 
 # The lane through global placement, views of the placed lane, and the top's
 # synthesis on them

@@ -8,6 +8,7 @@
 # adds its own constraints and legalisation steps in eco_level.tcl.
 
 source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/reroute_sessions.tcl
 set level_hooks $::env(DESIGN_FLOW_DIR)/eco_level.tcl
 if {[file exists $level_hooks]} {
     source $level_hooks
@@ -219,18 +220,8 @@ foreach inst $changed {
 # The nets of any marker that the route stage's own check left
 # (5_route_drc.rpt) are routed again with them. On run 19 the route stage
 # ended with two M3 spacing markers of one net against a lane's obstruction.
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set marked {}
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] \n] {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            lappend marked $name
-        }
-    }
-    close $channel
-}
-foreach name [lsort -unique $marked] {
+set marked [flow::marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach name $marked {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         flow::fail "the route stage's marker names no net: $name"
@@ -240,44 +231,8 @@ foreach name [lsort -unique $marked] {
         incr rerouted
     }
 }
-utl::info FLW 975 "ECO: [llength [lsort -unique $marked]] nets of the route stage's markers routed again"
+utl::info FLW 975 "ECO: [llength $marked] nets of the route stage's markers routed again"
 global_route -end_incremental
-
-# The router can stop with DRT-1231 on pins of nets that were not touched,
-# whose access the existing wires now block. Those nets lose their wires too
-# and the router runs again.
-proc flow::eco_detailed_route {} {
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        # Teed, so that the log shows the router's progress as it runs
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {[llength $pins] == 0} {
-            flow::fail "the ECO's detailed routing stopped: $message"
-        }
-        set cleared 0
-        global_route -start_incremental
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst [[flow::block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                flow::fail "the ECO's router names a pin of no instance: $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        global_route -end_incremental
-        utl::info FLW 972 "ECO routing, attempt $attempt: [expr {[llength $pins] / 2}] pins without access, $cleared nets cleared"
-    }
-    flow::fail "the ECO's detailed routing still stopped after $attempt attempts"
-}
 
 # The non-default rules come off the clock nets first. With them, the
 # incremental route read 235 spacing markers between the rails and clock
@@ -295,17 +250,22 @@ proc flow::drop_nondefault_rules {} {
     utl::info FLW 973 "ECO: non-default rules taken off $dropped nets"
 }
 
-if {[llength $changed]} {
-    flow::drop_nondefault_rules
-    flow::eco_detailed_route
-    set violations [detailed_route_num_drvs]
-    utl::info FLW 971 "ECO: $rerouted net wires removed and routed again, $violations violations"
-    if {$violations > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
-        flow::fail "the ECO's detailed routing ended with $violations violations"
-    }
+# The detailed route runs in sessions of its own (flow/common/reroute.tcl,
+# through reroute_sessions.tcl) on a copy of the database written here
+if {$rerouted == 0} {
+    filler_placement $fill_masters
+    global_connect
+    flow::eco_summary $report "after the ECO, nothing to route"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    return
 }
-
-filler_placement $fill_masters
-global_connect
+flow::drop_nondefault_rules
+set unrouted 6_1_eco_unrouted.odb
+orfs_write_db $::env(RESULTS_DIR)/$unrouted
 flow::eco_summary $report "after the ECO, new nets without parasitics"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set violations [flow::reroute $unrouted 5_route.sdc 6_1_fill.odb {} $fill_masters 6_1_eco_route]
+utl::info FLW 971 "ECO: $rerouted net wires removed and routed again, $violations violations"
+file delete $::env(RESULTS_DIR)/$unrouted
+if {$violations > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
+    flow::fail "the ECO's detailed routing ended with $violations violations"
+}

@@ -609,7 +609,8 @@ proc flow::lane_latencies {} {
 # whose registers spread along the spine, ran up to 153 um there and gave
 # 287 ps of slew at TT at their registers (runs/r16). After the split each
 # leaf spans at most max_span um, and the net above it drives buffers only,
-# so it takes the clock layers.
+# so it takes the clock layers. A clock gate's clock pin counts as a load,
+# as a register's does.
 namespace eval flow {
     variable split_count 0
 }
@@ -667,7 +668,12 @@ proc flow::split_long_leaves {max_span} {
                 set skip 1
                 break
             }
-            if {[flow::is_clock_tree_cell $inst]} continue
+            # A clock gate's clock pin is a load like a register's: on run
+            # 19's routed top the trackers' gates hung on the spine
+            # branches' nets far from their drivers, with up to 134.8 ps of
+            # slew at TT at their clock pins (runs/r19)
+            if {[flow::is_clock_tree_cell $inst] && !([regexp {^ICG} [[$inst getMaster] getName]]
+                    && [[$iterm getMTerm] getName] eq "CLK")} continue
             lappend entries [list $iterm {*}[flow::iterm_xy $iterm]]
         }
         if {$skip || [llength $entries] == 0} continue
