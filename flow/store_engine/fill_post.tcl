@@ -25,7 +25,7 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 set lane_latency [flow::lane_latencies]
-flow::trim_core_clock $lane_latency
+flow::trim_core_clock [dict get $lane_latency slow]
 flow::report_core_clock $::env(REPORTS_DIR)/clock_trim.rpt $lane_latency
 orfs_write_db $fill_odb
 
