@@ -1,7 +1,6 @@
-# ECO on the routed database, before the final report: slew, setup and hold
-# repair, the setup and hold repair timed on extracted parasitics (the slew
-# repair, repair_design, reads wire-load models there: EST-0027, runs/r17
-# and r19),
+# ECO on the routed database, before the final report: setup, hold, slew
+# and capacitance repair, the setup and hold repair timed on extracted
+# parasitics, the slew repair on the resizer's estimate from placement,
 # the new and resized cells legalised with every
 # other cell locked, and only their nets routed again. The result replaces
 # the copy of 5_route.odb that the fill step wrote as 6_1_fill.odb. A level
@@ -22,7 +21,7 @@ if {![info exists ::env(ECO_DONT_USE)] || [string trim $::env(ECO_DONT_USE)] eq 
 }
 set_dont_use $::env(ECO_DONT_USE)
 
-# The hold margin, checked before any change. The setup margin is the
+# The repair margins, checked before any change. The setup margin is the
 # level's (eco_level.tcl sets flow::eco_setup_margin), 0 ps where it sets none.
 namespace eval flow {
     variable eco_setup_margin
@@ -30,7 +29,7 @@ namespace eval flow {
 if {![info exists flow::eco_setup_margin]} {
     set flow::eco_setup_margin 0.0
 }
-foreach name {ECO_HOLD_MARGIN} {
+foreach name {SLEW_MARGIN CAP_MARGIN ECO_HOLD_MARGIN} {
     if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
         flow::fail "the ECO needs $name, a number, from the level's configuration"
     }
@@ -155,26 +154,32 @@ proc flow::eco_pad_hold {margin block_margin setup_floor} {
     return [llength $targets]
 }
 
-# Repair. Slew and capacitance repair reads wire-load models here (EST-0027:
-# the resizer has no estimate of its own on the extracted wires), so it does
-# not see a long net's wire (3 slew misses on one reset net in run 17). Run
-# 19 repaired them on the estimate from placement instead, after the timing
-# repair: it found 13 nets. The ECO's route then stopped on DRT-1231 at one
-# scan pin, and its second attempt ended with 652 markers, the most-marked
-# nets being the last ones made (by their numbers, the slew repair's);
-# before the timing repair the same estimate had stopped the setup repair on
-# GRT-0703 (runs/r19). A final stage on the same database with the repair
-# on wire-load models met the same DRT-1231 and its second attempt stopped
-# at 518 markers, so the markers come with the second attempt, not with the
-# estimate. The repair stays on wire-load models, with which run 17's ECO
-# routed without a marker, until the second attempt is mended.
-repair_design
 # Setup is repaired to a margin of its own: on run 17 the repair ended at
 # +0.4 ps with the new nets unrouted, and the routed result read -15.2 ps
 repair_timing -setup -setup_margin $flow::eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
 foreach round {1 2} {
     if {[flow::eco_pad_hold $::env(ECO_HOLD_MARGIN) 15.0 30.0] == 0} break
+}
+
+# Slew and capacitance repair last. It reads the resizer's own estimate of
+# the wires, which the extracted parasitics do not give it: on wire-load
+# models (EST-0027) it saw no wire on a long reset net and left 3 slew
+# misses there (runs/r17). Here it repairs on the estimate from placement,
+# with the platform's layer resistance and capacitance and the flow's slew
+# and capacitance margins. It comes after the timing repair, since with that
+# estimate in place the setup repair stopped on GRT-0703 (a net's pin
+# without a segment of the incremental global route) on run 17's database.
+# On run 19 it found 13 nets; the route that followed failed, but on its
+# second attempt in the session whose first had stopped on DRT-1231, as
+# did the same route with the repair on wire-load models (runs/r19); the
+# route now runs in sessions of its own. The extracted parasitics are read
+# again afterwards for the report.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 set changed {}

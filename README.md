@@ -103,7 +103,7 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` | utilisation (52 +/- 2% routed, 48 to 54% placed) and aspect, channels and spine; pins, M6 bands, supply and scan chains (per domain, whole, no link leaving a synchroniser's first stage but into its second) on a placed or routed level |
 | `scripts/flat_timing.sh` | both levels flat in OpenSTA, every lane copy with its own SPEF, one corner and mode a session |
 | `scripts/slvt_share.py` | SLVT share of the standard cells per level |
-| `scripts/route_check.sh` | the route stages' stop: fails when detailed routing ended with violations, unless `ALLOW_ROUTE_VIOLATIONS=1` is given for a diagnostic run |
+| `scripts/route_check.sh` | the route stages' stop: fails when detailed routing ended with violations (the last count of the route log and of the top's repair sessions after it), unless `ALLOW_ROUTE_VIOLATIONS=1` is given for a diagnostic run |
 | `scripts/check_abstract.tcl` | a level's LEF abstract against its die, with every M6 band free from the west edge to the east edge (run by `make handoff`) |
 | `scripts/grid_drop.py` | the top's static drop, standing in for the sign-off command's `ir` check (a `tool:` row in `signoff/pending`: the command sinks each lane's power at one node at the lane's centre, runs/r17): each lane's current spread over its V6 vias on M7 to M9 from the bumps, plus the standard cells' drop from OpenROAD's analyzer, each at its worst node; `make signoff` runs it on the final database with the sign-off run's `power/instances.tsv` and the lane's power from the lane's sign-off run, against 1.9% |
 
