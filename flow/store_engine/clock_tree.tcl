@@ -134,30 +134,6 @@ proc flow::path_points {path count} {
     return $points
 }
 
-# Buffer points of a branch's chain along its path (flow::branch_path), both
-# ends included, with one on the turn where the path reverses. The router
-# takes the shortest way between two buffers, so a reversal between them
-# cuts the chain short: on run 19's routed top lane 0's chain, which turns
-# 50.3 um east of the centre before it runs west, had 20.7 um of wire where
-# 79.8 were planned, and lane 2's, which turns on a buffer, kept its full
-# length; the 32 ps of extra wire delay that lane 2 had at both corners was
-# made up at SS by cells, whose delay falls by some 40% at FF, so lane 2
-# came 21 ps after lane 0 at FF (runs/r20). The stages on either side of
-# the turn share its length between them as equally as their count allows.
-proc flow::chain_points {path count} {
-    lassign $path centre turn corner end
-    set out [expr {abs([lindex $turn 0] - [lindex $centre 0])}]
-    set total [expr {$out + abs([lindex $corner 0] - [lindex $turn 0]) \
-        + abs([lindex $end 0] - [lindex $corner 0]) + abs([lindex $end 1] - [lindex $corner 1])}]
-    # No reversal: the turn lies on the centre or on the corner
-    if {$count < 2 || $out < 1e-6 || abs([lindex $turn 0] - [lindex $corner 0]) < 1e-6} {
-        return [flow::path_points $path $count]
-    }
-    set first [expr {max(1, min($count - 1, int(round($count * $out / $total))))}]
-    return [concat [flow::path_points [list $centre $turn] $first] \
-        [lrange [flow::path_points [list $turn $corner $end] [expr {$count - $first}]] 1 end]]
-}
-
 # A buffer at x y (um) between a net and some of its loads. Its output net
 # takes the buffer's name. Returns the output net.
 proc flow::clock_buffer {name master x y input loads} {
@@ -220,7 +196,7 @@ proc flow::build_core_clock {port segment} {
             [expr {$core_x1 + 2.0}] [expr {$core_x2 - 2.0}]]
         set net $centre_net
         set k 0
-        foreach point [flow::chain_points $path $count] {
+        foreach point [flow::path_points $path $count] {
             set net [flow::clock_buffer clock_${branch}_$k $clock_buffer {*}$point $net $iterms]
             incr k
         }
