@@ -219,22 +219,70 @@ is where the markers come from, with or without the slew repair's
 estimate; run 17's ECO needed no second attempt. The slew repair could go
 back on the estimate once the second attempt is mended.
 
-Not run on run 19: the rest of sign-off (no database with the ECO exists),
-flat timing, the scan shift, the hand-off views.
+The fourth final stage: the ECO's route in sessions of its own
+----------------------------------------------------------------
+
+Commit 77f8921 moved the ECO's detailed route into sessions of its own
+(``flow/common/reroute.tcl``): the ECO writes its database before routing,
+and a session that stops on DRT-1231 is followed by a new one that starts
+from that database with the pin's net cleared too. The final stage ran once
+more on run 19's routed database (its recipe from ``make -n top-final``, at
+twelve threads, 58 minutes), the slew repair still on wire-load models::
+
+    [INFO FLW-0974] ECO: 830 hold endpoints padded with BUFx2_ASAP7_75t_R, 67 left (setup under 30.0 ps, or no pin)
+    [INFO FLW-0970] ECO: 1466 cells added or resized
+    [INFO FLW-0976] ECO route, session 1: 0 pins' nets cleared first, log in 6_1_eco_route_1.log
+    [INFO FLW-0972] ECO route, session 1: 1 pins without access
+    [INFO FLW-0976] ECO route, session 2: 1 pins' nets cleared first, log in 6_1_eco_route_2.log
+    [INFO FLW-0971] ECO: 1494 net wires removed and routed again, 0 violations (route session 2)
+
+The first session stopped on the same scan pin of retiming block 2 after 13
+minutes (304 markers at 50% of its first iteration); the second began from
+553 markers after its first iteration and ended at 0 in 28 minutes. So the
+markers of the two earlier final stages came from a second router in the
+session whose first had stopped, and the slew repair went back on the
+placement estimate after the timing repair (commit 62e17aa; not run on this
+database). The flow's own final report: setup -6.5 ps at SS, hold -1.4 ps
+at FF, 46,460 standard cells.
+
+Sign-off on it (``signoff run signoff/store_engine.toml --only`` every
+group but bench, coverage, mutants, drc and record, at three threads,
+``signoff`` 1.6d)::
+
+    PASS  routing      6 of 6 items passed, 2274 s
+    PASS  clocks       16 of 16 items passed, 2579 s
+    OPEN  slack        33 of 36 items passed, 430 s
+    OPEN  electrical   7 of 13 items passed, 430 s
+    OPEN  ir           0 of 2 items passed, 1570 s
+    SIGNOFF FAIL store_engine (not signed off): 21 passed; failed: goals; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults; not run: bench, coverage, mutants, drc, record
+
+(``goals`` fails since the bench's figures come from the bench group, which
+this run left out.)
+
+=====================================  ==================  ==================
+sign-off, top                          run 17              run 19
+=====================================  ==================  ==================
+setup, SS                              -2.2 ps (7)         -2.5 ps (1)
+output setup, SS                       -10.1 ps (1)        met
+hold, FF                               -7.1 ps (2)         -9.7 ps (2)
+slew pins over, SS                     3                   3
+port skew, core_clk, SS / TT / FF      59.0 ps at SS       7.9 / 15.6 / 21.7 ps
+clock-pin slew, TT                     229.4 ps (44)       33.2 ps (0)
+static drop, VDD / VSS                 3.22 / 3.26 %       3.22 / 3.26 %
+=====================================  ==================  ==================
+
+(endpoints or pins in brackets). The setup miss is lane 0's
+``sm_req_ready`` from ``sm0_req_ready``; the hold misses are lane 2's
+``sm_cmd_last`` (-9.7 ps) and its second command input, the lane whose pin
+comes 30.3 ps after the port registers' mean at FF. The slew pins are
+``place27777`` and ``place37225`` (the raw reset's distribution), which the
+slew repair on wire-load models does not see. The static drop check, run
+again with ``signoff`` 1.6d, reads the same figures at one node of a lane
+as in run 17, so its ``tool:`` row stays.
 
 Next
 ----
 
-- The ECO's second routing attempt: a pin that the first attempt finds
-  without access (here a scan input of retiming block 2, in both runs) is
-  to be freed before the route, not after a failed one, so that the router
-  runs once as in run 17.
-
-- The route stage: repair its own markers (rip up their nets and route
-  again) before its check, so that a ``make`` gets past run 19's two.
-- The ECO on run 19's routed top with the slew repair on wire-load models,
-  then sign-off in full, flat timing and the scan shift.
-- The clock gates' inputs: count them as loads in the leaf split.
-- The SM inputs' window, lane 2 at FF: a trim that weighs FF as well (the
-  L and R cells lose delay from SS to FF in different proportions), or the
-  lane's request-ready path made shorter.
+Run 20 (runs/r20) takes the route stage's repair, the clock gates' inputs in
+the leaf split and the slew repair on the estimate; lane 2 at FF is taken up
+there.
