@@ -280,6 +280,25 @@ slew repair on wire-load models does not see. The static drop check, run
 again with ``signoff`` 1.6d, reads the same figures at one node of a lane
 as in run 17, so its ``tool:`` row stays.
 
+The project's own checks on the same database: the scan shift passes (19
+chains, 3,048 s); ``check_outline.tcl``, ``check_floorplan.tcl`` and the
+SLVT check pass (46,460 cells, 0% SLVT); ``grid_drop.py`` passes at 1.43%
+on VDD and 1.23% on VSS; the clock report gives the same figures as without
+the ECO (fast 32.4 and 32.0 ps against its 30, typical 134.8 ps at a
+tracker's clock gate). Flat timing misses::
+
+    flat_timing: slow func: setup -30.9 ps (TNS -307.5, 73 failing), hold 8.8 ps (TNS 0.0, 0 failing): misses 0 slack
+    flat_timing: fast func: setup 196.4 ps (TNS 0.0, 0 failing), hold -21.4 ps (TNS -121.7, 16 failing): misses 0 slack
+    flat_timing: fast shift: setup 6402.9 ps (TNS 0.0, 0 failing), hold -25.2 ps (TNS -251.4, 94 failing): misses 0 slack
+
+The setup misses are inside the lanes, from the SM inputs (the worst at lane
+4's ``credit_pulse``, -30.9 ps; the top's own endpoints -0.5 ps at worst),
+where the lane's view gives 2.5 ps at worst; hold -21.4 ps at tracker 5's
+``report_valid`` and -25.2 ps in shift at lane 2's ``beat_last``. Run 17
+read -14.7, -16.6 and -20.0 ps. The hand-off views were not written from
+this database (the route stage's stamp is missing, so ``make`` would run
+the route stage again).
+
 Next
 ----
 
