@@ -239,21 +239,6 @@ foreach name $marked {
 utl::info FLW 975 "ECO: [llength $marked] nets of the route stage's markers routed again"
 global_route -end_incremental
 
-# The non-default rules come off the clock nets first. With them, the
-# incremental route read 235 spacing markers between the rails and clock
-# wires that the full route had left and that the technology LEF's rules
-# allow (run 13's lane); the wires stand as routed, and new wires keep the
-# technology's own rules, which sign-off judges.
-proc flow::drop_nondefault_rules {} {
-    set dropped 0
-    foreach net [[flow::block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr dropped
-        }
-    }
-    utl::info FLW 973 "ECO: non-default rules taken off $dropped nets"
-}
 
 # The detailed route runs in sessions of its own (flow/common/reroute.tcl,
 # through reroute_sessions.tcl) on a copy of the database written here
@@ -264,7 +249,6 @@ if {$rerouted == 0} {
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     return
 }
-flow::drop_nondefault_rules
 set unrouted 6_1_eco_unrouted.odb
 orfs_write_db $::env(RESULTS_DIR)/$unrouted
 flow::eco_summary $report "after the ECO, new nets without parasitics"
