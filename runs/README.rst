@@ -186,15 +186,34 @@ have no figure.
      - die 805.84 x 380 um
    * - r19
      - engine from its clock tree stage on run 16's placement and lane:
-       leaf split from the driver, the spine branches' leaves balanced,
-       the ECO's slew repair on the placement estimate
-     - route stopped on 2 markers; final stage with the ECO failed in its
-       route (652 markers), and again with the ECO's slew repair on
-       wire-load models (518, stopped); final stage without the ECO, and
-       sign-off's clocks (passed), slack and electrical on it
-     - engine, no ECO: -9.4 between ports and lanes, -16.1 to the L2 pins
-     - flow, no ECO: -97.4
-     - engine, no ECO: -15.3 (FF)
+       leaf split from the driver, the spine branches' leaves balanced;
+       the final stage with the ECO, its route in sessions of its own
+     - route stopped on 2 markers (remaining steps by hand); GDS; sign-off
+       run without drc, bench, coverage and mutants
+     - engine -2.5 between ports and lanes; output ports met
+     - engine -2.5
+     - engine -9.7 (FF)
      - 0
-     - route 2 (one net at a lane edge); ECO route 652 and 518; deck not run
+     - route 2 (one net at a lane edge), ECO route 0; deck running
+     - die 805.84 x 380 um
+   * - r20
+     - engine from its clock tree stage as run 19: clock gates in the leaf
+       split, the route stage's own repair, the ECO's slew repair on the
+       placement estimate
+     - route (repair session stopped, remaining steps by hand); GDS;
+       sign-off's slack, electrical and clocks checks
+     - engine -0.2 between ports and lanes
+     - engine -0.2
+     - engine -12.5 (FF)
+     - 0
+     - route 1 marker at a lane edge; repair session 341 (stopped); ECO route 0
+     - die 805.84 x 380 um
+   * - r21
+     - engine tree stage as run 20 with a buffer on each clock chain's turn
+     - clock tree stage failed (RSZ-0060 after 9,413 hold buffers)
+     -
+     -
+     - -135.5 before repair (flow)
+     -
+     -
      - die 805.84 x 380 um

@@ -14,36 +14,36 @@ shape having been withdrawn from the memory release.
 ![routed engine of run 17: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
-checkout of it, and the release bars on each level). Run 17 (runs/r17) then
-rebuilt the engine top from its clock tree stage, on the same lane; the
-top's figures below come from run 17's
-sign-off run (every check but `bench`, `coverage` and `mutants`, which judge
-the RTL and benches that run 17 did not change, and `drc`, which was left out
-for time: the deck passed run 16's layout, and run 17's ECO wiring has not
-been through it), the lane's from run 16, unless the run column says
-otherwise. Run 19 (runs/r19, which names its commits) rebuilt the top from its
-clock tree stage once more: its clock tree passes
-the sign-off clocks check on the routed top (final stage without the ECO),
-while the final stage with its ECO failed in routing (652 and 518 markers
-after a second routing attempt), so its other figures are not sign-off's
-yet.
+checkout of it, and the release bars on each level). Runs 17 and 19
+(runs/r17, r19, which name their commits) then rebuilt the engine top from
+its clock tree stage on the same placement and lane. The top's figures below
+come from run 19's sign-off run on its final database with the ECO (every
+check but `bench`, `coverage` and `mutants`, which judge the RTL and benches
+that these runs did not change, and `drc`, run on its own), the lane's from
+run 16, unless the run column says otherwise. Run 19's route stage ended
+with two router markers at a lane's edge and its remaining steps were run by
+hand (runs/r19). Run 20 (runs/r20) rebuilt it once more from its clock
+tree stage; its route stage's own repair was stopped and its remaining steps
+were run by hand, and of sign-off only the slack, electrical and clocks
+checks ran on its final database.
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
   --release` gave SIGNOFF PASS (29 checks passed; lock, frozen, antenna,
   rebuilt and levels not applicable) on the lane that this commit builds, and
   the project's own checks pass on it.
-- `store_engine` is routed to GDS with no routing violations and misses
-  sign-off by a few picoseconds at the SM inputs' budget window (setup
-  -2.2 ps at SS, hold -7.1 ps at FF at two of lane 2's command inputs),
-  10.1 ps of output setup on one scan output in the functional mode, 3 slew
-  pins on one reset net (run 17); against run 16 the misses fell from
-  -22.9 ps of setup, -16.8 ps of hold over 167 endpoints and 12 slew pins.
-  The trackers' clock, open in run 17 (slew 229.4 ps at TT, port skew
-  59.0 ps), passes in run 19 (33.2 ps, 7.9 ps). The command's static
-  drop (3.2%) sits only at the node where it sinks each lane's power; the
-  rest of the grid reads 0.88%, and the spread model, which stands in for it
-  (a `tool:` row), reads 1.44% (runs/r16, r17).
+- `store_engine` is routed to GDS (the router reports no violations, and on
+  run 19 so does sign-off's routing check); its clock tree
+  passes sign-off (port skew 7.9 ps at SS, clock-pin slew 33.2 ps at TT,
+  run 19), and it misses sign-off by a few picoseconds at the SM inputs'
+  budget window: on run 20 (sign-off's slack and electrical checks only)
+  setup -0.2 ps at SS at lane 4's request-ready input, hold -12.5 ps at FF
+  at three of lane 2's command inputs and 2 slew pins at SS by up to
+  5.1 ps; on run 19 -2.5 ps, -9.7 ps and 3 slew pins. Against run 16 the
+  misses fell from -22.9 ps of setup, -16.8 ps of hold over 167 endpoints
+  and 12 slew pins. The command's static drop (3.2%) sits only at the node
+  where it sinks each lane's power; the spread model, which stands in for
+  it (a `tool:` row), reads 1.43% (runs/r19).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
@@ -59,10 +59,10 @@ The design is **not signed off**: the lane is, the engine top is not.
 | lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
 | lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| top routed timing | 952 ps at SS | setup -2.2 ps at SS (7 SM inputs, request ready), output setup -10.1 ps (scan_out[14] in the functional mode); hold -7.1 ps at FF (2 of lane 2's command inputs); 3 slew misses on one reset net. Flat timing: setup -14.7 ps, hold -16.6 ps (FF), -20.0 ps (shift), all at the SM inputs and one tracker register | runs/r17, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 33.2 ps (TT, 0 of 4,237 register pins over), port skew 7.9 / 15.6 / 21.7 ps at SS / TT / FF (limit 47.6); the project's stricter report misses by 2.4 ps at FF (30 ps about the mean) and at TT on the trackers' clock-gate inputs (134.8 ps) | runs/r19 (final stage without the ECO), sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD, 1.24% VSS (stands in, `tool:` row); the command 3.22% and 3.26% at the one node where it sinks each lane's power, 0.88% and 0.74% at every other node | runs/r16 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded; 47,448 placed after repair, the tree and the final ECO | CI, `make top-synth`; runs/r17 |
+| top routed timing | 952 ps at SS | run 20: setup -0.2 ps at SS (lane 4's request-ready input), hold -12.5 ps at FF (3 of lane 2's command inputs), 2 slew misses at SS. Run 19: setup -2.5 ps, hold -9.7 ps, 3 slew misses; flat timing setup -30.9 ps (inside the lanes from the SM inputs), hold -21.4 ps (FF), -25.2 ps (shift) | runs/r20 and r19, sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 33.2 ps (TT, 0 of 4,237 register pins over), port skew 7.9 / 15.6 / 21.7 ps at SS / TT / FF (limit 47.6); the project's stricter report misses by 2.4 ps at FF (30 ps about the mean) and at TT on the trackers' clock-gate inputs (134.8 ps) | runs/r19, sign-off clocks check and `scripts/clock_report.tcl` |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.43% VDD, 1.23% VSS (stands in, `tool:` row); the command 3.22% and 3.26% at the one node where it sinks each lane's power, 0.88% and 0.74% at every other node (run 17) | runs/r19 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded; 46,460 placed after repair, the tree and the final ECO | CI, `make top-synth`; runs/r19 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 29 of 30, 20 of 20; engine 30 of 30, 19 of 20 | sign-off mutants, CI |
@@ -85,7 +85,7 @@ count (12) for a local run.
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the engine on the lane's views, which `make lane-views` must have written; editing `flow/store_engine/config.mk` reruns every top stage |
 | `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run --record` on each (the lane's beside the top's build), the scan shift beside the top's run, then the project's own checks; verdicts in `build/signoff_logs/summary.txt`, figures in `runs/signoff.csv`. The release bars (`signoff run ... --release`) run on their own, since the command refuses them together with `--record` |
 | `make handoff` | from the routed databases of both levels, under `build/handoff/`: GDS, LEF abstract, Liberty at slow, fast and typical (each corner in a session of its own), netlist, SPEF, and SDC for `func` and `shift` |
-| `TOP_ECO=0` on `top-final`, `ECO=1` on `lane-final` | the top's final stage runs an ECO on the routed database after the clock trim (`flow/common/eco.tcl`: setup and hold repair on the extracted wires, slew repair on wire-load models (runs/r17, r19), a delay buffer before each hold endpoint that repair leaves, an incremental route); `TOP_ECO=0` leaves it out. At the lane it runs only with `ECO=1` (runs/r13, r17) |
+| `TOP_ECO=0` on `top-final`, `ECO=1` on `lane-final` | the top's final stage runs an ECO on the routed database after the clock trim (`flow/common/eco.tcl`: setup and hold repair on the extracted wires, a delay buffer before each hold endpoint that repair leaves, slew repair on the placement estimate, and a route of the touched nets in sessions of their own); `TOP_ECO=0` leaves it out. At the lane it runs only with `ECO=1` (runs/r13, r17) |
 | `make lane-gpl` | the lane through global placement, with its checks (CI) |
 | `make model` | the Murphi models of the completion and credit protocol (not in CI) |
 | `make ci` | the CI steps above |
