@@ -203,7 +203,29 @@ The setup miss is lane 4's ``sm_req_ready`` (0.18 ps), the hold misses
 lane 2's ``sm_cmd_last`` and its other command inputs, as before. The slew
 repair on the estimate took the reset net's pins; the two left are
 ``u_l2_retime1/l2x_wr_data[15]`` D at 325.1 ps and ``place36866`` A at
-320.3 ps, against 320 ps, at SS only. Sign-off's clocks check on run 20: see below.
+320.3 ps, against 320 ps, at SS only.
+
+Sign-off's clocks check (``--only clocks -j 4``, 1,487 s)::
+
+    PASS  clocks       16 of 16 items passed, 1487 s
+
+port skew 10.4 / 13.4 / 20.4 ps at SS / TT / FF (run 19: 7.9 / 15.6 /
+21.7; limit 47.6) and clock-pin slew 34.0 ps at TT (0 of 4,237 register
+pins over). The project's clock report on the same database (lane figures
+of run 16)::
+
+    fast: FAIL  port_registers core_clk: 9400 registers on port paths, mean 633.2 ps, 605.0 to 665.3 (spread 60.2), furthest 32.1 ps from the mean (limit 30)
+    fast: FAIL  branches: lane pins plus 161.8 ps of lane insertion 620.0 to 657.7, 2840 L2 retiming registers 605.0 to 639.1 (mean 625.0), furthest 32.7 ps from their mean 625.0 (limit 30)
+    typical: FAIL  clock_slew: worst 127.8 ps over 6049 clock network pins at clkbuf_leaf_0_clock_spine3_7/A, 34.0 ps at register clock pins (limit 60)
+
+Slow passes (20.9 ps). The clock gates' inputs are no longer the worst
+pins at TT (run 19: 134.8 ps at a tracker's gate); the worst is now the
+input of one of the tree builder's leaf buffers on spine branch 3's net,
+which the leaf split does not take (it splits nets by their registers and
+clock gates).
+
+The rest of sign-off, the project's own checks other than the clock report,
+and the hand-off views were not run on run 20 in this session.
 
 Next
 ----
