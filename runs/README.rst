@@ -206,7 +206,7 @@ have no figure.
      - engine -0.2
      - engine -12.5 (FF)
      - 0
-     - route 1 marker at a lane edge; repair session 341 (stopped); ECO route 0
+     - route 1 marker at a lane edge; repair session 341 (stopped), 0 at 91cc3a5 on a copy; ECO route 0
      - die 805.84 x 380 um
    * - r21
      - engine tree stage as run 20 with a buffer on each clock chain's turn

@@ -83,10 +83,22 @@ remaining steps (fill cells, ``5_route.odb``) ran by hand on the route's own
 database with its one marker, whose net the ECO routes again, and the final
 stage as make runs it (its recipe from ``make -n top-final``). Commit
 91cc3a5 takes the non-default rules off in every routing session. The same
-repair on a copy of the routed database at that commit had one marker at
-40% of its first iteration when the kernel's out-of-memory killer ended it
-(it had been given the higher score, beside the final stage's ECO route);
-it has not run to its end.
+repair at that commit, on a copy of run 20's routed database and as the
+route stage runs it (``make run`` of ``route_repair.tcl`` at eight threads,
+then ``route_check.sh`` on the route log and the session's)::
+
+    [INFO FLW-0973] Routing session: non-default rules taken off 131 nets
+    [INFO FLW-0977] Routing session: 1 nets cleared (1 by name, 0 pins without access)
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0978] Route repair: 1 violations, 1 nets routed again, 0 violations left
+    route_check: detailed routing ended with no violations (5_2_route_repair_1.log)
+
+(about 45 minutes; a first try of it was ended by the kernel's
+out-of-memory killer, having been given the higher score beside the final
+stage's ECO route). Run 20's own databases were built from the route's
+database with its marker, as above.
 
 Where lane 2's lateness at FF comes from
 ----------------------------------------
@@ -237,5 +249,10 @@ Next
   drives.
 - The route stage's marker at a lane's north edge (M3 against the lane's
   and the halo's obstructions at y 127.8 um) came back in run 20 on
-  another net: find why the router ends an M3 wire at the obstruction's
-  edge there.
+  another net; the repair clears it, but why the router ends an M3 wire at
+  the obstruction's edge there was not found.
+- The ECO: find the step that removes the changed cells' wires after the
+  slew repair on the estimate, and run sign-off's routing check on run 20.
+- A ``make`` over run 20's build folder runs the route stage again (its
+  stamp is missing); the next full run goes through the repair as make
+  runs it.
