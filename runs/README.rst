@@ -194,7 +194,7 @@ have no figure.
      - engine -2.5
      - engine -9.7 (FF)
      - 0
-     - route 2 (one net at a lane edge), ECO route 0; deck running
+     - route 2 (one net at a lane edge), ECO route 0; deck started, not finished in the session
      - die 805.84 x 380 um
    * - r20
      - engine from its clock tree stage as run 19: clock gates in the leaf

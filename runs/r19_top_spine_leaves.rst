@@ -297,7 +297,9 @@ where the lane's view gives 2.5 ps at worst; hold -21.4 ps at tracker 5's
 ``report_valid`` and -25.2 ps in shift at lane 2's ``beat_last``. Run 17
 read -14.7, -16.6 and -20.0 ps. The hand-off views were not written from
 this database (the route stage's stamp is missing, so ``make`` would run
-the route stage again).
+the route stage again). The drc check (``--only drc -j 1``, beside the other
+runs) had not ended after three and a half hours when the session ended, so
+the deck has not judged run 19's ECO wiring.
 
 Next
 ----
