@@ -255,11 +255,15 @@ TOP_ECO   ?= 1
 TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/clocks.tcl \
                    flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl)
 
-# Until the lane is routed it has no layout, and its cell stays empty in the GDS.
+# Until the lane is routed it has no layout, and its cell stays empty in the
+# GDS (flow/store_engine/config.mk). The final stage needs the lane's layout,
+# and stops without it: run 20's build folder had lost the lane's final files,
+# and its top GDS went out with the lane's cell empty (runs/r22).
 # The top's own step before the final report (final_pre.tcl, which sources the
 # common one) goes on the command line, so that only this stage depends on it.
 .PHONY: top-final
 top-final: top-route
+	@test -f $(LANE_RESULTS)/6_final.gds || { echo "top-final: no lane layout $(LANE_RESULTS)/6_final.gds (make lane-final)"; exit 1; }
 	$(call stage,store_engine,final,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc \
 	  $(ENGINE_SETTINGS) flow/common/final.tcl flow/common/eco_extract.tcl $(TOP_ECO_INPUTS) \
 	  $(addprefix flow/store_engine/,final_pre.tcl fill_post.tcl names.tcl final_report.tcl clock_tree.tcl clock_trim.tcl reports.tcl) \
