@@ -223,11 +223,14 @@ top-cts: top-place
 .PHONY: top-grt
 top-grt: top-cts
 	$(call stage,store_engine,grt,$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc \
-	  $(ENGINE_SETTINGS) $(ENGINE_TCL) $(addprefix flow/store_engine/,global_route_pre.tcl global_route.tcl reports.tcl regions.tcl), \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/common/clocks.tcl $(ENGINE_VIEWS) \
+	  $(addprefix flow/store_engine/,global_route_pre.tcl global_route.tcl reports.tcl regions.tcl clock_tree.tcl), \
 	  $(ENGINE_MAKE) do-5_1_grt, \
-	  $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE_REPORTS)/global_route.rpt)
+	  $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE_REPORTS)/global_route.rpt \
+	  $(ENGINE_REPORTS)/global_route_clock.rpt)
 	@sed -n '/Final congestion report/,/^Total/p' $(ENGINE_LOGS)/5_1_grt.log | tail -14
 	@cat $(ENGINE_REPORTS)/global_route.rpt
+	@sed -n '/^Top registers/,+3p' $(ENGINE_REPORTS)/global_route_clock.rpt
 
 .PHONY: top-route
 top-route: top-grt

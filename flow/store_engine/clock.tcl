@@ -16,10 +16,13 @@ flow::join_regions
 # the platform's M3 figures (36 ohm and 0.15 fF per um), such a leaf with
 # some twenty registers has about 15 ps of Elmore delay at its far end.
 flow::split_long_leaves 40.0
+# Clock nets whose loads lie more than 70 um from their driver get repeaters
+# halfway (clock_tree.tcl)
+flow::repeat_long_clock_nets 70.0
 
 # Balance
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 flow::strengthen_clock_drivers 45
 # The spine branches' ungated leaves up to the branch's median register
@@ -41,7 +44,7 @@ flow::read_built_constraints
 # period, so the top's flow holds test_mode at 0; scan_en stays free for the
 # shift paths' hold repair.
 set_case_analysis 0 [get_ports test_mode]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # The committed bound on the raw resets also covers their gating of output

@@ -5,7 +5,8 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(DESIGN_FLOW_DIR)/clock_tree.tcl
 source $::env(DESIGN_FLOW_DIR)/regions.tcl
 
-set_wire_rc -clock -layer M5
+# The tree's nets above its leaves route on M6 and M7 (global_route_pre.tcl)
+set_wire_rc -clock -layer M6
 flow::lift_regions
 
 set roots [flow::build_core_clock core_clk $::env(CLOCK_SEGMENT)]

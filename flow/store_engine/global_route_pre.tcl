@@ -16,3 +16,12 @@ proc detailed_placement {args} {
     }
     stock_detailed_placement {*}$args
 }
+
+# The clock nets that drive only tree cells (the trunk, the chains to the
+# branches and the tree builder's upper levels) take M6 and M7; the floorplan
+# stage set M4 to M7 for them. On M4 and M5 (run 20) the chains carried 93 to
+# 125 ps of wire delay, which stays the same from SS to FF while their cells'
+# delay falls by some 40%: lane 2's chain, 580 um with 477 um on M4, came 24 ps
+# after the port registers' mean at FF, where lane 6's of 577 um with 79 um on
+# M6 came 20 ps earlier. M6 has 60% of M4's resistance.
+set_routing_layers -clock M6-M7
