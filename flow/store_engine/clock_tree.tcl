@@ -647,6 +647,17 @@ proc flow::bisect_loads {entries max_span} {
                    [flow::bisect_loads [lrange $sorted $half end] $max_span]]
 }
 
+# Centre of a list of {iterm x y} entries, in database units
+proc flow::entries_centre {entries} {
+    set x 0.0
+    set y 0.0
+    foreach entry $entries {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+    }
+    return [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
+}
+
 proc flow::split_long_leaves {max_span} {
     variable clock_buffer
     variable split_count
@@ -689,14 +700,9 @@ proc flow::split_long_leaves {max_span} {
         if {$span <= $max_span} continue
         set longest [expr {max($longest, $span)}]
         foreach group [flow::bisect_loads $entries $max_span] {
-            set x 0.0
-            set y 0.0
-            foreach entry $group {
-                set x [expr {$x + [lindex $entry 1]}]
-                set y [expr {$y + [lindex $entry 2]}]
-            }
-            set x [flow::um [expr {$x / [llength $group]}]]
-            set y [flow::um [expr {$y / [llength $group]}]]
+            lassign [flow::entries_centre $group] x y
+            set x [flow::um $x]
+            set y [flow::um $y]
             flow::clock_buffer clock_leaf_split_$split_count $clock_buffer $x $y $net \
                 [lmap entry $group {lindex $entry 0}]
             incr split_count
@@ -850,14 +856,9 @@ proc flow::repeat_long_clock_nets {max_len {rounds 4}} {
             if {[llength $beyond] == 0} continue
             incr nets
             foreach group [flow::bisect_loads $beyond $max_len] {
-                set x 0.0
-                set y 0.0
-                foreach entry $group {
-                    set x [expr {$x + [lindex $entry 1]}]
-                    set y [expr {$y + [lindex $entry 2]}]
-                }
-                set x [expr {($x / [llength $group] + $dx) / 2.0}]
-                set y [expr {($y / [llength $group] + $dy) / 2.0}]
+                lassign [flow::entries_centre $group] x y
+                set x [expr {($x + $dx) / 2.0}]
+                set y [expr {($y + $dy) / 2.0}]
                 flow::clock_buffer clock_repeater_$repeat_count $clock_buffer [flow::um $x] [flow::um $y] \
                     $net [lmap entry $group {lindex $entry 0}]
                 incr repeat_count
