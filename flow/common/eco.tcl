@@ -222,10 +222,19 @@ foreach inst $changed {
         }
     }
 }
-# The nets of any marker that the route stage's own check left
-# (5_route_drc.rpt) are routed again with them. On run 19 the route stage
-# ended with two M3 spacing markers of one net against a lane's obstruction.
-set marked [flow::marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+# The nets of any marker that the route stage left are routed again with
+# them. On run 19 the route stage ended with two M3 spacing markers of one
+# net against a lane's obstruction. Where the route stage's own repair ran
+# after the router (5_2_route_repair.rpt, newer than the router's
+# 5_route_drc.rpt), its report holds what is left: run 22's ECO read the
+# router's report and routed again a net that the repair had cleared.
+set marker_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set repair_report $::env(REPORTS_DIR)/5_2_route_repair.rpt
+if {[file exists $repair_report] && (![file exists $marker_report]
+        || [file mtime $repair_report] >= [file mtime $marker_report])} {
+    set marker_report $repair_report
+}
+set marked [flow::marker_nets $marker_report]
 foreach name $marked {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -236,7 +245,7 @@ foreach name $marked {
         incr rerouted
     }
 }
-utl::info FLW 975 "ECO: [llength $marked] nets of the route stage's markers routed again"
+utl::info FLW 975 "ECO: [llength $marked] nets of the route stage's markers ([file tail $marker_report]) routed again"
 global_route -end_incremental
 
 
