@@ -16,9 +16,6 @@ flow::join_regions
 # the platform's M3 figures (36 ohm and 0.15 fF per um), such a leaf with
 # some twenty registers has about 15 ps of Elmore delay at its far end.
 flow::split_long_leaves 40.0
-# Clock nets whose loads lie more than 70 um from their driver get repeaters
-# halfway (clock_tree.tcl)
-flow::repeat_long_clock_nets 70.0
 
 # Balance
 set_propagated_clock [all_clocks]

@@ -647,17 +647,6 @@ proc flow::bisect_loads {entries max_span} {
                    [flow::bisect_loads [lrange $sorted $half end] $max_span]]
 }
 
-# Centre of a list of {iterm x y} entries, in database units
-proc flow::entries_centre {entries} {
-    set x 0.0
-    set y 0.0
-    foreach entry $entries {
-        set x [expr {$x + [lindex $entry 1]}]
-        set y [expr {$y + [lindex $entry 2]}]
-    }
-    return [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
-}
-
 proc flow::split_long_leaves {max_span} {
     variable clock_buffer
     variable split_count
@@ -700,9 +689,14 @@ proc flow::split_long_leaves {max_span} {
         if {$span <= $max_span} continue
         set longest [expr {max($longest, $span)}]
         foreach group [flow::bisect_loads $entries $max_span] {
-            lassign [flow::entries_centre $group] x y
-            set x [flow::um $x]
-            set y [flow::um $y]
+            set x 0.0
+            set y 0.0
+            foreach entry $group {
+                set x [expr {$x + [lindex $entry 1]}]
+                set y [expr {$y + [lindex $entry 2]}]
+            }
+            set x [flow::um [expr {$x / [llength $group]}]]
+            set y [flow::um [expr {$y / [llength $group]}]]
             flow::clock_buffer clock_leaf_split_$split_count $clock_buffer $x $y $net \
                 [lmap entry $group {lindex $entry 0}]
             incr split_count
@@ -797,78 +791,6 @@ proc flow::balance_spine_leaves {max_error} {
         utl::info FLW 964 [format "Clock leaves of %s: %d of %d leaves with a driver of their own, %d delay buffers toward %.1f ps at slow" \
             $branch [dict size $drivers] [dict size $groups] $branch_pads $target]
         incr added $branch_pads
-    }
-    return $added
-}
-
-# Repeaters on the clock nets whose loads lie far from their driver: the
-# tree builder's upper levels and the nets from a leaf driver to the leaf
-# split's buffers. On run 23's global route (clock nets on M6 and M7) such
-# nets of 100 to 171 um under a BUFx24 gave 92 to 110 ps of slew at SS at
-# their loads, where the chains' segments of 80 um gave 49 ps (runs/r23).
-# The loads beyond max_len um of their driver are grouped (each group within
-# max_len), and each group gets a buffer halfway between the driver and the
-# group's centre; rounds repeat until no load is beyond max_len. The trunk
-# and the chains, which are planned at equal lengths, and nets with a lane on
-# them are left alone. Returns the count of buffers added.
-namespace eval flow {
-    variable repeat_count 0
-}
-
-proc flow::repeat_long_clock_nets {max_len {rounds 4}} {
-    variable clock_buffer
-    variable repeat_count
-    set block [flow::block]
-    set added 0
-    for {set round 0} {$round < $rounds} {incr round} {
-        set changes 0
-        set nets 0
-        set longest 0.0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} continue
-            set driver {}
-            set driver_name ""
-            set far {}
-            set skip 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [flow::iterm_xy $iterm]
-                    set driver_name [[$iterm getInst] getName]
-                    continue
-                }
-                if {[[[$iterm getInst] getMaster] isBlock]} {
-                    set skip 1
-                    break
-                }
-                lappend far [list $iterm {*}[flow::iterm_xy $iterm]]
-            }
-            if {$skip || [llength $driver] != 2} continue
-            if {[regexp {^clock_(trunk|lane\d+|retime\d+|spine\d+)_\d+$} $driver_name]} continue
-            lassign $driver dx dy
-            set beyond {}
-            foreach entry $far {
-                set distance [flow::um [expr {abs([lindex $entry 1] - $dx) + abs([lindex $entry 2] - $dy)}]]
-                if {$distance > $max_len} {
-                    lappend beyond $entry
-                    set longest [expr {max($longest, $distance)}]
-                }
-            }
-            if {[llength $beyond] == 0} continue
-            incr nets
-            foreach group [flow::bisect_loads $beyond $max_len] {
-                lassign [flow::entries_centre $group] x y
-                set x [expr {($x + $dx) / 2.0}]
-                set y [expr {($y + $dy) / 2.0}]
-                flow::clock_buffer clock_repeater_$repeat_count $clock_buffer [flow::um $x] [flow::um $y] \
-                    $net [lmap entry $group {lindex $entry 0}]
-                incr repeat_count
-                incr changes
-            }
-        }
-        utl::info FLW 965 [format "Clock repeaters, round %d: %d nets with loads over %.0f um from their driver (farthest %.1f um), %d buffers" \
-            $round $nets $max_len $longest $changes]
-        incr added $changes
-        if {$changes == 0} break
     }
     return $added
 }
