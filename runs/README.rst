@@ -217,3 +217,36 @@ have no figure.
      -
      -
      - die 805.84 x 380 um
+   * - r22
+     - engine: run 20's tree and global route, the route and final stages
+       through make at 2379852
+     - route with its repair (stamped); GDS (lane merged again by hand);
+       sign-off run without bench, coverage and mutants, drc beside it
+     - engine -0.2 between ports and lanes; flat -15.5 inside the lanes
+     - engine -0.2
+     - engine -12.5 (FF); flat -22.6 (FF), -24.9 (shift)
+     - 0
+     - route 1 marker, repair 0; ECO route 0; deck passes (616 windows)
+     - die 805.84 x 380 um
+   * - r23
+     - engine tree and global route stages as run 20, the tree's upper
+       nets on M6 and M7
+     - global route
+     - -22.3 at a lane's scan input (flow, shift path at the functional
+       period)
+     - -62.7 (flow)
+     - +14.1 (FF, flow)
+     - 0
+     -
+     - die 805.84 x 380 um
+   * - r24
+     - engine tree and global route stages as run 23, with repeaters on
+       clock nets whose loads lie over 70 um from their driver
+     - global route stage failed (DPL-0036 on two hold buffers after its
+       hold repair)
+     - -8.3 at a lane's scan input (flow)
+     -
+     - -131.8 during the stage's hold repair (flow)
+     - 0
+     -
+     - die 805.84 x 380 um

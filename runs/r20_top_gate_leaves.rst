@@ -256,3 +256,14 @@ Next
 - A ``make`` over run 20's build folder runs the route stage again (its
   stamp is missing); the next full run goes through the repair as make
   runs it.
+
+Found later
+-----------
+
+Run 20's build folder had been copied from run 19's without the lane's
+final files, so its top's GDS merge found no lane layout and wrote the
+lane's cell empty (``GDS_ALLOW_EMPTY = store_lane``, 131.1 MB against run
+19's 173.9 MB). The checks that ran on run 20 (slack, electrical, clocks and
+the clock report) do not read the GDS. Run 22 (runs/r22) merged its GDS
+again with the lane's layout before sign-off, and the top's final stage now
+stops without it.

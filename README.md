@@ -11,39 +11,41 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed engine of run 17: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
+![routed engine of run 22: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
+
+The picture is drawn by `flow/common/picture.tcl` from run 22's final
+database (`PICTURE_NETS=1 PICTURE_PIXELS=1400`, signal and clock wiring shown).
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
-checkout of it, and the release bars on each level). Runs 17 and 19
-(runs/r17, r19, which name their commits) then rebuilt the engine top from
+checkout of it, and the release bars on each level). Runs 17 to 22
+(runs/r17 to r22, which name their commits) then rebuilt the engine top from
 its clock tree stage on the same placement and lane. The top's figures below
-come from run 19's sign-off run on its final database with the ECO (every
-check but `bench`, `coverage` and `mutants`, which judge the RTL and benches
-that these runs did not change, and `drc`, run on its own), the lane's from
-run 16, unless the run column says otherwise. Run 19's route stage ended
-with two router markers at a lane's edge and its remaining steps were run by
-hand (runs/r19). Run 20 (runs/r20) rebuilt it once more from its clock
-tree stage; its route stage's own repair was stopped and its remaining steps
-were run by hand, and of sign-off only the slack, electrical and clocks
-checks ran on its final database.
+come from run 22's sign-off run on its final database (every check but
+`bench`, `coverage` and `mutants`, which judge the RTL and benches that
+these runs did not change, and `drc`, run on its own beside it), the lane's
+from run 16, unless the run column says otherwise. Run 22 took run 20's
+clock tree and global route and ran the route and final stages as `make`
+runs them at commit 2379852 (runs/r22). Runs 23 and 24 (runs/r23) tried the
+clock tree's upper nets on M6 and M7, which the flow keeps (commit 18be7fb),
+and repeaters on long clock nets, whose global route stage failed and which
+were taken out (05ba018); no routed top has the M6 and M7 clock nets yet.
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
   --release` gave SIGNOFF PASS (29 checks passed; lock, frozen, antenna,
   rebuilt and levels not applicable) on the lane that this commit builds, and
   the project's own checks pass on it.
-- `store_engine` is routed to GDS (the router reports no violations, and on
-  run 19 so does sign-off's routing check); its clock tree
-  passes sign-off (port skew 7.9 ps at SS, clock-pin slew 33.2 ps at TT,
-  run 19), and it misses sign-off by a few picoseconds at the SM inputs'
-  budget window: on run 20 (sign-off's slack and electrical checks only)
-  setup -0.2 ps at SS at lane 4's request-ready input, hold -12.5 ps at FF
-  at three of lane 2's command inputs and 2 slew pins at SS by up to
-  5.1 ps; on run 19 -2.5 ps, -9.7 ps and 3 slew pins. Against run 16 the
-  misses fell from -22.9 ps of setup, -16.8 ps of hold over 167 endpoints
+- `store_engine` is routed to GDS: the router reports no violations, and on
+  run 22 sign-off's routing, lvs and drc checks pass (the deck on 616 of the
+  die's 3,078 windows). Its clock tree passes sign-off (port skew 10.4 ps
+  at SS, clock-pin slew 34.0 ps at TT, run 22). It misses
+  sign-off by a few picoseconds at the SM inputs' budget window: setup
+  -0.2 ps at SS at lane 4's request-ready input, hold -12.5 ps at FF at
+  three of lane 2's command inputs, and 2 slew pins at SS by up to 5.1 ps
+  (runs 20 and 22); run 16 missed by -22.9 ps, -16.8 ps over 167 endpoints
   and 12 slew pins. The command's static drop (3.2%) sits only at the node
   where it sinks each lane's power; the spread model, which stands in for
-  it (a `tool:` row), reads 1.43% (runs/r19).
+  it (a `tool:` row), reads 1.43% (runs/r22).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
@@ -59,10 +61,10 @@ The design is **not signed off**: the lane is, the engine top is not.
 | lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
 | lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| top routed timing | 952 ps at SS | run 20: setup -0.2 ps at SS (lane 4's request-ready input), hold -12.5 ps at FF (3 of lane 2's command inputs), 2 slew misses at SS. Run 19: setup -2.5 ps, hold -9.7 ps, 3 slew misses; flat timing setup -30.9 ps (inside the lanes from the SM inputs), hold -21.4 ps (FF), -25.2 ps (shift) | runs/r20 and r19, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 33.2 ps (TT, 0 of 4,237 register pins over), port skew 7.9 / 15.6 / 21.7 ps at SS / TT / FF (limit 47.6); the project's stricter report misses by 2.4 ps at FF (30 ps about the mean) and at TT on the trackers' clock-gate inputs (134.8 ps) | runs/r19, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.43% VDD, 1.23% VSS (stands in, `tool:` row); the command 3.22% and 3.26% at the one node where it sinks each lane's power, 0.88% and 0.74% at every other node (run 17) | runs/r19 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 10,735 synthesised, lanes excluded; 46,460 placed after repair, the tree and the final ECO | CI, `make top-synth`; runs/r19 |
+| top routed timing | 952 ps at SS | run 22 (as run 20): setup -0.2 ps at SS (lane 4's request-ready input), hold -12.5 ps at FF (3 of lane 2's command inputs), 2 slew misses at SS; flat timing setup -15.5 ps (ending inside the lanes), hold -22.6 ps (FF), -24.9 ps (shift). Run 19: setup -2.5 ps, hold -9.7 ps, 3 slew misses | runs/r22 and r19, sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 34.0 ps (TT, 0 of 4,237 register pins over), port skew 10.4 / 13.4 / 20.4 ps at SS / TT / FF (limit 47.6); the project's stricter report misses by 2.7 ps at FF (30 ps about the mean, lane 2) and at TT on 49 pins of the tree over 60 ps (127.8 ps at a tree builder's leaf buffer input) | runs/r22, sign-off clocks check and `scripts/clock_report.tcl` |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.43% VDD, 1.23% VSS (stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power, 0.88% and 0.74% at every other node (run 17) | runs/r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 47,579 placed after repair, the tree and the final ECO | sign-off size check; runs/r22 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 29 of 30, 20 of 20; engine 30 of 30, 19 of 20 | sign-off mutants, CI |
