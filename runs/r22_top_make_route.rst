@@ -32,8 +32,10 @@ and the stage's own repair cleared it (18 minutes)::
 The final stage
 ---------------
 
-The trim, the ECO and the final report came out as run 20's, line for line
-(the same database and thread count): trim target 981.0 ps, branches
+The trim, the ECO and the final report came out as run 20's (whose final
+stage ran at twelve threads on the route's database before the repair);
+only the ECO's starting hold figures differ, by 0.1 ps of WNS and 0.5 ps of
+TNS: trim target 981.0 ps, branches
 975.6 to 988.7 ps at slow; ECO 1,386 hold pads, 51 endpoints left, 13
 slew nets, 1,832 cells added or resized, its route 0 markers; the flow's
 final report setup +2.7 ps at SS, hold -5.9 ps at FF, 47,579 standard
