@@ -44,9 +44,10 @@ repair and routed net34978 again (``FLW-0975``, one net), although the
 repair had already cleared it.
 
 The ECO's count of removed wires (13, against some 1,400 changed nets) was
-looked at on a copy of run 22's routed database: twenty register data pins
-on routed nets got a buffer each by ``insert_buffer``, as the ECO's hold
-pads do, and the nets' wires were counted after each step. They all kept
+looked at in a session that read run 22's routed database and wrote
+nothing: twenty register data pins on routed nets got a buffer each by
+``insert_buffer``, as the ECO's hold pads do, and the nets' wires were
+counted after each step. They all kept
 their wires through ``insert_buffer``, the platform's layer figures,
 ``estimate_parasitics -placement``, ``repair_design``, a legalisation with
 every other cell locked and ``read_spef``, and all lost them at
