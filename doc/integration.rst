@@ -290,10 +290,10 @@ top's own flow balances its tree against the lanes from the same arcs of the
 lane's views, and the chip can balance its tree against the engine in the same
 way.
 
-On the routed top of run 17, after the final stage's clock trim, the lanes'
-clock pins sit 711.6 to 722.8 ps after ``core_clk`` at SS and 455.4 to
-488.7 ps at FF, and the L2 retiming registers are clocked 975.8 ps (SS) and
-621.4 ps (FF) after it on average. A lane adds its own tree from its clock
+On the routed top of run 22, after the final stage's clock trim, the lanes'
+clock pins sit 718.5 to 729.0 ps after ``core_clk`` at SS and 458.1 to
+495.8 ps at FF, and the L2 retiming registers are clocked 983.0 ps (SS) and
+625.0 ps (FF) after it on average (the project's clock report). A lane adds its own tree from its clock
 pin to its registers, 257.1 ps at SS and 160.1 ps at FF in its views (the
 middle of the shortest and longest clock-tree paths).
 
@@ -515,10 +515,11 @@ What was not checked
   1.24% (runs/r16, r17). Neither has been shown to stand for the chip's own
   analysis.
 
-The engine is not signed off. Run 17 misses setup by 2.2 ps at the SM
-inputs and 10.1 ps at one scan output in the functional mode (SS), hold by
-7.1 ps at two of lane 2's command inputs (FF), leaves 3 pins over the slew
-limit on one reset net and two tracker clock leaves at 229.4 ps of slew
-(TT); flat timing reads the SM inputs up to 14.7 ps short of setup and
-16.6 ps short of hold. ``signoff/pending`` holds each miss with its figure
-and cause.
+The engine is not signed off. Run 22 misses setup by 0.2 ps at lane 4's
+request-ready input (SS) and hold by 12.5 ps at three of lane 2's command
+inputs (FF), and leaves 2 pins over the slew limit at SS by up to 5.1 ps;
+sign-off's drc, routing, lvs and clocks checks pass on it. Its clock tree has
+49 pins over 60 ps of slew at TT in the project's clock report (register
+clock pins within 34.0 ps), and flat timing reads paths into the lanes up to
+15.5 ps short of setup and 22.6 ps short of hold (runs/r22).
+``signoff/pending`` holds each miss with its figure and cause.
