@@ -115,6 +115,14 @@ stage's hold buffers on those links had stopped counting; why the repair's
 view changed in the middle of its run was not found. The repeaters were
 taken out of the flow again.
 
+The flow as committed (05ba018: run 23's change, the global route stage's
+report, without the repeaters) rebuilt the tree stage through make at six
+threads in run 23's build folder, with the same figures as run 23's (6,157
+hold buffers; lanes with their latency -8.9 to +1.7 ps at SS and +2.9 to
++9.8 ps at FF about the port registers' mean), and its stamp; its global
+route stage, again in rounds of extra iterations, had not ended when the
+session stopped.
+
 What is left
 ------------
 
