@@ -120,8 +120,8 @@ report, without the repeaters) rebuilt the tree stage through make at six
 threads in run 23's build folder, with the same figures as run 23's (6,157
 hold buffers; lanes with their latency -8.9 to +1.7 ps at SS and +2.9 to
 +9.8 ps at FF about the port registers' mean), and its stamp; its global
-route stage, again in rounds of extra iterations, had not ended when the
-session stopped.
+route stage, again in rounds of extra iterations, had not ended when this
+record was written, and has no stamp.
 
 What is left
 ------------
