@@ -36,9 +36,11 @@ The global route stage's hook sets the clock layers to M6 and M7
 ``flow/store_engine/global_route_pre.tcl``). The router keeps these layers
 for clock nets that drive tree cells only (the trunk, the chains, the tree
 builder's upper levels and the nets above the leaf split); the leaves,
-which reach registers, stay signal nets. The database keeps the setting,
-so the route, its repair sessions and the final stage's ECO use it too. The
-tree stage's estimate of the clock wires moves from M5 to M6 to match.
+which reach registers, stay signal nets. The database holds the clock
+layers (run 22's tree database reads M4 to M7, the floorplan's setting), so
+the route, its repair sessions and the final stage's ECO should use M6 and
+M7 too; no routed run has shown it yet. The tree stage's estimate of the
+clock wires moves from M5 to M6 to match.
 
 =====================================  ================  ================
 top, tree stage (estimate)             run 20            run 23
