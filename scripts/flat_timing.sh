@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing of the engine at each corner and mode, each in an sta session of its own
+# Flat timing and slew of the engine at each corner and mode, each in an sta session of its own
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -18,7 +18,7 @@ Usage: scripts/flat_timing.sh [options]
   --out DIR                reports (default build/flat_timing)
   --threads N              sta threads (default 4)
   --minutes N              time-out of one session (default 30)
-  --require-met            exit 1 when a session misses 0 slack
+  --require-met            exit 1 when a session misses 0 slack or a slew limit
 Exit status: 0 when every session ran, 1 with --require-met and a miss, 2 when one could not run.
 EOF
 }
@@ -114,11 +114,11 @@ for corner in $corners; do
             timeout $((minutes * 60)) sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
             >"$log" 2>&1
         status=$?
-        grep -E '^(FAIL|setup|hold|      )' "$log" | head -n 20
+        grep -E '^(FAIL|setup|hold|slew |      )' "$log" | head -n 20
         last=$(tail -n 1 "$log")
         if [ $status -eq 0 ] && [[ $last == "flat_timing: $corner $mode"* ]]; then
             ran=$((ran + 1))
-            [[ $last == *"misses 0 slack" ]] && missed=$((missed + 1))
+            [[ $last == *"misses 0 slack or the slew limits" ]] && missed=$((missed + 1))
             lines+=("$last")
         else
             [ $status -eq 124 ] && last="timed out after $minutes minutes"
@@ -130,7 +130,7 @@ done
 
 echo
 printf '%s\n' "${lines[@]}"
-echo "flat_timing: $ran sessions ran, $missed miss 0 slack, $broken could not run"
+echo "flat_timing: $ran sessions ran, $missed miss 0 slack or the slew limits, $broken could not run"
 if [ $broken -gt 0 ] || [ $ran -eq 0 ]; then
     exit 2
 fi

@@ -314,6 +314,27 @@ foreach pin $lane_ends {
     }
 }
 
+# Slew against the cells' own limits on the joined netlist. The top's view
+# of a lane gives the lane's input pins no limit, so a slow edge into a lane
+# shows only here, at the lane's first cells: on run 22's final netlists the
+# top's nets into lane 2's l2_credit read 694.6 ps at SS at that pin, against
+# the cells' 320 ps (runs/r26).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_over {}
+foreach line [split $slew_text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+        lappend slew_over [list $slew $pin $limit]
+    } elseif {[regexp {VIOLATED} $line]} {
+        fail "unparsed line in the slew report: $line"
+    }
+}
+set slew_over [lsort -real -decreasing -index 0 $slew_over]
+set channel [open $stem.slew.rpt w]
+puts $channel $slew_text
+close $channel
+
 set channel [open $stem.summary w]
 foreach kind {setup hold} {
     set line [format "%-5s worst %8s ps  TNS %10s ps  failing endpoints %6d" $kind \
@@ -329,13 +350,22 @@ foreach kind {setup hold} {
         puts $channel $line
     }
 }
+if {[llength $slew_over]} {
+    lassign [lindex $slew_over 0] slew pin limit
+    set slew_figure [format "%d pins over their limit, worst %.1f ps at %s (limit %.1f)" [llength $slew_over] $slew $pin $limit]
+} else {
+    set slew_figure "no pin over its limit"
+}
+set line "slew  $slew_figure"
+puts $line
+puts $channel $line
 close $channel
-puts "flat_timing: reports in $stem.setup.rpt and $stem.hold.rpt, [expr {[clock seconds] - $started}] s"
+puts "flat_timing: reports in $stem.setup.rpt, $stem.hold.rpt and $stem.slew.rpt, [expr {[clock seconds] - $started}] s"
 
-set met [expr {[dict get $figures setup worst] >= 0 && [dict get $figures hold worst] >= 0}]
-puts [format "flat_timing: %s %s%s: setup %s ps (TNS %s, %d failing), hold %s ps (TNS %s, %d failing): %s" \
+set met [expr {[dict get $figures setup worst] >= 0 && [dict get $figures hold worst] >= 0 && [llength $slew_over] == 0}]
+puts [format "flat_timing: %s %s%s: setup %s ps (TNS %s, %d failing), hold %s ps (TNS %s, %d failing), slew %d pins over: %s" \
     $corner $mode [expr {$parasitics eq "none" ? " without parasitics" : ""}] \
     [dict get $figures setup worst] [dict get $figures setup tns] [dict get $figures setup failing] \
     [dict get $figures hold worst] [dict get $figures hold tns] [dict get $figures hold failing] \
-    [expr {$met ? "meets 0 slack" : "misses 0 slack"}]]
+    [llength $slew_over] [expr {$met ? "meets 0 slack and the slew limits" : "misses 0 slack or the slew limits"}]]
 exit 0
