@@ -44,6 +44,27 @@ proc write_views {} {
     set view $view_folder/${design}_$corner.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $view
 
+    # Every pin of the view takes the cells' own slew limit, 320 ps at each
+    # corner. write_timing_model gives the block's pins none, so neither the
+    # top's repair nor the sign-off command's electrical check saw the top's
+    # slow edges into a lane: on run 22's final database lane 2's l2_credit
+    # read 694.6 ps at SS, against the 320 ps of the cells behind the pin
+    # (runs/r26).
+    set file [open $view]
+    set text [read $file]
+    close $file
+    # The library's default serves the output pins; the timer takes none for
+    # an input pin, which gets a limit of its own
+    if {[regsub {(\n\s*time_unit\s*:\s*"1ps"\s*;[^\n]*\n)} $text "\\1  default_max_transition : 320;\n" text] != 1} {
+        error "views: no time unit of 1 ps in $view, so no slew limit was written"
+    }
+    if {[regsub -all {(\n(\s*)direction\s*:\s*input\s*;)} $text "\\1\n\\2max_transition : 320;" text] == 0} {
+        error "views: no input pin in $view, so no slew limit was written"
+    }
+    set file [open $view w]
+    puts -nonewline $file $text
+    close $file
+
     # Before the block has a clock tree, the model's arcs take the clock as ideal
     # but its clock tree paths report the unbuffered clock net (some 5,000 pins)
     # as nanoseconds of insertion delay, which the top would then subtract from
