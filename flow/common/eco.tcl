@@ -8,6 +8,7 @@
 
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/reroute_sessions.tcl
+source $::env(FLOW_LIB)/eco_slew.tcl
 set level_hooks $::env(DESIGN_FLOW_DIR)/eco_level.tcl
 if {[file exists $level_hooks]} {
     source $level_hooks
@@ -181,6 +182,18 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
+# Then the drivers of nets that the extracted wires put near the limit one
+# size up (eco_slew.tcl), a lane's input pins counted with the cells' limit
+# though its view gives them none. Nets that the repair above has buffered
+# read without wire here, their old parasitics on the part left. With the
+# whole design held to the cells' limit in the repair above as well, run 27
+# (run 22's route) left one pin over at SS, 322.5 ps after the ECO's route,
+# but the buffers on lane 7's scan inputs took the joined netlist's setup
+# on that scan path in functional mode from -15.5 to -51.1 ps, which the
+# repair after them does not see; the repair keeps its limits here, and the
+# lanes' pins take theirs from the views (views.tcl) at the next rebuild
+# (runs/r26).
+flow::eco_upsize_slew 0.85
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,114 @@
+# Slew on the extracted parasitics, for the ECO (eco.tcl)
+#
+# The ECO's slew repair reads the resizer's estimate from placement, which
+# does not see a routed wire's detours: on runs 20 and 22 two pins stayed
+# 0.3 and 5.1 ps over the cells' 320 ps limit at SS at sign-off after it.
+# Here each net whose worst load pin is over a fraction of that limit on the
+# extracted parasitics gets its driver one size up (the same function and
+# threshold voltage, the next larger area that the flow may use), and the
+# rounds repeat on the new drivers. A driver that is a port, a hardened
+# block's pin, a register that the flow may not resize or already the
+# largest size is counted and left. Nets driven by tie cells never switch
+# and are skipped.
+
+namespace eval flow {
+    # The cells' max_transition at every corner (the ASAP7 Liberty files'
+    # default_max_transition and each pin's limit)
+    variable cell_slew_limit 320.0
+}
+
+# Whether the flow may not use a cell: the patterns of ECO_DONT_USE
+proc flow::eco_dont_use {name} {
+    foreach pattern $::env(ECO_DONT_USE) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The same function's next larger size in the same threshold voltage that
+# the flow may use, or "": the kit names a cell FUNCTIONxDRIVE_ASAP7_75t_VT
+proc flow::eco_next_size {lib_cell} {
+    set master_name [get_name $lib_cell]
+    if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master_name -> function suffix]} {
+        return ""
+    }
+    set area [get_property $lib_cell area]
+    set best ""
+    set best_area 0.0
+    foreach other [get_lib_cells -quiet */${function}x*$suffix] {
+        set name [get_name $other]
+        if {![regexp "^[string map {. \\.} $function]x\[0-9p\]+f?$suffix\$" $name]} continue
+        if {$name eq $master_name || [flow::eco_dont_use $name]} continue
+        set other_area [get_property $other area]
+        if {$other_area <= $area} continue
+        if {$best eq "" || $other_area < $best_area} {
+            set best $name
+            set best_area $other_area
+        }
+    }
+    return $best
+}
+
+# Drivers of the nets over fraction times the limit one size up, in up to
+# rounds rounds. Returns the count of drivers resized.
+proc flow::eco_upsize_slew {fraction {rounds 3}} {
+    variable cell_slew_limit
+    set threshold [expr {$fraction * $cell_slew_limit}]
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set resized 0
+        set left {}
+        set over 0
+        set worst 0.0
+        set worst_pin ""
+        set block_over 0
+        foreach net [get_nets *] {
+            set drivers [sta::net_driver_pins $net]
+            set driver [expr {[llength $drivers] == 1 ? [sta::sta_to_db_pin [lindex $drivers 0]] : ""}]
+            # A tie cell's net never switches
+            if {$driver ne "" && $driver ne "NULL"
+                    && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} continue
+            set slew 0.0
+            set pin_name ""
+            set to_block 0
+            foreach pin [sta::net_load_pins $net] {
+                set pin_slew [get_property $pin slew_max]
+                if {$pin_slew > $slew} {
+                    set slew $pin_slew
+                    set pin_name [get_full_name $pin]
+                    set iterm [sta::sta_to_db_pin $pin]
+                    set to_block [expr {$iterm ne "NULL" && $iterm ne "" && [[[$iterm getInst] getMaster] isBlock]}]
+                }
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin_name
+            }
+            if {$slew <= $threshold} continue
+            incr over
+            incr block_over $to_block
+            if {$driver eq "" || $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+                lappend left [format "%s %.1f" $pin_name $slew]
+                continue
+            }
+            set inst [$driver getInst]
+            set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            set bigger [expr {$lib_cell ne "" ? [flow::eco_next_size $lib_cell] : ""}]
+            if {$bigger eq ""} {
+                lappend left [format "%s %.1f" $pin_name $slew]
+                continue
+            }
+            utl::info FLW 983 [format "ECO slew: %.1f ps at %s, driver %s %s to %s" $slew \
+                $pin_name [$inst getName] [[$inst getMaster] getName] $bigger]
+            $inst swapMaster [flow::master $bigger]
+            incr resized
+        }
+        utl::info FLW 984 [format "ECO slew, round %d: worst %.1f ps at %s on extracted parasitics; %d nets over %.1f ps (%d at a hardened block's pin), %d drivers one size up, %d left: %s" \
+            $round $worst $worst_pin $over $threshold $block_over $resized [llength $left] [join [lrange $left 0 9] ", "]]
+        incr total $resized
+        if {$resized == 0} break
+    }
+    return $total
+}
