@@ -192,8 +192,12 @@ if {![dict size $network]} {
 set worst 0.0
 set worst_pin ""
 set sink_worst 0.0
+set over_limit {}
 dict for {name pin} $network {
     set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+        lappend over_limit [list $slew $name]
+    }
     if {$slew > $worst} {
         set worst $slew
         set worst_pin $name
@@ -203,9 +207,16 @@ dict for {name pin} $network {
     }
 }
 if {$corner eq "typical"} {
+    # The pins over the limit, slowest first, in a file of their own
+    set listing [file join $out [file rootname [file tail $database]]_typical_slew.rpt]
+    set channel [open $listing w]
+    foreach entry [lsort -real -decreasing -index 0 $over_limit] {
+        puts $channel [format "%7.1f  %s" {*}$entry]
+    }
+    close $channel
     verdict clock_slew [expr {$worst <= $slew_limit}] [format \
-        "worst %.1f ps over %d clock network pins at %s, %.1f ps at register clock pins (limit %.0f)" \
-        $worst [dict size $network] $worst_pin $sink_worst $slew_limit]
+        "worst %.1f ps over %d clock network pins at %s, %.1f ps at register clock pins, %d pins over (listed in %s) (limit %.0f)" \
+        $worst [dict size $network] $worst_pin $sink_worst [llength $over_limit] $listing $slew_limit]
 } else {
     puts [format "note  clock slew: worst %.1f ps at %s, %.1f ps at register clock pins" $worst $worst_pin $sink_worst]
 }
