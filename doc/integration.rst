@@ -290,10 +290,12 @@ top's own flow balances its tree against the lanes from the same arcs of the
 lane's views, and the chip can balance its tree against the engine in the same
 way.
 
-On the routed top of run 22, after the final stage's clock trim, the lanes'
-clock pins sit 718.5 to 729.0 ps after ``core_clk`` at SS and 458.1 to
-495.8 ps at FF, and the L2 retiming registers are clocked 983.0 ps (SS) and
-625.0 ps (FF) after it on average (the project's clock report). A lane adds its own tree from its clock
+On the routed top of run 26, after the final stage's clock trim, the lanes'
+clock pins sit 682.2 to 691.2 ps after ``core_clk`` at SS and 427.4 to
+454.4 ps at FF, and the L2 retiming registers are clocked 945.0 ps (SS) and
+589.8 ps (FF) after it on average (the final stage's clock report; run 22,
+with the tree's upper nets on M4 and M5: 718.5 to 729.0, 458.1 to 495.8,
+983.0 and 625.0 ps). A lane adds its own tree from its clock
 pin to its registers, 257.1 ps at SS and 160.1 ps at FF in its views (the
 middle of the shortest and longest clock-tree paths).
 
@@ -507,7 +509,12 @@ What was not checked
   exists.
 * The sign-off command judges neither a level's Liberty against its layout
   nor whether the two levels' budgets match. The flat timing of both levels
-  (``scripts/flat_timing.sh``) covers that.
+  (``scripts/flat_timing.sh``) covers that, and the slew at the lanes'
+  first cells: the lane's views gave its pins no slew limit until commit
+  8a30e4d, so the command's electrical check did not see the top's slow
+  edges into a lane (up to 694.6 ps at SS on run 22, against the cells'
+  320 ps; runs/r26). The top's databases of run 26 and before were built
+  on views without it.
 * The sign-off command's drop (3.22% and 3.26%) sits at the one node where
   it sinks each lane's power, on M1 at the lane's centre; every other node
   reads at most 0.88% (``VDD``) and 0.74% (``VSS``), and the spread model,
@@ -515,11 +522,14 @@ What was not checked
   1.24% (runs/r16, r17). Neither has been shown to stand for the chip's own
   analysis.
 
-The engine is not signed off. Run 22 misses setup by 0.2 ps at lane 4's
-request-ready input (SS) and hold by 12.5 ps at three of lane 2's command
-inputs (FF), and leaves 2 pins over the slew limit at SS by up to 5.1 ps;
-sign-off's drc, routing, lvs and clocks checks pass on it. Its clock tree has
-49 pins over 60 ps of slew at TT in the project's clock report (register
-clock pins within 34.0 ps), and flat timing reads paths into the lanes up to
-15.5 ps short of setup and 22.6 ps short of hold (runs/r22).
+The engine is not signed off. Run 26 meets sign-off's setup and hold (+3.8 ps
+at SS, +0.5 ps at FF) and leaves 2 pins over the slew limit at SS by up to
+10.8 ps, on nets that retiming registers drive; sign-off's routing, lvs and
+clocks checks pass on it. Its clock tree has 18 pins over 60 ps of slew at
+TT in the project's clock report (register clock pins within 32.4 ps), and
+flat timing reads a functional-mode scan path into lane 7 8.8 ps short of
+setup, hold at lanes' inputs up to 13.4 ps short at FF, and up to 502.7 ps
+of slew at the first cells behind 6 lane pins (runs/r26). The lane's views
+carry the pins' slew limit from commit 8a30e4d; the top has not yet been
+rebuilt on them.
 ``signoff/pending`` holds each miss with its figure and cause.

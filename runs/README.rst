@@ -250,3 +250,43 @@ have no figure.
      - 0
      -
      - die 805.84 x 380 um
+   * - r26
+     - engine: run 23's tree, the global route, route and final stages
+       through make (the final stage's ECO with the slew step of 5f37823)
+     - route (stamped; no repair needed); GDS; sign-off run without bench,
+       coverage and mutants, drc beside it
+     - engine +3.8; flat -8.8 (a functional-mode scan path into lane 7)
+     - engine 0
+     - engine +0.5 (FF); flat -9.1 (FF)
+     - 0
+     - route 0; ECO route 0; deck not ended at the record
+     - die 805.84 x 380 um
+   * - r27
+     - engine final stage on run 22's route: the ECO's slew repair with
+       the design held to 320 ps, then the slew step at 90%
+     - final database (no GDS)
+     - -2.3 (flow); flat -51.1 (a functional-mode scan path into lane 7)
+     -
+     - -5.9 (FF, flow)
+     - 0
+     - ECO route 0
+     - die 805.84 x 380 um
+   * - r28
+     - engine final stage on run 22's route: the slew step at 85% alone
+     - stopped in the ECO's route (memory)
+     -
+     -
+     -
+     - 0
+     -
+     - die 805.84 x 380 um
+   * - r29
+     - engine from synthesis on the lane's new views (slew limits on
+       its pins), four threads
+     - global route stage failed (GRT-0183 on a signal net)
+     - -11.9 placed (ideal clock); tree stage +0.2 (flow)
+     -
+     - +12.7 (FF, tree stage, flow)
+     - not reached
+     -
+     - die 805.84 x 380 um

@@ -125,6 +125,18 @@ hold buffers; lanes with their latency -8.9 to +1.7 ps at SS and +2.9 to
 route stage, again in rounds of extra iterations, had not ended when this
 record was written, and has no stamp.
 
+Found later
+-----------
+
+Read from run 23's global route guides by a query of the database (runs/r26),
+329 of the 545 clock nets that drive tree cells only have most of their guide boxes on
+M6 and M7, but 216 have most on M4 and M5, among them the trunk's last net
+(``clock_trunk_5``, 42 boxes on M4 and M5, none above), segments of the
+spine and retiming chains and the trackers' gated nets, and the tree
+builder's net ``clknet_3_2_0_clock_spine3_7_regs`` (19 boxes on M4, 10 on
+M5, 1 on M6), whose loads read up to 82.6 ps of slew at SS. The setting
+holds for some of these nets only; why was not found.
+
 What is left
 ------------
 

@@ -11,24 +11,25 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed engine of run 22: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
+![routed engine of run 26: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
 
-The picture is drawn by `flow/common/picture.tcl` from run 22's final
+The picture is drawn by `flow/common/picture.tcl` from run 26's final
 database (`PICTURE_NETS=1 PICTURE_PIXELS=1400`, signal and clock wiring shown).
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
-checkout of it, and the release bars on each level). Runs 17 to 22
-(runs/r17 to r22, which name their commits) then rebuilt the engine top from
+checkout of it, and the release bars on each level). Runs 17 to 26
+(runs/r17 to r26, which name their commits) then rebuilt the engine top from
 its clock tree stage on the same placement and lane. The top's figures below
-come from run 22's sign-off run on its final database (every check but
+come from run 26's sign-off run on its final database (every check but
 `bench`, `coverage` and `mutants`, which judge the RTL and benches that
 these runs did not change, and `drc`, run on its own beside it), the lane's
-from run 16, unless the run column says otherwise. Run 22 took run 20's
-clock tree and global route and ran the route and final stages as `make`
-runs them at commit 2379852 (runs/r22). Runs 23 and 24 (runs/r23) tried the
-clock tree's upper nets on M6 and M7, which the flow keeps (commit 18be7fb),
-and repeaters on long clock nets, whose global route stage failed and which
-were taken out (05ba018); no routed top has the M6 and M7 clock nets yet.
+from run 16, unless the run column says otherwise. Run 26 ran the committed
+flow's global route, route and final stages through `make` on run 23's clock
+tree, whose upper nets route on M6 and M7, with the final stage's new slew
+step (commit 5f37823; runs/r26). The lane's views now give its pins the
+cells' slew limit (commit 8a30e4d), which the top reads from its next
+rebuild; run 26 was built on the views before it, and the rebuild on the
+new views (run 29) stopped in its global route (GRT-0183).
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
@@ -36,16 +37,18 @@ The design is **not signed off**: the lane is, the engine top is not.
   rebuilt and levels not applicable) on the lane that this commit builds, and
   the project's own checks pass on it.
 - `store_engine` is routed to GDS: the router reports no violations, and on
-  run 22 sign-off's routing, lvs and drc checks pass (the deck on 616 of the
-  die's 3,078 windows). Its clock tree passes sign-off (port skew 10.4 ps
-  at SS, clock-pin slew 34.0 ps at TT, run 22). It misses
-  sign-off by a few picoseconds at the SM inputs' budget window: setup
-  -0.2 ps at SS at lane 4's request-ready input, hold -12.5 ps at FF at
-  three of lane 2's command inputs, and 2 slew pins at SS by up to 5.1 ps
-  (runs 20 and 22); run 16 missed by -22.9 ps, -16.8 ps over 167 endpoints
-  and 12 slew pins. The command's static drop (3.2%) sits only at the node
-  where it sinks each lane's power; the spread model, which stands in for
-  it (a `tool:` row), reads 1.43% (runs/r22).
+  run 26 sign-off's slack check passes for the first time (setup +3.8 ps at
+  SS, hold +0.5 ps at FF, in both modes), as do its routing, lvs and clocks
+  checks (port skew up to 30.0 ps against 47.6, clock-pin slew 32.4 ps at
+  TT). It misses sign-off by 2 slew pins at SS (up to
+  10.8 ps over, on nets that retiming registers drive) and the `tool:` row
+  of the static drop: the command's 3.2% sits only at the node where it
+  sinks each lane's power; the spread model, which stands in for it, reads
+  1.44% on VDD (run 26; VSS not ended at this writing; run 22: 1.43% and
+  1.23%). Flat timing of both levels misses setup by 8.8 ps and hold by
+  9.1 ps at FF and 13.4 ps in shift, and finds 6 lane pins' first cells over the slew limit, which the
+  views did not limit before 8a30e4d; the project's clock report passes at
+  SS and FF and misses at TT on 18 pins of the tree over 60 ps (runs/r26).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
@@ -61,10 +64,10 @@ The design is **not signed off**: the lane is, the engine top is not.
 | lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
 | lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| top routed timing | 952 ps at SS | run 22 (as run 20): setup -0.2 ps at SS (lane 4's request-ready input), hold -12.5 ps at FF (3 of lane 2's command inputs), 2 slew misses at SS; flat timing setup -15.5 ps (ending inside the lanes), hold -22.6 ps (FF), -24.9 ps (shift). Run 19: setup -2.5 ps, hold -9.7 ps, 3 slew misses | runs/r22 and r19, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 34.0 ps (TT, 0 of 4,237 register pins over), port skew 10.4 / 13.4 / 20.4 ps at SS / TT / FF (limit 47.6); the project's stricter report misses by 2.7 ps at FF (30 ps about the mean, lane 2) and at TT on 49 pins of the tree over 60 ps (127.8 ps at a tree builder's leaf buffer input) | runs/r22, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.43% VDD, 1.23% VSS (stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power, 0.88% and 0.74% at every other node (run 17) | runs/r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 47,579 placed after repair, the tree and the final ECO | sign-off size check; runs/r22 |
+| top routed timing | 952 ps at SS | run 26: sign-off setup +3.8 ps at SS, hold +0.5 ps at FF (both modes), 2 slew misses at SS (up to 0.331 ns against 0.32, nets driven by retiming registers); flat timing setup -8.8 ps (a functional-mode scan path into lane 7), hold -9.1 ps (FF), -13.4 ps (shift), and 6 lane pins' first cells over the slew limit (up to 502.7 ps). Run 22: setup -0.2 ps, hold -12.5 ps, 2 slew misses; flat -15.5 / -22.6 ps | runs/r26 and r22, sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 32.4 ps (TT), port skew up to 30.0 ps (limit 47.6); the project's stricter report passes at SS and FF (port registers within 18.6 / 25.8 ps of their mean, lanes against the retiming registers 15.2 / 26.4 ps, limit 30) and misses at TT on 18 pins of the tree over 60 ps (110.7 ps at a tree builder's leaf buffer input; run 22: 49 pins, 127.8 ps) | runs/r26, sign-off clocks check and `scripts/clock_report.tcl` |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD on run 26 (run 22: 1.43% VDD, 1.23% VSS; stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power (runs 22 and 26), 0.88% and 0.74% at every other node (run 17) | runs/r26, r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 45,761 placed after repair, the tree and the final ECO | sign-off size check; runs/r26 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 29 of 30, 20 of 20; engine 30 of 30, 19 of 20 | sign-off mutants, CI |
@@ -103,7 +106,7 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/reset_x.py` | four-state simulation of the RTL: no control output unknown after either reset, in three release orders |
 | `scripts/clock_report.tcl` | port-register arrivals within 30 ps of their mean at SS and FF, clock slew at TT at every pin of the tree, and at the top the lane pins with their insertion delay against the L2 retiming registers |
 | `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` | utilisation (52 +/- 2% routed, 48 to 54% placed) and aspect, channels and spine; pins, M6 bands, supply and scan chains (per domain, whole, no link leaving a synchroniser's first stage but into its second) on a placed or routed level |
-| `scripts/flat_timing.sh` | both levels flat in OpenSTA, every lane copy with its own SPEF, one corner and mode a session |
+| `scripts/flat_timing.sh` | both levels flat in OpenSTA, every lane copy with its own SPEF, one corner and mode a session: setup, hold, and slew against the cells' limits, the lanes' first cells behind their pins included |
 | `scripts/slvt_share.py` | SLVT share of the standard cells per level |
 | `scripts/route_check.sh` | the route stages' stop: fails when detailed routing ended with violations (the last count of the route log and of the top's repair sessions after it), unless `ALLOW_ROUTE_VIOLATIONS=1` is given for a diagnostic run |
 | `scripts/check_abstract.tcl` | a level's LEF abstract against its die, with every M6 band free from the west edge to the east edge (run by `make handoff`) |
