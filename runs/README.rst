@@ -259,7 +259,7 @@ have no figure.
      - engine 0
      - engine +0.5 (FF); flat -9.1 (FF)
      - 0
-     - route 0; ECO route 0; deck not ended at the record
+     - route 0; ECO route 0; deck passes (616 windows)
      - die 805.84 x 380 um
    * - r27
      - engine final stage on run 22's route: the ECO's slew repair with

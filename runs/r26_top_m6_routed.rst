@@ -202,9 +202,8 @@ beside both), on the lane of run 16 and the lane's views before 8a30e4d:
   bench, which measures two of its figures, was not in this run.
 - clocks passes: port skew up to 30.0 ps (limit 47.6), clock-pin slew
   32.4 ps at TT (run 22: 20.4 and 34.0 ps).
-- drc, at six threads beside the rest, had not ended when this record
-  was written (run 22's took 65 minutes); the ECO's route reported no
-  violations.
+- drc, at six threads beside the rest, passes (the deck on 616 of the
+  die's 3,078 windows, as on run 22; 75 minutes).
 
 The project's own checks on the same database: outline, floorplan and the
 SLVT share pass; the clock report as above (SS and FF pass, TT fails);
@@ -215,7 +214,7 @@ lane 6's ``beat_last`` and the lanes' other command inputs; slew 6 pins
 over at SS and 3 at FF, the worst 502.7 ps at ``u_lane2/hold9848/A``, the
 first cell behind lane 2's ``l2_credit``); the scan shift passes
 (19 chains, 59 minutes); ``scripts/grid_drop.py`` reads 1.44% on
-VDD (limit 1.9%; VSS had not ended when this record was written).
+VDD and 1.21% on VSS (limit 1.9%).
 
 What is left
 ------------

@@ -38,14 +38,13 @@ The design is **not signed off**: the lane is, the engine top is not.
   the project's own checks pass on it.
 - `store_engine` is routed to GDS: the router reports no violations, and on
   run 26 sign-off's slack check passes for the first time (setup +3.8 ps at
-  SS, hold +0.5 ps at FF, in both modes), as do its routing, lvs and clocks
+  SS, hold +0.5 ps at FF, in both modes), as do its routing, lvs, drc (616 of 3,078 windows) and clocks
   checks (port skew up to 30.0 ps against 47.6, clock-pin slew 32.4 ps at
   TT). It misses sign-off by 2 slew pins at SS (up to
   10.8 ps over, on nets that retiming registers drive) and the `tool:` row
   of the static drop: the command's 3.2% sits only at the node where it
   sinks each lane's power; the spread model, which stands in for it, reads
-  1.44% on VDD (run 26; VSS not ended at this writing; run 22: 1.43% and
-  1.23%). Flat timing of both levels misses setup by 8.8 ps and hold by
+  1.44% on VDD and 1.21% on VSS (run 26). Flat timing of both levels misses setup by 8.8 ps and hold by
   9.1 ps at FF and 13.4 ps in shift, and finds 6 lane pins' first cells over the slew limit, which the
   views did not limit before 8a30e4d; the project's clock report passes at
   SS and FF and misses at TT on 18 pins of the tree over 60 ps (runs/r26).
@@ -66,7 +65,7 @@ The design is **not signed off**: the lane is, the engine top is not.
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
 | top routed timing | 952 ps at SS | run 26: sign-off setup +3.8 ps at SS, hold +0.5 ps at FF (both modes), 2 slew misses at SS (up to 0.331 ns against 0.32, nets driven by retiming registers); flat timing setup -8.8 ps (a functional-mode scan path into lane 7), hold -9.1 ps (FF), -13.4 ps (shift), and 6 lane pins' first cells over the slew limit (up to 502.7 ps). Run 22: setup -0.2 ps, hold -12.5 ps, 2 slew misses; flat -15.5 / -22.6 ps | runs/r26 and r22, sign-off and `scripts/flat_timing.sh` |
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 32.4 ps (TT), port skew up to 30.0 ps (limit 47.6); the project's stricter report passes at SS and FF (port registers within 18.6 / 25.8 ps of their mean, lanes against the retiming registers 15.2 / 26.4 ps, limit 30) and misses at TT on 18 pins of the tree over 60 ps (110.7 ps at a tree builder's leaf buffer input; run 22: 49 pins, 127.8 ps) | runs/r26, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD on run 26 (run 22: 1.43% VDD, 1.23% VSS; stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power (runs 22 and 26), 0.88% and 0.74% at every other node (run 17) | runs/r26, r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD, 1.21% VSS on run 26 (stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power (runs 22 and 26), 0.88% and 0.74% at every other node (run 17) | runs/r26, r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
 | top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 45,761 placed after repair, the tree and the final ECO | sign-off size check; runs/r26 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
