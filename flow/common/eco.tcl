@@ -194,6 +194,10 @@ foreach corner {slow fast} {
 # lanes' pins take theirs from the views (views.tcl) at the next rebuild
 # (runs/r26).
 flow::eco_upsize_slew 0.85
+# Nets still over after that get a buffer half-way (eco_slew.tcl): on run
+# 26's final top 30 nets read over 272 ps after three rounds of resizing,
+# among them lane 2's l2_credit at 493.7 ps behind a BUFx12f 300 um away
+flow::eco_buffer_slew 0.85 BUFx4f_ASAP7_75t_R
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -112,3 +112,77 @@ proc flow::eco_upsize_slew {fraction {rounds 3}} {
     }
     return $total
 }
+
+# A database pin's centre in database units, for an instance's pin or a port
+proc flow::eco_pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL"} {
+        set box [$iterm getBBox]
+    } else {
+        set bterm [sta::sta_to_db_port [sta::pin_port $pin]]
+        if {$bterm eq "" || $bterm eq "NULL"} {
+            return {}
+        }
+        set box [$bterm getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets still over fraction times the limit after the drivers' resizing get a
+# buffer half-way between the driver and the slowest load pin, which then
+# drives every load of the net. Upsizing serves neither a driver that the
+# flow may not resize (the retiming registers are scan flops: run 26 kept
+# two pins over at SS, 331 and 322 ps, behind them) nor a net whose wire
+# alone is too long for any driver (run 26 kept up to 753 ps at lane 6's
+# l2_credit behind a BUFx10, 300 um away). The new nets have no extracted
+# wire in this session, so a net gets one buffer and is not judged again
+# here; sign-off judges the routed result. Returns the count of buffers.
+proc flow::eco_buffer_slew {fraction buffer_cell} {
+    variable cell_slew_limit
+    set threshold [expr {$fraction * $cell_slew_limit}]
+    if {[flow::eco_dont_use $buffer_cell] || [llength [get_lib_cells -quiet */$buffer_cell]] == 0} {
+        flow::fail "ECO slew: buffer $buffer_cell is not a cell the flow may use"
+    }
+    set targets {}
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} continue
+        set drivers [sta::net_driver_pins $net]
+        if {[llength $drivers] != 1} continue
+        set driver [lindex $drivers 0]
+        set driver_iterm [sta::sta_to_db_pin $driver]
+        if {$driver_iterm ne "" && $driver_iterm ne "NULL"
+                && [regexp {^TIE} [[[$driver_iterm getInst] getMaster] getName]]} continue
+        set slew 0.0
+        set worst ""
+        foreach pin [sta::net_load_pins $net] {
+            set pin_slew [get_property $pin slew_max]
+            if {$pin_slew > $slew} {
+                set slew $pin_slew
+                set worst $pin
+            }
+        }
+        if {$slew <= $threshold} continue
+        lappend targets [list $net $db_net $driver $worst $slew]
+    }
+    set inserted 0
+    foreach target $targets {
+        lassign $target net db_net driver worst slew
+        set from [flow::eco_pin_xy $driver]
+        set to [flow::eco_pin_xy $worst]
+        if {![llength $from] || ![llength $to]} {
+            flow::fail "ECO slew: no location for the pins of net [$db_net getName]"
+        }
+        set units [[flow::block] getDbUnitsPerMicron]
+        set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $units}]
+        set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $units}]
+        set name [$db_net getName]
+        insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+            -buffer_name eco_slew_buf -net_name eco_slew_net
+        utl::info FLW 985 [format "ECO slew: %.1f ps at %s, buffer %s at (%.1f, %.1f) um on net %s" \
+            $slew [get_full_name $worst] $buffer_cell $x $y $name]
+        incr inserted
+    }
+    utl::info FLW 986 "ECO slew: $inserted nets over [format %.1f $threshold] ps after resizing got a buffer"
+    return $inserted
+}
