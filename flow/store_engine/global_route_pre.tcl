@@ -25,3 +25,22 @@ proc detailed_placement {args} {
 # after the port registers' mean at FF, where lane 6's of 577 um with 79 um on
 # M6 came 20 ps earlier. M6 has 60% of M4's resistance.
 set_routing_layers -clock M6-M7
+
+# The clock tree's non-default rules (double spacing) come off every net
+# before the global route. With them, run 29's global route sat for 177
+# extra iterations on one gcell of the spine, where the two NDR nets
+# clock_spine0_7 and clock_spine0_7_regs between two stacked tree buffers
+# read a usage of 200 against a capacity of 18 to 22, and then stopped with
+# GRT-0183 (heap underflow). Taking the rules off the 121 nets shorter than
+# 20 um left the same count on the net below them; taken off all 131, the
+# global route of the same tree had no overflow after 3 minutes (runs/r30).
+# The detailed route's sessions already take them off (reroute.tcl), and
+# sign-off judges the wires by the technology's own rules.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr dropped
+    }
+}
+utl::info FLW 987 "Global route: non-default rules taken off $dropped nets"
