@@ -194,10 +194,15 @@ foreach corner {slow fast} {
 # lanes' pins take theirs from the views (views.tcl) at the next rebuild
 # (runs/r26).
 flow::eco_upsize_slew 0.85
-# Nets still over after that get a buffer half-way (eco_slew.tcl): on run
-# 26's final top 30 nets read over 272 ps after three rounds of resizing,
-# among them lane 2's l2_credit at 493.7 ps behind a BUFx12f 300 um away
-flow::eco_buffer_slew 0.85 BUFx4f_ASAP7_75t_R
+# Nets still over 95% of the limit after that get a buffer half-way
+# (eco_slew.tcl). In run 31 (this ECO on run 26's route), 35 nets read over
+# 272 ps after three rounds of resizing, the worst 711.6 ps at lane 6's
+# l2_credit; with a BUFx4f half-way on each, flat timing found no pin over
+# the limit, but the BUFx4f on lane 7's scan_in[1] took 76.8 ps with 167 ps
+# at its input, and the functional mode's scan path into lane 7 went from
+# -8.8 to -55.5 ps. The buffer is now as strong as the drivers of such
+# wires, and nets under 95% are left to the resizing.
+flow::eco_buffer_slew 0.95 BUFx12f_ASAP7_75t_R
 
 set changed {}
 foreach inst [$block getInsts] {
