@@ -290,3 +290,36 @@ have no figure.
      - not reached
      -
      - die 805.84 x 380 um
+   * - r30
+     - engine: run 29's tree, the global route stage with the clock
+       tree's non-default rules taken off every net (runs/r30)
+     - global route stage (no overflow after 3 minutes)
+     - -40.2 (flow, global route parasitics; scan inputs and
+       sm_req_ready of the lanes)
+     - -266.0 (flow)
+     - +14.3 (FF, flow)
+     - 0
+     -
+     - die 805.84 x 380 um
+   * - r31
+     - engine final stage at 82b52d5 on run 26's route: half-way
+       buffers (BUFx4f) on the nets still over 85% of the slew limit
+     - GDS; sign-off run without drc, bench, coverage and mutants
+     - engine -4.8 (a functional-mode scan path into lane 7); flat -55.5
+     - engine -4.8
+     - engine +0.4 (FF); flat -10.2 (FF)
+     - 0
+     - ECO route 0; deck not run
+     - die 805.84 x 380 um
+   * - r32
+     - engine: global route at acf8c27 on run 29's tree (new lane
+       views), route, and the final stage at 401d62d (runs/r30)
+     - route stage stopped on 1 marker (M6, lane 7's halo); fill and
+       final stage by hand as a diagnostic
+     - -32.1 (flow, global route); -30.3 routed, +5.0 after the ECO
+       with its new nets unrouted (flow)
+     - -221.2 (flow, global route)
+     - -13.7 routed, +4.6 after the ECO (FF, flow)
+     - 0
+     - route 1 (M6 short against the halo)
+     - die 805.84 x 380 um

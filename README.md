@@ -30,6 +30,17 @@ step (commit 5f37823; runs/r26). The lane's views now give its pins the
 cells' slew limit (commit 8a30e4d), which the top reads from its next
 rebuild; run 26 was built on the views before it, and the rebuild on the
 new views (run 29) stopped in its global route (GRT-0183).
+Runs 30 to 32 (runs/r30) found that stop's cause in the clock tree's
+non-default rules, which the top's global route now takes off (commit
+acf8c27: no overflow after 3 minutes), and added half-way buffers on nets
+still near the slew limit to the final stage's ECO (82b52d5, 401d62d). On
+run 26's route (run 31) that ECO passes sign-off's electrical check and
+flat timing's slew check, but its BUFx4f cost a functional-mode scan path
+into lane 7 4.8 ps of setup in sign-off, hence the BUFx12f of 401d62d.
+Run 32, the rebuild on the new views, ended its route stage on one M6
+marker against the top's routing halo at lane 7; its final stage was run
+by hand on that route to judge the rest (runs/r30), so its figures below
+are those of a diagnostic run.
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
@@ -48,6 +59,12 @@ The design is **not signed off**: the lane is, the engine top is not.
   9.1 ps at FF and 13.4 ps in shift, and finds 6 lane pins' first cells over the slew limit, which the
   views did not limit before 8a30e4d; the project's clock report passes at
   SS and FF and misses at TT on 18 pins of the tree over 60 ps (runs/r26).
+  Run 31 (runs/r30), the ECO with half-way buffers on run 26's route,
+  passes the electrical check and finds no pin over a slew limit in flat
+  timing, but misses setup by 4.8 ps in sign-off and 55.5 ps in flat timing
+  on a functional-mode scan path into lane 7 that its BUFx4f slowed; the
+  current flow uses a BUFx12f, and no top of the current flow on the new
+  views is signed off yet (run 32 stopped at its route stage on one marker).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
@@ -63,7 +80,7 @@ The design is **not signed off**: the lane is, the engine top is not.
 | lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
 | lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| top routed timing | 952 ps at SS | run 26: sign-off setup +3.8 ps at SS, hold +0.5 ps at FF (both modes), 2 slew misses at SS (up to 0.331 ns against 0.32, nets driven by retiming registers); flat timing setup -8.8 ps (a functional-mode scan path into lane 7), hold -9.1 ps (FF), -13.4 ps (shift), and 6 lane pins' first cells over the slew limit (up to 502.7 ps). Run 22: setup -0.2 ps, hold -12.5 ps, 2 slew misses; flat -15.5 / -22.6 ps | runs/r26 and r22, sign-off and `scripts/flat_timing.sh` |
+| top routed timing | 952 ps at SS | run 26: sign-off setup +3.8 ps at SS, hold +0.5 ps at FF (both modes), 2 slew misses at SS (up to 0.331 ns against 0.32, nets driven by retiming registers); flat timing setup -8.8 ps (a functional-mode scan path into lane 7), hold -9.1 ps (FF), -13.4 ps (shift), and 6 lane pins' first cells over the slew limit (up to 502.7 ps). Run 31 (run 26's route, the ECO's half-way BUFx4f): sign-off setup -4.8 ps (that scan path), hold +0.4 ps (FF), no slew miss; flat setup -55.5 ps, hold -10.2 / -12.2 ps, no pin over. Run 22: setup -0.2 ps, hold -12.5 ps, 2 slew misses; flat -15.5 / -22.6 ps | runs/r26, r30 and r22, sign-off and `scripts/flat_timing.sh` |
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 32.4 ps (TT), port skew up to 30.0 ps (limit 47.6); the project's stricter report passes at SS and FF (port registers within 18.6 / 25.8 ps of their mean, lanes against the retiming registers 15.2 / 26.4 ps, limit 30) and misses at TT on 18 pins of the tree over 60 ps (110.7 ps at a tree builder's leaf buffer input; run 22: 49 pins, 127.8 ps) | runs/r26, sign-off clocks check and `scripts/clock_report.tcl` |
 | top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD, 1.21% VSS on run 26 (stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power (runs 22 and 26), 0.88% and 0.74% at every other node (run 17) | runs/r26, r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
 | top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 45,761 placed after repair, the tree and the final ECO | sign-off size check; runs/r26 |
