@@ -314,12 +314,13 @@ have no figure.
    * - r32
      - engine: global route at acf8c27 on run 29's tree (new lane
        views), route, and the final stage at 401d62d (runs/r30)
-     - route stage stopped on 1 marker (M6, lane 7's halo); fill and
-       final stage by hand as a diagnostic
-     - -32.1 (flow, global route); -30.3 routed, +5.0 after the ECO
-       with its new nets unrouted (flow)
-     - -221.2 (flow, global route)
-     - -13.7 routed, +4.6 after the ECO (FF, flow)
+     - route stage stopped on 1 marker (M6, lane 7's halo); final stage
+       by hand as a diagnostic (its ECO route ended on the same marker),
+       final report and GDS; sign-off's design, parasitics, slack,
+       electrical and clocks groups only
+     - engine +4.3 (sign-off); -32.1 at global route (flow)
+     - engine 0 (sign-off)
+     - engine +3.2 (FF, sign-off)
      - 0
-     - route 1 (M6 short against the halo)
+     - route 1, ECO route 1 (M6 short against the halo); deck not run
      - die 805.84 x 380 um

@@ -195,3 +195,51 @@ parasitics of the routed top::
 On the new views no lane pin is among the slow nets any more (0 at a
 hardened block's pin; run 31 on the old views: 15), and no net was left
 over 95% of the limit for a buffer.
+
+The ECO's route (58 minutes for the whole final stage at twelve threads,
+22.3 GB) ended on the same marker, and the ECO stopped, as it must
+without ``ALLOW_ROUTE_VIOLATIONS``::
+
+    [INFO FLW-0971] ECO: 150 net wires removed and routed again, 1 violations
+    [ERROR FLW-0901] the ECO's detailed routing ended with 1 violations
+
+    violation type: Short
+        srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:net30554
+        bbox = (766.0690, 262.4000) - (766.1700, 262.4320) on Layer M6
+
+The router met that corner of the halo in each of its three attempts
+(route, the route stage's repair, the ECO's route), so the halo itself
+has to change before this placement can route clean, for example strips
+whose edges lie on the M6 tracks, or no M6 strip beside a band's edge
+(neither tried); that reruns the top's floorplan stage and every stage
+after it. The final report and GDS were then made by hand from the ECO's
+routed database, for the figures below.
+
+Run 32's final database (diagnostic)
+------------------------------------
+
+The final report on the ECO's routed database (extracted parasitics,
+the flow's constraints): setup -3.8 ps at SS (TNS -8.7 ps), hold +4.5 ps
+at FF (run 26: -8.5 ps), 40,054 standard cells (run 26: 45,761); the
+lanes with their latency against the port registers' mean, -7.2 to +0.5 ps
+at SS and -6.4 to +23.4 ps at FF.
+
+The sign-off command on it, the groups design, parasitics, slack,
+electrical and clocks only (eight threads; the other groups, drc and the
+scan shift were not run in the session's time):
+
+- slack passes on all 36 items, for the first time on the lanes' new
+  views: setup +4.3 ps at SS, hold +3.2 ps at FF, in both modes (worst
+  lines of ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+- electrical: 2 pins over at SS, ``u_l2_retime3/wr_addr[35]$_DFF_P_/D``
+  0.3552 ns and ``wr_addr[47]`` 0.3293 ns (limit 0.32), and the first of
+  them at TT, 0.324 ns. The ECO's slew steps had found no net over 95%
+  of the limit on the database before its changes; why these two read
+  over at sign-off was not looked into in the session.
+
+The project's clock report on it: SS and FF pass (port registers within
+27.6 ps of their mean at FF, lanes against the retiming registers within
+25.1 ps, limit 30); TT fails on 22 pins of the tree over 60 ps, worst
+125.7 ps at ``clock_leaf_split_12/A``, register clock pins 44.6 ps. The
+lane's figures that the report needs came from run 26's build folder (the
+same lane).

@@ -63,8 +63,14 @@ The design is **not signed off**: the lane is, the engine top is not.
   passes the electrical check and finds no pin over a slew limit in flat
   timing, but misses setup by 4.8 ps in sign-off and 55.5 ps in flat timing
   on a functional-mode scan path into lane 7 that its BUFx4f slowed; the
-  current flow uses a BUFx12f, and no top of the current flow on the new
-  views is signed off yet (run 32 stopped at its route stage on one marker).
+  current flow uses a BUFx12f. Run 32, the current flow on the new views,
+  stopped at its route stage on one marker (an M6 short against the top's
+  routing halo at lane 7, which its ECO's route met again); on its final
+  stage, run by hand as a diagnostic, sign-off's slack check passes (setup
+  +4.3 ps at SS, hold +3.2 ps at FF, both modes), electrical finds 2 pins
+  over at SS (up to 0.355 ns, on a retiming block's inputs), and the clock
+  report misses at TT on 22 pins (125.7 ps); drc and the other groups
+  were not run on it (runs/r30).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
@@ -80,8 +86,8 @@ The design is **not signed off**: the lane is, the engine top is not.
 | lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
 | lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| top routed timing | 952 ps at SS | run 26: sign-off setup +3.8 ps at SS, hold +0.5 ps at FF (both modes), 2 slew misses at SS (up to 0.331 ns against 0.32, nets driven by retiming registers); flat timing setup -8.8 ps (a functional-mode scan path into lane 7), hold -9.1 ps (FF), -13.4 ps (shift), and 6 lane pins' first cells over the slew limit (up to 502.7 ps). Run 31 (run 26's route, the ECO's half-way BUFx4f): sign-off setup -4.8 ps (that scan path), hold +0.4 ps (FF), no slew miss; flat setup -55.5 ps, hold -10.2 / -12.2 ps, no pin over. Run 22: setup -0.2 ps, hold -12.5 ps, 2 slew misses; flat -15.5 / -22.6 ps | runs/r26, r30 and r22, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 32.4 ps (TT), port skew up to 30.0 ps (limit 47.6); the project's stricter report passes at SS and FF (port registers within 18.6 / 25.8 ps of their mean, lanes against the retiming registers 15.2 / 26.4 ps, limit 30) and misses at TT on 18 pins of the tree over 60 ps (110.7 ps at a tree builder's leaf buffer input; run 22: 49 pins, 127.8 ps) | runs/r26, sign-off clocks check and `scripts/clock_report.tcl` |
+| top routed timing | 952 ps at SS | run 32 (new lane views; final stage by hand after a route marker): sign-off setup +4.3 ps at SS, hold +3.2 ps at FF (both modes), 2 slew misses at SS (up to 0.355 ns). Run 26: sign-off setup +3.8 ps at SS, hold +0.5 ps at FF (both modes), 2 slew misses at SS (up to 0.331 ns against 0.32, nets driven by retiming registers); flat timing setup -8.8 ps (a functional-mode scan path into lane 7), hold -9.1 ps (FF), -13.4 ps (shift), and 6 lane pins' first cells over the slew limit (up to 502.7 ps). Run 31 (run 26's route, the ECO's half-way BUFx4f): sign-off setup -4.8 ps (that scan path), hold +0.4 ps (FF), no slew miss; flat setup -55.5 ps, hold -10.2 / -12.2 ps, no pin over. Run 22: setup -0.2 ps, hold -12.5 ps, 2 slew misses; flat -15.5 / -22.6 ps | runs/r26, r30 and r22, sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 32.4 ps (TT), port skew up to 30.0 ps (limit 47.6); the project's stricter report passes at SS and FF (port registers within 18.6 / 25.8 ps of their mean, lanes against the retiming registers 15.2 / 26.4 ps, limit 30) and misses at TT on 18 pins of the tree over 60 ps (110.7 ps at a tree builder's leaf buffer input; run 22: 49 pins, 127.8 ps); run 32's tree on the new views: SS and FF pass, TT 22 pins over (125.7 ps) | runs/r26, r30, sign-off clocks check and `scripts/clock_report.tcl` |
 | top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD, 1.21% VSS on run 26 (stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power (runs 22 and 26), 0.88% and 0.74% at every other node (run 17) | runs/r26, r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
 | top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 45,761 placed after repair, the tree and the final ECO | sign-off size check; runs/r26 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
