@@ -243,3 +243,20 @@ The project's clock report on it: SS and FF pass (port registers within
 125.7 ps at ``clock_leaf_split_12/A``, register clock pins 44.6 ps. The
 lane's figures that the report needs came from run 26's build folder (the
 same lane).
+
+Flat timing on run 32's final netlists and SPEF (``scripts/flat_timing.sh``,
+four threads; the fast corner's shift mode had not ended when this record
+was written):
+
+- slow, functional: setup -4.4 ps (4 endpoints, TNS -7.7 ps; the worst at
+  lane 2's ``sm_cmd_ready`` register, an input path from the top; the
+  functional-mode scan path into lane 7 is no longer among them), hold
+  +14.3 ps, and 2 pins over a slew limit, the two of sign-off's electrical
+  check; no lane pin is over (run 26: 6).
+- slow, shift: setup and hold met, the same 2 slew pins.
+- fast, functional: hold -14.8 ps on 458 endpoints (TNS -670.2 ps; the
+  worst at tracker 5's ``report_valid`` and, in the lanes, -12.6 ps at
+  lane 2's ``beat_last``), where run 26 read -9.1 ps on 7. The view-based
+  sign-off reads +3.2 ps. The lanes' clock pins with their latency come
+  up to 23.4 ps after the port registers' mean at FF in the final report,
+  against at most 0.5 ps at SS, where the trim balances them.

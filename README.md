@@ -70,7 +70,9 @@ The design is **not signed off**: the lane is, the engine top is not.
   +4.3 ps at SS, hold +3.2 ps at FF, both modes), electrical finds 2 pins
   over at SS (up to 0.355 ns, on a retiming block's inputs), and the clock
   report misses at TT on 22 pins (125.7 ps); drc and the other groups
-  were not run on it (runs/r30).
+  were not run on it. Flat timing on it misses setup by 4.4 ps at SS and
+  hold by 14.8 ps at FF on 458 endpoints, the lanes' branches coming up
+  to 23.4 ps late at FF (runs/r30).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
