@@ -245,8 +245,7 @@ lane's figures that the report needs came from run 26's build folder (the
 same lane).
 
 Flat timing on run 32's final netlists and SPEF (``scripts/flat_timing.sh``,
-four threads; the fast corner's shift mode had not ended when this record
-was written):
+four threads):
 
 - slow, functional: setup -4.4 ps (4 endpoints, TNS -7.7 ps; the worst at
   lane 2's ``sm_cmd_ready`` register, an input path from the top; the
@@ -260,3 +259,5 @@ was written):
   sign-off reads +3.2 ps. The lanes' clock pins with their latency come
   up to 23.4 ps after the port registers' mean at FF in the final report,
   against at most 0.5 ps at SS, where the trim balances them.
+- fast, shift: hold -16.4 ps on 1,225 endpoints (TNS -3,878.9 ps; run 26:
+  -13.4 ps on 13), setup met, no pin over a slew limit.

@@ -71,7 +71,7 @@ The design is **not signed off**: the lane is, the engine top is not.
   over at SS (up to 0.355 ns, on a retiming block's inputs), and the clock
   report misses at TT on 22 pins (125.7 ps); drc and the other groups
   were not run on it. Flat timing on it misses setup by 4.4 ps at SS and
-  hold by 14.8 ps at FF on 458 endpoints, the lanes' branches coming up
+  hold by 14.8 ps at FF on 458 endpoints (16.4 ps in shift), the lanes' branches coming up
   to 23.4 ps late at FF (runs/r30).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
