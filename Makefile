@@ -235,8 +235,9 @@ top-grt: top-cts
 .PHONY: top-route
 top-route: top-grt
 	$(call stage,store_engine,route,$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc \
-	  $(ENGINE_SETTINGS) scripts/route_check.sh $(ROUTE_REPAIR_TCL), \
-	  $(ENGINE_MAKE) do-5_2_route && $(call route_repair,$(ENGINE_MAKE),$(ENGINE_RESULTS),$(ENGINE_LOGS)) && \
+	  $(ENGINE_SETTINGS) $(ENGINE_TCL) flow/store_engine/route_pre.tcl scripts/route_check.sh $(ROUTE_REPAIR_TCL), \
+	  $(ENGINE_MAKE) do-5_2_route PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/store_engine/route_pre.tcl && \
+	  $(call route_repair,$(ENGINE_MAKE),$(ENGINE_RESULTS),$(ENGINE_LOGS)) && \
 	  $(ENGINE_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc, \
 	  $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc)
 	@grep -E "Number of violations|violations after" $(ENGINE_LOGS)/5_2_route.log | tail -1
