@@ -253,10 +253,10 @@ top-route: top-grt
 # For the lane it stays a choice (ECO=1): there its route reported 235
 # spacing markers between supply rails and clock wires (runs/r13), and the
 # lane closes without it.
-ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_slew.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
+ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_post.tcl flow/common/eco_slew.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
 ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl ECO_DONT_USE='$(DONT_USE_LIST)')
 TOP_ECO   ?= 1
-TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_slew.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/clocks.tcl \
+TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_post.tcl flow/common/eco_slew.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/clocks.tcl \
                    flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl)
 
 # Until the lane is routed it has no layout, and its cell stays empty in the

@@ -40,17 +40,6 @@ set block [flow::block]
 set report $::env(REPORTS_DIR)/eco.rpt
 file delete $report
 
-proc flow::eco_summary {file title} {
-    utl::teeFileAppendBegin $file
-    utl::report "$title"
-    foreach corner {slow fast} {
-        utl::report [format "  %-6s setup WNS %8.1f ps, TNS %10.1f ps; hold WNS %8.1f ps, TNS %10.1f ps" $corner \
-            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
-    }
-    utl::teeFileEnd
-}
-
 # Parasitics, unless a step before the ECO in this session has read them
 # from the same wires (ECO_PARASITICS_READ)
 if {!([info exists ::env(ECO_PARASITICS_READ)] && $::env(ECO_PARASITICS_READ) == 1)} {
@@ -79,18 +68,7 @@ foreach inst [$block getInsts] {
 }
 # The fill cells go, and come back after legalisation as the same masters:
 # the final stage's environment no longer holds FILL_CELLS
-set fill_masters [dict create]
-foreach inst [$block getInsts] {
-    dict set fill_masters [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-foreach inst [$block getInsts] {
-    dict unset fill_masters [$inst getName]
-}
-set fill_masters [lsort -unique [dict values $fill_masters]]
-if {[llength $fill_masters] == 0} {
-    flow::fail "the ECO found no fill cells to remove"
-}
+set fill_masters [flow::eco_remove_fill]
 global_route -start_incremental
 
 # Hold endpoints that repair leaves (RSZ-0064) get a delay buffer of their
@@ -204,46 +182,10 @@ flow::eco_upsize_slew 0.85
 # wires, and nets under 95% are left to the resizing.
 flow::eco_buffer_slew 0.95 BUFx12f_ASAP7_75t_R
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
+set changed [flow::eco_changed $before]
 utl::info FLW 970 "ECO: [llength $changed] cells added or resized"
-
-# Legalise the changed cells alone
-if {[llength $changed]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    if {[info commands flow::eco_before_legalise] ne ""} {
-        flow::eco_before_legalise
-    }
-    detailed_placement {*}[expr {[info exists ::env(LEGALISE_ARGS)] ? $::env(LEGALISE_ARGS) : ""}]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Routing of the nets that touch a changed cell
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
+flow::eco_legalise $changed
+set rerouted [flow::eco_clear_wires $changed]
 # The nets of any marker that the route stage left are routed again with
 # them. On run 19 the route stage ended with two M3 spacing markers of one
 # net against a lane's obstruction. Where the route stage's own repair ran
@@ -288,4 +230,49 @@ utl::info FLW 971 "ECO: $rerouted net wires removed and routed again, $violation
 file delete $::env(RESULTS_DIR)/$unrouted
 if {$violations > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
     flow::fail "the ECO's detailed routing ended with $violations violations"
+}
+
+# The slew round on the routed result (eco_post.tcl), on its own extraction.
+# Each runs in a session of its own, since extraction drops the router's
+# patches from the database in memory; this session's database is the one
+# before the route, and the result stays in 6_1_fill.odb.
+set eco_env [dict create]
+foreach name {ECO_ODB ECO_SPEF} {
+    if {[info exists ::env($name)]} {
+        dict set eco_env $name $::env($name)
+    }
+}
+set ::env(ECO_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/6_1_eco_post.spef
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+        $::env(FLOW_LIB)/eco_extract.tcl >& $::env(LOG_DIR)/6_1_eco_post_extract.log} message]} {
+    flow::fail "extraction of the ECO's routed result failed: $message"
+}
+set ::env(ECO_POST_IN) 6_1_fill.odb
+set ::env(ECO_POST_SPEF) $::env(ECO_SPEF)
+set ::env(ECO_POST_RESULT) $::env(RESULTS_DIR)/6_1_eco_post.result
+file delete $::env(ECO_POST_RESULT)
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+        $::env(FLOW_LIB)/eco_post.tcl >& $::env(LOG_DIR)/6_1_eco_post.log} message]} {
+    flow::fail "the ECO's slew round on its routed result failed (see 6_1_eco_post.log): $message"
+}
+if {![file exists $::env(ECO_POST_RESULT)]} {
+    flow::fail "the ECO's slew round on its routed result wrote no result"
+}
+set channel [open $::env(ECO_POST_RESULT)]
+set post [string trim [read $channel]]
+close $channel
+file delete $::env(ECO_POST_RESULT) $::env(ECO_SPEF)
+unset ::env(ECO_ODB) ::env(ECO_SPEF)
+dict for {name value} $eco_env {
+    set ::env($name) $value
+}
+if {$post eq "clean"} {
+    utl::info FLW 989 "ECO slew round on the routed result: no net over the threshold"
+} elseif {[lindex $post 0] eq "buffered" && [string is integer -strict [lindex $post 2]]} {
+    if {[lindex $post 2] > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
+        flow::fail "the detailed routing of the ECO's slew round ended with [lindex $post 2] violations"
+    }
+} else {
+    flow::fail "the ECO's slew round on its routed result wrote an unknown result: $post"
 }

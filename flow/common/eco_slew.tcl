@@ -186,3 +186,84 @@ proc flow::eco_buffer_slew {fraction buffer_cell} {
     utl::info FLW 986 "ECO slew: $inserted nets over [format %.1f $threshold] ps after resizing got a buffer"
     return $inserted
 }
+
+# Cells added or resized since before (a dict of instance name to master)
+proc flow::eco_changed {before} {
+    set changed {}
+    foreach inst [[flow::block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# The changed cells legalised alone, every other placed cell locked meanwhile
+proc flow::eco_legalise {changed} {
+    if {[llength $changed] == 0} {
+        return
+    }
+    set locked {}
+    foreach inst [[flow::block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[info commands flow::eco_before_legalise] ne ""} {
+        flow::eco_before_legalise
+    }
+    detailed_placement {*}[expr {[info exists ::env(LEGALISE_ARGS)] ? $::env(LEGALISE_ARGS) : ""}]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The wires of every signal net on a changed cell removed, for the router.
+# Returns the count of nets cleared.
+proc flow::eco_clear_wires {changed} {
+    set cleared 0
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    return $cleared
+}
+
+# The fill cells removed; returns their masters, which the router's session
+# places again
+proc flow::eco_remove_fill {} {
+    set masters [dict create]
+    foreach inst [[flow::block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    foreach inst [[flow::block] getInsts] {
+        dict unset masters [$inst getName]
+    }
+    set masters [lsort -unique [dict values $masters]]
+    if {[llength $masters] == 0} {
+        flow::fail "the ECO found no fill cells to remove"
+    }
+    return $masters
+}
+
+# Worst and total slack at both corners, appended to the ECO's report
+proc flow::eco_summary {file title} {
+    utl::teeFileAppendBegin $file
+    utl::report "$title"
+    foreach corner {slow fast} {
+        utl::report [format "  %-6s setup WNS %8.1f ps, TNS %10.1f ps; hold WNS %8.1f ps, TNS %10.1f ps" $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    }
+    utl::teeFileEnd
+}
