@@ -16,6 +16,10 @@ flow::join_regions
 # the platform's M3 figures (36 ohm and 0.15 fF per um), such a leaf with
 # some twenty registers has about 15 ps of Elmore delay at its far end.
 flow::split_long_leaves 40.0
+# Loads of the nets above them over 60 um from their driver behind a
+# repeater half-way, those within 40 um of each other sharing one
+# (clock_tree.tcl)
+flow::repeat_far_split_loads 60.0 40.0
 
 # Balance
 set_propagated_clock [all_clocks]

@@ -709,6 +709,74 @@ proc flow::split_long_leaves {max_span} {
     return $buffers
 }
 
+# The nets above the split leaves drive buffers only, but the split leaves
+# them as long as the leaf was: on run 32's tree the net above spine 2's
+# first leaf ran from its BUFx24 to four split buffers up to 155 um away
+# (307 um of wire, 43 um of it on M2 at the pins), and the split buffers'
+# inputs read up to 125.7 ps of slew at TT in the final database, against
+# 60 ps; 12 of the 22 pins over 60 ps at TT were split buffers' inputs (runs/r30).
+# Each load of such a net farther than max_distance um from its driver
+# (Manhattan) gets a repeater half-way; loads within group_span um of each
+# other share one, half-way to their centre. The balance that follows pads
+# the other leaves to the repeated ones. Returns the count of repeaters.
+namespace eval flow {
+    variable repeat_count 0
+}
+
+proc flow::repeat_far_split_loads {max_distance group_span} {
+    variable clock_buffer
+    variable repeat_count
+    set block [flow::block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_leaf_split_* [$inst getName]]} {
+            lappend nets [[$inst findITerm A] getNet]
+        }
+    }
+    set added 0
+    set nets_repeated 0
+    set farthest 0.0
+    foreach net [lsort -unique $nets] {
+        set driver {}
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [flow::iterm_xy $iterm]
+            }
+        }
+        if {[llength $driver] != 2} continue
+        lassign $driver dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [flow::iterm_xy $iterm] x y
+            set distance [flow::um [expr {abs($x - $dx) + abs($y - $dy)}]]
+            if {$distance > $max_distance} {
+                lappend far [list $iterm $x $y]
+                set farthest [expr {max($farthest, $distance)}]
+            }
+        }
+        if {[llength $far] == 0} continue
+        foreach group [flow::bisect_loads $far $group_span] {
+            set x 0.0
+            set y 0.0
+            foreach entry $group {
+                set x [expr {$x + [lindex $entry 1]}]
+                set y [expr {$y + [lindex $entry 2]}]
+            }
+            set x [flow::um [expr {($x / [llength $group] + $dx) / 2.0}]]
+            set y [flow::um [expr {($y / [llength $group] + $dy) / 2.0}]]
+            flow::clock_buffer clock_leaf_repeat_$repeat_count $clock_buffer $x $y $net \
+                [lmap entry $group {lindex $entry 0}]
+            incr repeat_count
+            incr added
+        }
+        incr nets_repeated
+    }
+    utl::info FLW 990 [format "Clock leaves: %d repeaters on %d nets above split leaves, for loads over %.0f um from their driver (farthest %.1f um)" \
+        $added $nets_repeated $max_distance $farthest]
+    return $added
+}
+
 # Registers of a spine branch behind the trackers' clock gates arrive after
 # a gate and two levels of the gated net's own tree; those on the branch's
 # ungated leaves arrive straight from the branch. On run 17's routed top the
