@@ -270,6 +270,7 @@ dict for {name value} $eco_env {
 if {$post eq "clean"} {
     utl::info FLW 989 "ECO slew round on the routed result: no net over the threshold"
 } elseif {[lindex $post 0] eq "buffered" && [string is integer -strict [lindex $post 2]]} {
+    utl::info FLW 989 "ECO slew round on the routed result: [lindex $post 1] nets buffered, [lindex $post 2] violations (6_1_eco_post.log)"
     if {[lindex $post 2] > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
         flow::fail "the detailed routing of the ECO's slew round ended with [lindex $post 2] violations"
     }
