@@ -475,7 +475,11 @@ session of its own with one corner loaded.
    * - ``<design>_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing views at SS, FF and TT, with the clock ports undriven,
        ``scan_en`` free and ``test_mode`` at 0. The engine's are timed on
-       the lane's views of the same hand-off.
+       the lane's views of the same hand-off. Each output has one
+       clock-to-output arc: the slow and typical views give the longest
+       path from the registers, the fast view the shortest (from commit
+       51f90ce), so that hold at FF is timed as the block behaves; setup at
+       FF is then read on the shortest paths too. The arcs carry no derate.
    * - ``<design>.v``
      - the final netlist, without physical-only cells
    * - ``<design>_slow.spef``, ``_fast.spef``, ``_typical.spef``
@@ -507,6 +511,12 @@ What was not checked
 * Anything that rests on the macro's timing (218 ps clock to output, a
   typical-only view derated by 10%) is an estimate until a characterised view
   exists.
+* A view's hold and setup checks at its inputs come without the block's
+  on-chip variation, which the chip cannot apply to the block's own clock
+  paths behind them. On run 33 flat timing of both levels read hold into
+  the lanes down to -12.6 ps at FF (lane 2's ``beat_last``), where the
+  view-based sign-off passed hold with +3.8 ps at worst (runs/r33); how much
+  of that the missing variation accounts for was not measured.
 * The sign-off command judges neither a level's Liberty against its layout
   nor whether the two levels' budgets match. The flat timing of both levels
   (``scripts/flat_timing.sh``) covers that, and the slew at the lanes'

@@ -324,3 +324,26 @@ have no figure.
      - 0
      - route 1, ECO route 1 (M6 short against the halo); deck not run
      - die 805.84 x 380 um
+   * - r33
+     - engine: route at eb1e551 (M7 halo strips) on run 32's global
+       route, final stage at 2ce6ca1 (the ECO's slew round after its
+       route), both through make (runs/r33)
+     - GDS; sign-off run without bench, coverage, mutants and record,
+       drc in a run of its own
+     - engine +5.0 (sign-off); flat -4.8
+     - engine 0 (sign-off)
+     - engine +3.8 (FF, sign-off); flat -14.8 (FF)
+     - 0
+     - route 0, ECO route 0, slew round 0; deck passes (616 of 3,078 windows)
+     - die 805.84 x 380 um, 40,057 top cells
+   * - r34
+     - engine: tree at 37d2ed1 (repeaters above the split leaves) and
+       global route on run 32's placement (runs/r33)
+     - global route stage
+     - -65.1 (flow, global route parasitics; a functional-mode scan path
+       into lane 7)
+     - -141.4 (flow)
+     - +9.7 (FF, flow)
+     - 0
+     -
+     - die 805.84 x 380 um

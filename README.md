@@ -11,68 +11,50 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed engine of run 26: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
+![routed engine of run 33: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
 
-The picture is drawn by `flow/common/picture.tcl` from run 26's final
+The picture is drawn by `flow/common/picture.tcl` from run 33's final
 database (`PICTURE_NETS=1 PICTURE_PIXELS=1400`, signal and clock wiring shown).
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
-checkout of it, and the release bars on each level). Runs 17 to 26
-(runs/r17 to r26, which name their commits) then rebuilt the engine top from
-its clock tree stage on the same placement and lane. The top's figures below
-come from run 26's sign-off run on its final database (every check but
-`bench`, `coverage` and `mutants`, which judge the RTL and benches that
-these runs did not change, and `drc`, run on its own beside it), the lane's
-from run 16, unless the run column says otherwise. Run 26 ran the committed
-flow's global route, route and final stages through `make` on run 23's clock
-tree, whose upper nets route on M6 and M7, with the final stage's new slew
-step (commit 5f37823; runs/r26). The lane's views now give its pins the
-cells' slew limit (commit 8a30e4d), which the top reads from its next
-rebuild; run 26 was built on the views before it, and the rebuild on the
-new views (run 29) stopped in its global route (GRT-0183).
-Runs 30 to 32 (runs/r30) found that stop's cause in the clock tree's
-non-default rules, which the top's global route now takes off (commit
-acf8c27: no overflow after 3 minutes), and added half-way buffers on nets
-still near the slew limit to the final stage's ECO (82b52d5, 401d62d). On
-run 26's route (run 31) that ECO passes sign-off's electrical check and
-flat timing's slew check, but its BUFx4f cost a functional-mode scan path
-into lane 7 4.8 ps of setup in sign-off, hence the BUFx12f of 401d62d.
-Run 32, the rebuild on the new views, ended its route stage on one M6
-marker against the top's routing halo at lane 7; its final stage was run
-by hand on that route to judge the rest (runs/r30), so its figures below
-are those of a diagnostic run.
+checkout of it, and the release bars on each level). Runs 17 to 35
+(runs/r17 to r33, which name their commits) then rebuilt the engine top.
+The top's figures below come from run 33 unless the run column says
+otherwise: the route and final stages through `make` at eb1e551 and
+2ce6ca1 on run 32's global route (the top rebuilt from synthesis on the
+lane's views with the cells' slew limit on every pin, 8a30e4d), and the
+sign-off command on its final database, every check but `bench`,
+`coverage` and `mutants`, which judge the RTL and benches that these runs
+did not change, with `drc` in a run of its own beside it (runs/r33). The
+lane's figures come from run 16.
+
 The design is **not signed off**: the lane is, the engine top is not.
 
 - `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
   --release` gave SIGNOFF PASS (29 checks passed; lock, frozen, antenna,
   rebuilt and levels not applicable) on the lane that this commit builds, and
   the project's own checks pass on it.
-- `store_engine` is routed to GDS: the router reports no violations, and on
-  run 26 sign-off's slack check passes for the first time (setup +3.8 ps at
-  SS, hold +0.5 ps at FF, in both modes), as do its routing, lvs, drc (616 of 3,078 windows) and clocks
-  checks (port skew up to 30.0 ps against 47.6, clock-pin slew 32.4 ps at
-  TT). It misses sign-off by 2 slew pins at SS (up to
-  10.8 ps over, on nets that retiming registers drive) and the `tool:` row
-  of the static drop: the command's 3.2% sits only at the node where it
-  sinks each lane's power; the spread model, which stands in for it, reads
-  1.44% on VDD and 1.21% on VSS (run 26). Flat timing of both levels misses setup by 8.8 ps and hold by
-  9.1 ps at FF and 13.4 ps in shift, and finds 6 lane pins' first cells over the slew limit, which the
-  views did not limit before 8a30e4d; the project's clock report passes at
-  SS and FF and misses at TT on 18 pins of the tree over 60 ps (runs/r26).
-  Run 31 (runs/r30), the ECO with half-way buffers on run 26's route,
-  passes the electrical check and finds no pin over a slew limit in flat
-  timing, but misses setup by 4.8 ps in sign-off and 55.5 ps in flat timing
-  on a functional-mode scan path into lane 7 that its BUFx4f slowed; the
-  current flow uses a BUFx12f. Run 32, the current flow on the new views,
-  stopped at its route stage on one marker (an M6 short against the top's
-  routing halo at lane 7, which its ECO's route met again); on its final
-  stage, run by hand as a diagnostic, sign-off's slack check passes (setup
-  +4.3 ps at SS, hold +3.2 ps at FF, both modes), electrical finds 2 pins
-  over at SS (up to 0.355 ns, on a retiming block's inputs), and the clock
-  report misses at TT on 22 pins (125.7 ps); drc and the other groups
-  were not run on it. Flat timing on it misses setup by 4.4 ps at SS and
-  hold by 14.8 ps at FF on 458 endpoints (16.4 ps in shift), the lanes' branches coming up
-  to 23.4 ps late at FF (runs/r30).
+- `store_engine` (run 33) is routed to GDS with no router violations, and
+  sign-off's slack (setup +5.0 ps at SS, hold +3.8 ps at FF, both modes),
+  electrical (worst slew 0.302 ns against 0.32 at SS), clocks, routing,
+  lvs, drc (616 of 3,078 windows) and every other check run pass, except the `tool:` row of the static
+  drop (the command's 3.2% sits only at the node where it sinks each lane's
+  power; the spread model, `scripts/grid_drop.py`, stands in) and the bench
+  goals, which a run without the bench does not measure. The project's
+  scan shift, outline, floorplan, SLVT and spread drop checks pass on it
+  (1.47% on VDD, 1.25% on VSS). Flat timing of
+  both levels misses setup by 4.8 ps at SS and hold by 14.8 ps at FF on
+  454 endpoints (908 in shift); the project's clock report passes at SS and
+  FF and misses at TT on 22 pins of the tree over 60 ps (125.7 ps).
+- Causes found and fixes committed after run 33, not yet built through to
+  a routed top: the lane's fast view gave each output its longest path's
+  clock-to-output, with which the top timed hold (51f90ce writes the
+  shortest; on run 33's database the top then reads -16.4 ps where flat
+  timing reads -14.8 ps), and the nets above the clock tree's split leaves
+  were as long as the leaves (37d2ed1 puts repeaters on them; at global
+  route the worst clock slew went from 220.7 to 117.7 ps at SS, run 34).
+  The lane's views are inputs of every top stage, so the top is rebuilt
+  from synthesis (run 35, started).
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
@@ -88,10 +70,10 @@ The design is **not signed off**: the lane is, the engine top is not.
 | lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
 | lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| top routed timing | 952 ps at SS | run 32 (new lane views; final stage by hand after a route marker): sign-off setup +4.3 ps at SS, hold +3.2 ps at FF (both modes), 2 slew misses at SS (up to 0.355 ns). Run 26: sign-off setup +3.8 ps at SS, hold +0.5 ps at FF (both modes), 2 slew misses at SS (up to 0.331 ns against 0.32, nets driven by retiming registers); flat timing setup -8.8 ps (a functional-mode scan path into lane 7), hold -9.1 ps (FF), -13.4 ps (shift), and 6 lane pins' first cells over the slew limit (up to 502.7 ps). Run 31 (run 26's route, the ECO's half-way BUFx4f): sign-off setup -4.8 ps (that scan path), hold +0.4 ps (FF), no slew miss; flat setup -55.5 ps, hold -10.2 / -12.2 ps, no pin over. Run 22: setup -0.2 ps, hold -12.5 ps, 2 slew misses; flat -15.5 / -22.6 ps | runs/r26, r30 and r22, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off: slew 32.4 ps (TT), port skew up to 30.0 ps (limit 47.6); the project's stricter report passes at SS and FF (port registers within 18.6 / 25.8 ps of their mean, lanes against the retiming registers 15.2 / 26.4 ps, limit 30) and misses at TT on 18 pins of the tree over 60 ps (110.7 ps at a tree builder's leaf buffer input; run 22: 49 pins, 127.8 ps); run 32's tree on the new views: SS and FF pass, TT 22 pins over (125.7 ps) | runs/r26, r30, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.44% VDD, 1.21% VSS on run 26 (stands in, `tool:` row); the command 3.225% and 3.257% at the one node where it sinks each lane's power (runs 22 and 26), 0.88% and 0.74% at every other node (run 17) | runs/r26, r22 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 45,761 placed after repair, the tree and the final ECO | sign-off size check; runs/r26 |
+| top routed timing | 952 ps at SS | run 33: sign-off setup +5.0 ps at SS, hold +3.8 ps at FF (both modes, the views before 51f90ce), no slew or capacitance miss (worst 0.302 ns against 0.32); flat timing setup -4.8 ps at SS (lane 2's sm_cmd_ready), hold -14.8 ps at FF (454 endpoints; 908 in shift), no pin over a slew limit. With the hold view of 51f90ce the top's own check on run 33 reads hold -16.4 ps at FF (13 endpoints). Run 26: sign-off setup +3.8 ps, hold +0.5 ps, 2 slew misses; flat -8.8 / -9.1 / -13.4 ps | runs/r33 and r26, sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (run 33); the project's stricter report passes at SS and FF (port registers within 19.1 / 27.6 ps of their mean, lanes against the retiming registers 10.5 / 25.2 ps, limit 30) and misses at TT on 22 pins of the tree over 60 ps (125.7 ps at a leaf split buffer's input; run 26: 18 pins, 110.7 ps). Run 34 (repeaters above the split leaves, 37d2ed1) at global route: worst clock slew 117.7 ps at SS, run 32 220.7 ps | runs/r33, sign-off clocks check and `scripts/clock_report.tcl` |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.47% VDD, 1.25% VSS on run 33 (stands in, `tool:` row); the command 3.219% and 3.256% at the one node where it sinks each lane's power (run 33), 0.88% and 0.74% at every other node (run 17) | runs/r33 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 40,057 placed after repair, the tree and the final ECO (run 33) | sign-off size check; runs/r33 |
 | lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 29 of 30, 20 of 20; engine 30 of 30, 19 of 20 | sign-off mutants, CI |
