@@ -192,11 +192,15 @@ folder::
 With that view, the top's own timing on run 33's final database reads
 -16.4 ps at tracker 5's ``report_valid`` (flat timing: -14.8 ps), and 13
 endpoints fail hold at FF (TNS -48.1 ps). The top's repairs had not seen
-these paths. The paths into the lanes that flat timing finds (lane 2's
-``beat_last``, -12.6 ps) are not explained by it: the view's hold
-constraints at the lane's inputs also come without the lane's derates,
-which the top cannot apply to the lane's clock paths behind them; that was
-not measured. The top has not been rebuilt on the new view in this
+these paths. The paths into the lanes that flat timing finds are not
+explained by it. Its worst there, ``sm2_cmd_last`` into lane 2's
+``beat_last`` (-12.6 ps), launches from the input port, whose delay the
+constraints set against a register inside lane 4, and captures inside
+lane 2: both lanes' own clock paths, about 170 ps each at FF, take the
+derates, early and late, and the report gives no reconvergence credit
+(0.0 ps). The view's hold constraints at the lane's inputs come without the
+lane's derates, and sign-off reads +3.8 ps on the same input. How the
+16.4 ps divide between the two was not measured. The top has not been rebuilt on the new view in this
 session: the lane's views are inputs of every top stage, so the top is
 rebuilt from synthesis (run 35).
 
