@@ -213,7 +213,15 @@ flow step that shows the case handled.
        -19.8 to +12.1 ps at FF, and the sign-off clocks check passes at
        every corner (port skew 7.9, 15.6 and 21.7 ps at SS, TT and FF, final
        stage without the ECO); lane 2, which sets the trim's target with
-       only L cells, stays 30.3 ps after the port registers' mean at FF
+       only L cells, stays 30.3 ps after the port registers' mean at FF.
+       runs/r33: on run 33's routed top the sign-off clocks check passes at
+       every corner, and the project's clock report passes port skew at SS
+       and FF (19.1 and 27.6 ps, limit 30); flat timing still misses hold
+       at FF between the levels by 14.8 ps. Part of that came from the
+       lane's fast view, whose clock-to-output arcs held the longest paths,
+       with which the top timed hold; commit 51f90ce writes the shortest
+       there (the top's own check then reads -16.4 ps where flat timing
+       reads -14.8 ps), and the top is rebuilt on it (run 35, not finished)
    * - R16
      - A moved retiming block could present a write in reset, if the port's
        valid came from a synchronously reset flop.
