@@ -347,3 +347,15 @@ have no figure.
      - 0
      -
      - die 805.84 x 380 um
+   * - r35
+     - engine: lane views at 51f90ce (the fast view on the shortest
+       paths), the top rebuilt from synthesis through its global route
+       with every change of runs 33 and 34 (runs/r33)
+     - global route stage
+     - -26.1 (flow, global route parasitics; a functional-mode scan path
+       into lane 7)
+     - -36.1 (flow)
+     - +9.4 (FF, flow)
+     - 0
+     -
+     - die 805.84 x 380 um, 39,539 top cells

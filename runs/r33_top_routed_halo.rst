@@ -244,8 +244,8 @@ endpoints, the worst a functional-mode scan path into lane 7's
 +9.7 ps at FF. Run 34 was not routed: its lane views are the ones before
 51f90ce, and the top is rebuilt on the new views (run 35).
 
-Run 35: the rebuild on the new views (started)
-----------------------------------------------
+Run 35: the rebuild on the new views (to its global route)
+----------------------------------------------------------
 
 Run 35 is ``make lane-views`` and ``make top-cts`` at 51f90ce (six
 threads) in a copy of run 32's lane (build folder ``exp35``): the lane's
@@ -253,3 +253,16 @@ stages up to its final database were kept by their stamps, its views were
 written again, and the top restarts from synthesis. It carries every change
 of this session: the hold view, the repeaters above the split leaves, the
 route stage's M7 halo strips and the ECO's slew round after its route.
+
+The top's tree stage on the new views: setup +3.2 ps at SS, hold +14.3 ps
+at FF, 36,344 cells (run 34 on the old views: 36,215, the same tree
+figures). Its global route stage (``make top-grt``, six threads, 50
+minutes): no overflow; hold repair found 1,549 endpoints at the stage's
+margin and inserted 1,776 hold buffers (run 32: 479 and 595), the lanes'
+outputs now timed on their shortest paths; the summary reads setup
+-26.1 ps at SS (TNS -36.1 ps, 5 endpoints, the worst lane 7's
+``scan_in[0]`` from the scan port in functional mode), hold +9.4 ps at FF,
+39,539 cells. The worst clock slew at SS is 164.3 ps at
+``clkbuf_leaf_2_clock_spine3_7/A``, on spine branch 3's upper net (run 34:
+117.7 ps at the same pin), with no split buffer's input among the worst.
+Route and final stages were not run in this session.

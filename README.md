@@ -54,7 +54,7 @@ The design is **not signed off**: the lane is, the engine top is not.
   were as long as the leaves (37d2ed1 puts repeaters on them; at global
   route the worst clock slew went from 220.7 to 117.7 ps at SS, run 34).
   The lane's views are inputs of every top stage, so the top is rebuilt
-  from synthesis (run 35, started).
+  from synthesis: run 35 reached its global route (no overflow, setup -26.1 ps at SS, hold +9.4 ps at FF; runs/r33), and its route and final stages are still to run.
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
