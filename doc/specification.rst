@@ -625,7 +625,7 @@ Sizing parameter
 ----------------
 
 ``TRACKED_OPS`` is the number of operations a lane can hold, from header to
-completion. Legal values are 2 to 6 and the default is 4. It is a parameter of
+completion. Legal values are 2 to 6 and the default is 3. It is a parameter of
 both levels with the same default, it sets the depth of the operation table
 and the tracker's slots per lane, and it reads back in ``PARAMETERS``. The
 3-bit slot field of the tag covers all legal values. It moves a lane's size
