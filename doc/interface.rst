@@ -370,10 +370,9 @@ Barrier completion port
 
 An operation completes when every byte that it wrote has been acknowledged
 by the L2 port, or at once if it writes no byte. Completions have no
-back-pressure. When several operations of one lane are done in the same cycle
-they leave one per cycle, lowest operation slot first; the order among
-operations is otherwise the order in which they become done, not the order of
-their commands.
+back-pressure. Each cycle the lowest done slot of the lane leaves, so an
+operation that is done can wait up to ``TRACKED_OPS`` - 1 cycles behind lower
+slots. The order of commands plays no part.
 
 L2 write link
 -------------
