@@ -245,9 +245,9 @@ set, using the barrier id of its header.
 Descriptor rules
 ~~~~~~~~~~~~~~~~
 
-A well-framed command is malformed, and completes at once with
-``sm<i>_bar_error`` set and the lane's descriptor error bit set, when any of
-these holds:
+A well-framed command is malformed, and completes, in command order once the
+walker reaches it (one walk cycle, no write), with ``sm<i>_bar_error`` set
+and the lane's descriptor error bit set, when any of these holds:
 
 * ``elem_log2`` is above 4, or ``dims`` is 0 or above 5;
 * ``global_base`` or ``smem_base`` is not a multiple of 32;

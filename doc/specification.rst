@@ -548,8 +548,8 @@ bytes into a global sector while the data of that row starts a shared-memory
 sector. The shared-memory base must be a multiple of 32 bytes for the same
 reason. A base of 0x010 would put each logical sector across two physical
 sectors, and the lane reads one. A malformed descriptor raises
-``err_descriptor``, writes nothing and completes at once with
-``sm_bar_error``.
+``err_descriptor`` and completes, in command order once the walker reaches it
+(one walk cycle, no write), with ``sm_bar_error`` set.
 
 The row bits of the swizzle are bits of the final shared-memory address, not
 of the offset from ``smem_base``, so the lane and the SM's writer agree for
