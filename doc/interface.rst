@@ -341,7 +341,8 @@ Shared-memory read port
      - in
      - Byte *b* of the physical sector in bits 8\ *b*\ +7 to 8\ *b*.
 
-A lane keeps at most 32 reads outstanding and issues a read only for a staging
+A lane keeps at most 32 reads outstanding at the port (accepted and not yet
+answered) and issues a read only for a staging
 slot that it has reserved. Full throughput needs every response within 28
 cycles of the request's acceptance (the cap less the request and response
 registers); with longer latency the lane stays correct and its rate falls to
