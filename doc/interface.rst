@@ -430,9 +430,10 @@ Writes of one lane leave in walk order. While ``l2x<i>_wr_valid`` is low the
 other write outputs carry no meaning. Acks may return in any order and one per
 cycle per lane. An ack is counted against the slot in its tag; an ack for a
 slot at or above ``TRACKED_OPS`` is ignored. The L2 port never acks a write
-that it did not receive. A completion reaches the lane four ``core_clk`` edges
-after the last ack of its operation is sampled at the engine port, and
-``sm<i>_bar_valid`` follows two edges later.
+that it did not receive. An ack may come at any time after its write, before
+or after the credit that the write's drain returns. A completion reaches the
+lane four ``core_clk`` edges after the last ack of its operation is sampled at
+the engine port, and ``sm<i>_bar_valid`` follows two edges later.
 
 Full rate holds whenever credits keep up. If credits are withheld until all
 512 staging slots are held, the rate after they resume can settle a few
