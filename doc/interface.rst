@@ -431,9 +431,10 @@ other write outputs carry no meaning. Acks may return in any order and one per
 cycle per lane. An ack is counted against the slot in its tag; an ack for a
 slot at or above ``TRACKED_OPS`` is ignored. The L2 port never acks a write
 that it did not receive. An ack may come at any time after its write, before
-or after the credit that the write's drain returns. A completion reaches the
-lane four ``core_clk`` edges after the last ack of its operation is sampled at
-the engine port, and ``sm<i>_bar_valid`` follows two edges later.
+or after the credit that the write's drain returns. The last ack of an
+operation is registered at edge 1, ``trk_cpl_*`` at edge 4 and ``sm<i>_bar_*``
+at edge 6, so ``sm<i>_bar_valid`` is high in the sixth cycle after the cycle
+in which the last ack is presented.
 
 Full rate holds whenever credits keep up. If credits are withheld until all
 512 staging slots are held, the rate after they resume can settle a few
@@ -585,8 +586,9 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
        2^20 (0 for a malformed command or one with no byte in bounds)
    * - ``trk_cpl_valid``, ``trk_cpl_slot[2:0]``
      - in
-     - the tracker has found the slot's operation done; the lane sends its
-       barrier completion and frees the slot
+     - the tracker has found the slot's operation done, and the lane sends
+       its barrier completion and frees the slot. ``sm_bar_valid`` is high two
+       cycles after the cycle in which ``trk_cpl_valid`` is presented.
    * - ``cfg_valid``, ``cfg_enable``
      - in
      - the configuration has arrived since the last reset of either domain,
