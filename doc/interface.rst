@@ -595,7 +595,8 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
        and this lane's ``LANE_ENABLE`` bit
    * - ``err_descriptor``, ``err_framing``
      - out
-     - one-cycle error events for ``ERROR_STATUS``
+     - error events for ``ERROR_STATUS``. A port is high for one cycle for
+       each beat that raised one or more events of its kind.
 
 The tracker keeps, for each lane and slot, the acknowledged byte count modulo
 2^20 and the total once reported. Counting modulo 2^20 is exact because the
