@@ -579,7 +579,8 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
        port
    * - ``l2_credit``
      - in
-     - credit pulse from the top's east-edge register
+     - credit pulse from the top's east-edge register, at least 3 cycles after
+       the ``l2_wr_valid`` of the write that it returns
    * - ``trk_total_valid``, ``trk_total_slot[2:0]``, ``trk_total_bytes[19:0]``
      - out
      - the walker has finished the operation in a slot; its byte total modulo
@@ -588,7 +589,10 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
      - in
      - the tracker has found the slot's operation done, and the lane sends
        its barrier completion and frees the slot. ``sm_bar_valid`` is high two
-       cycles after the cycle in which ``trk_cpl_valid`` is presented.
+       cycles after the cycle in which ``trk_cpl_valid`` is presented. The
+       tracker sends at most one per cycle, lowest done slot first, at least 3
+       cycles after the slot's ``trk_total_valid`` and at least 6 after the
+       last ``l2_wr_valid`` of its operation.
    * - ``cfg_valid``, ``cfg_enable``
      - in
      - the configuration has arrived since the last reset of either domain,
