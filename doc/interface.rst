@@ -521,10 +521,12 @@ change nothing. Reads of reserved bits return 0.
    * - 0x08
      - ``CONFIG_STATUS``
      - read only
-     - 0
+     - 0x1
      - bit 0 a configuration transfer is pending, from a ``LANE_ENABLE``
-       write or a reset of either domain until the handshake is idle again;
-       bit 1 the core domain is in reset.
+       write, and from the first ``fab_clk`` edge of a reset of either domain,
+       until the configuration has arrived and the handshake is idle again.
+       The register therefore reads 0x1 after a reset. Bit 1 the core domain
+       is in reset.
    * - 0x0C
      - ``PARAMETERS``
      - read only
