@@ -441,8 +441,9 @@ configuration (``cfg_valid`` low), and the whole configuration is sent again
 through the same handshake as soon as both domains are out of reset. The
 fabric side starts that transfer after its reset and after it sees
 the core reset end. Until the configuration has arrived, each lane holds
-``sm_cmd_ready`` low. The transfer takes about four ``fab_clk`` and four
-``core_clk`` cycles, about 20 ns. On the AHB-Lite side, a
+``sm_cmd_ready`` low. It can rise at most 6 ``core_clk`` cycles after a
+``LANE_ENABLE`` write ends, and at most 4 ``fab_clk`` and 6 ``core_clk``
+cycles after the later of the two resets rises. On the AHB-Lite side, a
 write to ``LANE_ENABLE`` is held with wait states while a transfer is pending
 or the core domain is in reset, and ``CONFIG_STATUS`` shows both conditions.
 
