@@ -117,6 +117,9 @@ following.
   is out of reset. Traffic already accepted continues. Error events raised
   while the fabric domain is in reset are dropped, and an error cleared
   before the fabric reset is never reported again.
+  The master must not address the engine while ``fab_rst_n`` is low. A
+  transfer in its data phase when ``fab_rst_n`` falls ends OKAY after the
+  reset and has no effect (a read returns 0).
 
 The L2 port must send its first credit pulse no earlier than 8 ``core_clk``
 cycles after ``core_rst_n`` rises at the engine port. This covers one cycle of
