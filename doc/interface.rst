@@ -578,10 +578,10 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
    * - ``l2_credit``
      - in
      - credit pulse from the top's east-edge register
-   * - ``trk_total_valid``, ``trk_total_slot[2:0]``, ``trk_total_bytes[19:0]``
+   * - ``trk_total_valid``, ``trk_total_slot[2:0]``, ``trk_total_bytes[44:0]``
      - out
-     - the walker has finished the operation in a slot; its byte total modulo
-       2^20 (0 for a malformed command or one with no byte in bounds)
+     - the walker has finished the operation in a slot; its byte total (0 for
+       a malformed command or one with no byte in bounds)
    * - ``trk_cpl_valid``, ``trk_cpl_slot[2:0]``
      - in
      - the tracker has found the slot's operation done; the lane sends its
@@ -594,12 +594,12 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
      - out
      - one-cycle error events for ``ERROR_STATUS``
 
-The tracker keeps, for each lane and slot, the acknowledged byte count modulo
-2^20 and the total once reported. Counting modulo 2^20 is exact because the
-bytes still unacknowledged when the total is reported never exceed the writes
-in flight: 32 reads, 512 staging slots, the formatter and 255 credits, under
-26 KiB. When the acknowledged count equals the total the slot's done flag is
-set. The tracker sends at most one ``trk_cpl`` per lane per cycle, lowest done
-slot first, and clears the slot's counts and flag as it does. A slot is
-allocated again only after its completion has been sent, so an ack never lands
-on a reused slot.
+The tracker keeps, for each lane and slot, the acknowledged byte count and the
+total once reported, both in 45 bits. The L2 port may hold an ack for any time
+after it has returned the write's credit, so the unacknowledged bytes are
+bounded only by the operation itself, at most 256^5 x 16 = 2^44 bytes. Counts
+of 45 bits never wrap, so the count equals the total only when every byte has
+been acknowledged. When it does, the slot's done flag is set. The tracker
+sends at most one ``trk_cpl`` per lane per cycle, lowest done slot first, and
+clears the slot's counts and flag as it does. A slot is allocated again only
+after its completion has been sent, so an ack never lands on a reused slot.

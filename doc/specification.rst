@@ -148,8 +148,8 @@ with at least one byte inside the tensor, the request port reserves the next
 staging slot, sends the read and writes the metadata (global address,
 operation slot and byte span) into the metadata macro of the slot's bank. A
 sector with no byte in bounds costs a walker cycle and nothing else. When the
-walker has finished an operation, the lane reports its byte total modulo 2^20
-to the tracker on ``trk_total_*``. The next queued operation starts in the
+walker has finished an operation, the lane reports its byte total to the
+tracker on ``trk_total_*``. The next queued operation starts in the
 following cycle without a bubble.
 
 The shared memory returns the sectors in request order. Each response is
@@ -383,21 +383,26 @@ to that.
 Tracker and completions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker keeps, for each lane and operation slot, a 20-bit acknowledged
-byte count, the 20-bit total once the lane has reported it, and a done flag.
+The tracker keeps, for each lane and operation slot, a 45-bit acknowledged
+byte count, the 45-bit total once the lane has reported it, and a done flag.
 An ack adds its tag's byte count (1 to 32) to the count of the slot in its
 tag, and the tracker takes up to eight acks per cycle, one per lane. When the
 total has been reported and the count equals it, the done flag is set.
 
-Counting modulo 2^20 is exact. A false match would need the unacknowledged
-bytes to be a nonzero multiple of 1 MiB at a moment when the total is known.
-The total is reported only when the walker has finished the operation, and
-from then on each unacknowledged byte belongs to a sector that is in flight:
-at most 32 reads, 512 staging slots, a few registers in the formatter and the
-retiming stage, and 255 writes held by the L2 port on credit. That is about
-800 sectors, under 26 KiB, so the count can only equal the total when all
-bytes have been acknowledged. The L2 port acks only writes that it received,
-so the count cannot pass the total.
+The count is wide enough for a whole operation, because nothing bounds the
+bytes that have been written but not yet acknowledged. The 255 credits bound
+the writes that the L2 port holds, not its acks. The port returns a write's
+credit when it drains the write and may send the ack much later, so a lane can
+write an entire operation before its first ack arrives. The largest operation
+is a box of 256 elements in each of five dimensions with 16-byte elements,
+256^5 x 16 = 2^44 bytes, so the walker's total, ``trk_total_bytes`` and the
+tracker's count and total have 45 bits and never wrap. The count then equals
+the total only when every byte has been acknowledged, and because the L2 port
+acks only writes that it received, it never passes the total. For example, an
+operation of exactly 1 MiB whose acks are all held until its last write has
+left reports its total while the count is still 0. A count kept modulo 2^20
+would match there and complete the operation before any byte was
+acknowledged.
 
 A lane sends at most one completion per cycle, and its ``sm_bar_*`` port has
 no ready. When several of its slots are done in the same cycle the tracker
@@ -865,7 +870,7 @@ Pins
    * - ``sm_cmd_*``, ``sm_req_*``, ``sm_rsp_*``, ``sm_bar_*`` (427 per lane)
      - outer long edge (south in the lane's own view), M5
      - north for lanes 4 to 7, south for lanes 0 to 3, across from the lane
-   * - ``l2_wr_*``, ``l2_credit``, ``trk_*``, ``cfg_*``, ``err_*`` (380)
+   * - ``l2_wr_*``, ``l2_credit``, ``trk_*``, ``cfg_*``, ``err_*`` (405)
      - spine edge (north in the lane's own view), M5
      - none, they meet the top's registers in the spine and east column
    * - ``l2x<i>_*`` (2,864)

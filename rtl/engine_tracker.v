@@ -1,8 +1,10 @@
 // Completion tracker of one lane. Each ack adds its byte count to the count
 // of the slot in its tag, and the lane reports every slot's byte total once,
 // when its walker has finished. A slot is done while its total is known and
-// the count equals it. Each cycle the lowest done slot is sent to the lane
-// and cleared at the same edge, so it cannot be sent twice.
+// the count equals it. Counts and totals are 45 bits, enough for the largest
+// operation, so a match means that every byte has been acknowledged whatever
+// the order of acks and credits. Each cycle the lowest done slot is sent to
+// the lane and cleared at the same edge, so it cannot be sent twice.
 module engine_tracker #(
     parameter TRACKED_OPS = 3
 ) (
@@ -16,7 +18,7 @@ module engine_tracker #(
 
     input  wire        total_valid,
     input  wire [2:0]  total_slot,
-    input  wire [19:0] total_bytes,
+    input  wire [44:0] total_bytes,
 
     output reg         cpl_valid,
     output reg  [2:0]  cpl_slot
@@ -24,7 +26,7 @@ module engine_tracker #(
 
     reg                        report_valid;
     reg  [2:0]                 report_slot;
-    reg  [19:0]                report_bytes;
+    reg  [44:0]                report_bytes;
     reg  [TRACKED_OPS-1:0]     ack_hit;
     reg  [5:0]                 ack_bytes;
     wire [TRACKED_OPS-1:0]     report_hit;
@@ -100,8 +102,8 @@ module engine_tracker #(
         for (slot = 0; slot < TRACKED_OPS; slot = slot + 1) begin : g_slot
             localparam [2:0] INDEX = slot;
 
-            reg  [19:0] acked;
-            reg  [19:0] total;
+            reg  [44:0] acked;
+            reg  [44:0] total;
             reg         known;
             wire        acked_clk;
             wire        total_clk;
@@ -120,9 +122,9 @@ module engine_tracker #(
 
             always @(posedge acked_clk) begin
                 if (!rst_n || clear)
-                    acked <= 20'd0;
+                    acked <= 45'd0;
                 else
-                    acked <= acked + {14'd0, ack_bytes};
+                    acked <= acked + {39'd0, ack_bytes};
             end
 
             // The total needs no clear, because known guards it

@@ -30,7 +30,7 @@ module lane_walker (
 
     output wire         total_valid,
     output wire [2:0]   total_slot,
-    output wire [19:0]  total_bytes
+    output wire [44:0]  total_bytes
 );
 
     // next operation, copied from the table head
@@ -340,22 +340,23 @@ module lane_walker (
         end
     end
 
-    // byte total per operation
-    reg  [19:0] byte_count;
+    // Byte total per operation, in 45 bits so that the largest box (256^5
+    // elements of 16 bytes) is counted exactly
+    reg  [44:0] byte_count;
     reg         total_pulse;
     reg  [2:0]  total_op;
-    reg  [19:0] total_count;
+    reg  [44:0] total_count;
     wire [5:0]  sector_bytes = sector_issue ? {1'b0, sector_span_last} + 6'd1 : 6'd0;
-    wire [19:0] running      = byte_count + {14'd0, sector_bytes};
+    wire [44:0] running      = byte_count + {39'd0, sector_bytes};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            byte_count  <= 20'd0;
+            byte_count  <= 45'd0;
             total_pulse <= 1'b0;
         end else begin
             total_pulse <= sector_leave & sector_end;
             if (sector_leave)
-                byte_count <= sector_end ? 20'd0 : running;
+                byte_count <= sector_end ? 45'd0 : running;
         end
     end
 

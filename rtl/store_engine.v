@@ -237,7 +237,7 @@ module store_engine #(
     wire [8:0]     lane0_ack_tag;
     wire           lane0_trk_total_valid;
     wire [2:0]     lane0_trk_total_slot;
-    wire [19:0]    lane0_trk_total_bytes;
+    wire [44:0]    lane0_trk_total_bytes;
     wire           lane0_trk_cpl_valid;
     wire [2:0]     lane0_trk_cpl_slot;
 
@@ -251,7 +251,7 @@ module store_engine #(
     wire [8:0]     lane1_ack_tag;
     wire           lane1_trk_total_valid;
     wire [2:0]     lane1_trk_total_slot;
-    wire [19:0]    lane1_trk_total_bytes;
+    wire [44:0]    lane1_trk_total_bytes;
     wire           lane1_trk_cpl_valid;
     wire [2:0]     lane1_trk_cpl_slot;
 
@@ -265,7 +265,7 @@ module store_engine #(
     wire [8:0]     lane2_ack_tag;
     wire           lane2_trk_total_valid;
     wire [2:0]     lane2_trk_total_slot;
-    wire [19:0]    lane2_trk_total_bytes;
+    wire [44:0]    lane2_trk_total_bytes;
     wire           lane2_trk_cpl_valid;
     wire [2:0]     lane2_trk_cpl_slot;
 
@@ -279,7 +279,7 @@ module store_engine #(
     wire [8:0]     lane3_ack_tag;
     wire           lane3_trk_total_valid;
     wire [2:0]     lane3_trk_total_slot;
-    wire [19:0]    lane3_trk_total_bytes;
+    wire [44:0]    lane3_trk_total_bytes;
     wire           lane3_trk_cpl_valid;
     wire [2:0]     lane3_trk_cpl_slot;
 
@@ -293,7 +293,7 @@ module store_engine #(
     wire [8:0]     lane4_ack_tag;
     wire           lane4_trk_total_valid;
     wire [2:0]     lane4_trk_total_slot;
-    wire [19:0]    lane4_trk_total_bytes;
+    wire [44:0]    lane4_trk_total_bytes;
     wire           lane4_trk_cpl_valid;
     wire [2:0]     lane4_trk_cpl_slot;
 
@@ -307,7 +307,7 @@ module store_engine #(
     wire [8:0]     lane5_ack_tag;
     wire           lane5_trk_total_valid;
     wire [2:0]     lane5_trk_total_slot;
-    wire [19:0]    lane5_trk_total_bytes;
+    wire [44:0]    lane5_trk_total_bytes;
     wire           lane5_trk_cpl_valid;
     wire [2:0]     lane5_trk_cpl_slot;
 
@@ -321,7 +321,7 @@ module store_engine #(
     wire [8:0]     lane6_ack_tag;
     wire           lane6_trk_total_valid;
     wire [2:0]     lane6_trk_total_slot;
-    wire [19:0]    lane6_trk_total_bytes;
+    wire [44:0]    lane6_trk_total_bytes;
     wire           lane6_trk_cpl_valid;
     wire [2:0]     lane6_trk_cpl_slot;
 
@@ -335,7 +335,7 @@ module store_engine #(
     wire [8:0]     lane7_ack_tag;
     wire           lane7_trk_total_valid;
     wire [2:0]     lane7_trk_total_slot;
-    wire [19:0]    lane7_trk_total_bytes;
+    wire [44:0]    lane7_trk_total_bytes;
     wire           lane7_trk_cpl_valid;
     wire [2:0]     lane7_trk_cpl_slot;
 

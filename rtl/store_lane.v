@@ -37,7 +37,7 @@ module store_lane #(
 
     output wire         trk_total_valid,
     output wire [2:0]   trk_total_slot,
-    output wire [19:0]  trk_total_bytes,
+    output wire [44:0]  trk_total_bytes,
     input  wire         trk_cpl_valid,
     input  wire [2:0]   trk_cpl_slot,
 

@@ -104,7 +104,7 @@ module reset_x_tb;
     wire [LANES-1:0]       lane_l2_wr_valid;
     wire [LANES-1:0]       lane_l2_credit;
     wire [LANES-1:0]       lane_trk_total_valid;
-    wire [LANES-1:0][22:0] lane_trk_total;
+    wire [LANES-1:0][47:0] lane_trk_total;
     wire [LANES-1:0]       lane_trk_cpl_valid;
     wire [LANES-1:0][2:0]  lane_trk_cpl_slot;
     wire [LANES-1:0]       lane_cfg_valid;
