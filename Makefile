@@ -60,7 +60,8 @@ lane-synth-check:
 	@mkdir -p $(PROJECT_ROOT)/build
 	@yosys -q -l $(PROJECT_ROOT)/build/lane_link.log -p " \
 	  $(foreach lib,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_*.lib*) $(MACRO_LIBS),read_liberty -lib $(lib);) \
-	  read_slang --top store_lane $(LANE_RTL); hierarchy -check -top store_lane" \
+	  read_slang --top store_lane $(if $(TRACKED_OPS),-DSTORE_TRACKED_OPS=$(TRACKED_OPS)) $(LANE_RTL); \
+	  hierarchy -check -top store_lane" \
 	  || { grep -E "error:" $(PROJECT_ROOT)/build/lane_link.log; exit 1; }
 	@echo "store_lane links against $(words $(MACRO_LIBS)) macro views"
 

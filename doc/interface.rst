@@ -550,6 +550,9 @@ engine boundary through port buffers. Its spine-side ports meet the top's
 retiming registers, the tracker and the configuration crossing. Every lane
 output comes from a register, and every input from the spine is registered at
 the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
+The lanes are instantiated without a parameter override, as hardened blocks
+are, so a build at another size sets the default of both levels by defining
+``STORE_TRACKED_OPS``.
 
 .. list-table::
    :header-rows: 1

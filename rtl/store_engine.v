@@ -1,8 +1,16 @@
 // Store engine top level: eight store_lane partitions around the spine, which
 // holds the L2 retiming, the completion trackers, the AHB-Lite registers and
 // the crossings between fab_clk and core_clk.
+
+// Both levels take TRACKED_OPS from STORE_TRACKED_OPS, which a build at another
+// size defines. The lanes are hardened blocks, so they are instantiated without
+// a parameter override and their default must follow the top's.
+`ifndef STORE_TRACKED_OPS
+`define STORE_TRACKED_OPS 3
+`endif
+
 module store_engine #(
-    parameter TRACKED_OPS = 3
+    parameter TRACKED_OPS = `STORE_TRACKED_OPS
 ) (
     // Clocks, resets and test
     input  wire           core_clk,

@@ -2,8 +2,13 @@
 // into shared-memory reads, the back end stages the returned sectors and issues
 // the L2 writes. Scan is stitched after synthesis, so the scan outputs are tied
 // low here.
+
+`ifndef STORE_TRACKED_OPS
+`define STORE_TRACKED_OPS 3
+`endif
+
 module store_lane #(
-    parameter TRACKED_OPS = 3
+    parameter TRACKED_OPS = `STORE_TRACKED_OPS
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -14,14 +14,16 @@ MACRO_LEFS := $(filter-out %/fakeram_256x128.lef,$(sort $(wildcard $(KIT_DIR)/le
 MACRO_LIBS := $(filter-out %/fakeram_256x128.lib,$(sort $(wildcard $(KIT_DIR)/lib/NLDM/fakeram*.lib)))
 MACRO_GDS  := $(filter-out %/fakeram_256x128.gds,$(sort $(wildcard $(KIT_DIR)/gds/fakeram*.gds)))
 
+# Both levels of a TRACKED_OPS=N build go to the flow variant opsN
+VARIANT = $(if $(TRACKED_OPS),ops$(TRACKED_OPS),base)
+
 # Lane partition
 LANE_RTL = $(addprefix $(PROJECT_ROOT)/rtl/,store_lane.v staging_ram.v clock_gate.v reset_sync.v sync_2ff.v) \
            $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane_*.v))
-LANE_VARIANT = $(if $(TRACKED_OPS),ops$(TRACKED_OPS),base)
 LANE_WORK    = $(PROJECT_ROOT)/build/store_lane
-LANE_RESULTS = $(LANE_WORK)/results/asap7/store_lane/$(LANE_VARIANT)
-LANE_REPORTS = $(LANE_WORK)/reports/asap7/store_lane/$(LANE_VARIANT)
-LANE_LOGS    = $(LANE_WORK)/logs/asap7/store_lane/$(LANE_VARIANT)
+LANE_RESULTS = $(LANE_WORK)/results/asap7/store_lane/$(VARIANT)
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/store_lane/$(VARIANT)
+LANE_LOGS    = $(LANE_WORK)/logs/asap7/store_lane/$(VARIANT)
 
 # Until the constraints land in the repository, the flow reads a provisional
 # SDC kept in the build folder.
@@ -34,9 +36,9 @@ LANE_SDC = $(firstword $(wildcard $(PROJECT_ROOT)/constraints/store_lane.sdc) \
 ENGINE_RTL = $(filter-out $(PROJECT_ROOT)/rtl/store_lane.v $(PROJECT_ROOT)/rtl/lane_%.v, \
                           $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 ENGINE_WORK    = $(PROJECT_ROOT)/build/store_engine
-ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/store_engine/base
-ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/store_engine/base
-ENGINE_LOGS    = $(ENGINE_WORK)/logs/asap7/store_engine/base
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/store_engine/$(VARIANT)
+ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/store_engine/$(VARIANT)
+ENGINE_LOGS    = $(ENGINE_WORK)/logs/asap7/store_engine/$(VARIANT)
 ENGINE_SDC = $(firstword $(wildcard $(PROJECT_ROOT)/constraints/store_engine.sdc) \
                          $(ENGINE_WORK)/provisional/store_engine.sdc)
 

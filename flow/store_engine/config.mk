@@ -14,6 +14,13 @@ export ADDITIONAL_LIBS       += $(LANE_SLOW_LIB)
 export SLOW_BLOCK_LIBS        = $(LANE_SLOW_LIB)
 export FAST_BLOCK_LIBS        = $(LANE_FAST_LIB)
 
+# Sizing runs at another TRACKED_OPS go to a flow variant of their own, and
+# read the lane's views from the lane variant of the same size
+ifneq ($(TRACKED_OPS),)
+export VERILOG_DEFINES = -DSTORE_TRACKED_OPS=$(TRACKED_OPS)
+export FLOW_VARIANT    = ops$(TRACKED_OPS)
+endif
+
 # Floorplan
 # Width: the west column, four lanes with three channels between them, and
 # the east column. Height: two lane rows around the spine, with a margin of

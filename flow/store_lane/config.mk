@@ -11,8 +11,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 952
 
 # Sizing runs at another TRACKED_OPS go to a flow variant of their own
 ifneq ($(TRACKED_OPS),)
-export VERILOG_TOP_PARAMS = TRACKED_OPS $(TRACKED_OPS)
-export FLOW_VARIANT       = ops$(TRACKED_OPS)
+export VERILOG_DEFINES = -DSTORE_TRACKED_OPS=$(TRACKED_OPS)
+export FLOW_VARIANT    = ops$(TRACKED_OPS)
 endif
 
 # Floorplan
