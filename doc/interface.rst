@@ -522,7 +522,8 @@ change nothing. Reads of reserved bits return 0.
      - 0
      - bit 0 a configuration transfer is pending, from a ``LANE_ENABLE``
        write or a reset of either domain until the handshake is idle again;
-       bit 1 the core domain is in reset.
+       bit 1 the core domain is in reset, seen two or three ``fab_clk``
+       cycles after ``core_rst_n`` falls or rises.
    * - 0x0C
      - ``PARAMETERS``
      - read only
@@ -532,7 +533,9 @@ change nothing. Reads of reserved bits return 0.
 A write to ``LANE_ENABLE`` is held with wait states while a configuration
 transfer is pending or the core domain is in reset, then taken, and starts a
 new transfer to the core domain. The register reads back the written value at
-once. A write of 1 to an ``ERROR_STATUS`` bit in the same cycle as a new error
+once. A write is taken whole or held whole. One that is taken as a core reset
+begins reaches the lanes with the full configuration that is sent after every
+reset. A write of 1 to an ``ERROR_STATUS`` bit in the same cycle as a new error
 event for that bit leaves the bit set. Error events from the core domain reach
 ``ERROR_STATUS`` within 8 ``fab_clk`` cycles when the crossing is idle. An
 error event in the first two ``core_clk`` cycles after ``fab_rst_n`` rises may

@@ -450,6 +450,15 @@ the core reset end. Until the configuration has arrived, each lane holds
 ``core_clk`` cycles, about 20 ns. On the AHB-Lite side, a
 write to ``LANE_ENABLE`` is held with wait states while a transfer is pending
 or the core domain is in reset, and ``CONFIG_STATUS`` shows both conditions.
+The core reset reaches that qualifier and ``CONFIG_STATUS`` bit 1 through a
+two-flop synchroniser of its own on ``fab_clk``, so it rises and falls on a
+``fab_clk`` edge, two or three cycles after ``core_rst_n``, and every register
+of the write sees the same value. The reset synchroniser that clears the
+crossing flops asserts asynchronously, which is right for a reset, but as a
+qualifier it could reach some of the write's registers before an edge and the
+rest after it, so that a write ends OKAY and is lost or taken in part. A write
+taken in the cycles before the synchronised copy rises is not lost either,
+because the crossing sends the whole configuration again after the reset.
 
 Error events cross the other way by the same kind of handshake. The lanes'
 one-cycle ``err_descriptor`` and ``err_framing`` events are collected into a
@@ -477,9 +486,11 @@ engine*, section Resets. Inside the engine it works as follows.
 * ``core_rst_n`` clears the lanes (intake, table, walker, in-flight queue,
   staging pointers, skid queue, credit counter), the tracker, the east-edge
   registers and the core side of both crossings. Its ``fab_clk`` copy clears
-  the fabric side of both crossings and sets ``CONFIG_STATUS`` bit 1. The
-  AHB-Lite registers keep their values. The SM and the L2 port are reset by
-  the same signal, so nothing that was in flight is wanted afterwards.
+  the fabric side of both crossings, and a second copy, taken through a
+  two-flop synchroniser, sets ``CONFIG_STATUS`` bit 1 and holds
+  ``LANE_ENABLE`` writes. The AHB-Lite registers keep their values. The SM
+  and the L2 port are reset by the same signal, so nothing that was in flight
+  is wanted afterwards.
 * ``fab_rst_n`` clears the AHB-Lite registers and the fabric side of both
   crossings. Its ``core_clk`` copy clears the core side of both crossings,
   which drops ``cfg_valid`` and holds ``sm_cmd_ready`` low until the reset

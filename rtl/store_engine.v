@@ -225,6 +225,7 @@ module store_engine #(
     wire           fab_reset_n;
     wire           core_reset_fab_n;
     wire           fab_reset_core_n;
+    wire           core_running_fab;
     wire           core_in_reset;
     wire           cfg_valid;
     wire [7:0]     cfg_enable;
@@ -997,7 +998,17 @@ module store_engine #(
     );
 
     // AHB-Lite registers
-    assign core_in_reset = !core_reset_fab_n;
+    // LANE_ENABLE writes and CONFIG_STATUS bit 1 take the core reset through a
+    // two-flop synchroniser of their own. core_reset_fab_n falls asynchronously,
+    // and as a qualifier it could reach some of the block's registers before an
+    // edge and the rest after it.
+    sync_2ff u_core_running_sync (
+        .clk (fab_clk),
+        .d   (core_rst_n),
+        .q   (core_running_fab)
+    );
+
+    assign core_in_reset = !core_running_fab;
 
     engine_ahb_regs #(
         .TRACKED_OPS (TRACKED_OPS)

@@ -61,8 +61,17 @@ reason = "each lane releases the raw reset through its own two-stage synchronise
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
+to = ["u_core_reset_sync*", "u_fab_reset_sync*", "u_core_reset_fab_sync*", "u_fab_reset_core_sync*",
+      "u_tracker*u_reset_sync*", "u_l2_retime*u_reset_sync*"]
 modes = ["func"]
-reason = "raw resets, asserted asynchronously and released through a two-stage synchroniser in each domain that they clear"
+reason = "raw resets reach only the reset synchronisers, which assert at once and release after two edges, and whose outputs serve only as resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_running_sync*"]
+modes = ["func"]
+reason = "level copy of the core reset that qualifies LANE_ENABLE writes and gives CONFIG_STATUS bit 1, so it must change on a fab_clk edge in both directions"
 
 [[crossing]]
 scheme = "other"
