@@ -522,8 +522,8 @@ change nothing. Reads of reserved bits return 0.
      - 0
      - bit 0 a configuration transfer is pending, from a ``LANE_ENABLE``
        write or a reset of either domain until the handshake is idle again;
-       bit 1 the core domain is in reset, seen two or three ``fab_clk``
-       cycles after ``core_rst_n`` falls or rises.
+       bit 1 the core domain is in reset, seen at the second or third
+       ``fab_clk`` edge after ``core_rst_n`` falls or rises.
    * - 0x0C
      - ``PARAMETERS``
      - read only

@@ -451,9 +451,9 @@ the core reset end. Until the configuration has arrived, each lane holds
 write to ``LANE_ENABLE`` is held with wait states while a transfer is pending
 or the core domain is in reset, and ``CONFIG_STATUS`` shows both conditions.
 The core reset reaches that qualifier and ``CONFIG_STATUS`` bit 1 through a
-two-flop synchroniser of its own on ``fab_clk``, so it rises and falls on a
-``fab_clk`` edge, two or three cycles after ``core_rst_n``, and every register
-of the write sees the same value. The reset synchroniser that clears the
+two-flop synchroniser of its own on ``fab_clk``, so it changes at the second
+or third ``fab_clk`` edge after ``core_rst_n`` does, and every register of the
+write sees the same value. The reset synchroniser that clears the
 crossing flops asserts asynchronously, which is right for a reset, but as a
 qualifier it could reach some of the write's registers before an edge and the
 rest after it, so that a write ends OKAY and is lost or taken in part. A write
