@@ -529,7 +529,8 @@ change nothing. Reads of reserved bits return 0.
        write, and from the first ``fab_clk`` edge of a reset of either domain,
        until the configuration has arrived and the handshake is idle again.
        The register therefore reads 0x1 after a reset. Bit 1 the core domain
-       is in reset.
+       is in reset, seen at the second or third ``fab_clk`` edge after
+       ``core_rst_n`` falls or rises.
    * - 0x0C
      - ``PARAMETERS``
      - read only
@@ -539,7 +540,9 @@ change nothing. Reads of reserved bits return 0.
 A write to ``LANE_ENABLE`` is held with wait states while a configuration
 transfer is pending or the core domain is in reset, then taken, and starts a
 new transfer to the core domain. The register reads back the written value at
-once. A write of 1 to an ``ERROR_STATUS`` bit in the same cycle as a new error
+once. A write is taken whole or held whole. One that is taken as a core reset
+begins reaches the lanes with the full configuration that is sent after every
+reset. A write of 1 to an ``ERROR_STATUS`` bit in the same cycle as a new error
 event for that bit leaves the bit set. Error events from the core domain reach
 ``ERROR_STATUS`` within 8 ``fab_clk`` cycles when the crossing is idle. An
 error event in the first two ``core_clk`` cycles after ``fab_rst_n`` rises may
@@ -557,6 +560,9 @@ engine boundary through port buffers. Its spine-side ports meet the top's
 retiming registers, the tracker and the configuration crossing. Every lane
 output comes from a register, and every input from the spine is registered at
 the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
+The lanes are instantiated without a parameter override, as hardened blocks
+are, so a build at another size sets the default of both levels by defining
+``STORE_TRACKED_OPS``.
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +592,10 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
      - in
      - credit pulse from the top's east-edge register, at least 3 cycles after
        the ``l2_wr_valid`` of the write that it returns
-   * - ``trk_total_valid``, ``trk_total_slot[2:0]``, ``trk_total_bytes[19:0]``
+   * - ``trk_total_valid``, ``trk_total_slot[2:0]``, ``trk_total_bytes[44:0]``
      - out
-     - the walker has finished the operation in a slot; its byte total modulo
-       2^20 (0 for a malformed command or one with no byte in bounds)
+     - the walker has finished the operation in a slot; its byte total (0 for
+       a malformed command or one with no byte in bounds)
    * - ``trk_cpl_valid``, ``trk_cpl_slot[2:0]``
      - in
      - the tracker has found the slot's operation done, and the lane sends
@@ -607,12 +613,12 @@ the pin. ``TRACKED_OPS`` is a parameter of both levels with the same default.
      - error events for ``ERROR_STATUS``. A port is high for one cycle for
        each beat that raised one or more events of its kind.
 
-The tracker keeps, for each lane and slot, the acknowledged byte count modulo
-2^20 and the total once reported. Counting modulo 2^20 is exact because the
-bytes still unacknowledged when the total is reported never exceed the writes
-in flight: 32 reads, 512 staging slots, the formatter and 255 credits, under
-26 KiB. When the acknowledged count equals the total the slot's done flag is
-set. The tracker sends at most one ``trk_cpl`` per lane per cycle, lowest done
-slot first, and clears the slot's counts and flag as it does. A slot is
-allocated again only after its completion has been sent, so an ack never lands
-on a reused slot.
+The tracker keeps, for each lane and slot, the acknowledged byte count and the
+total once reported, both in 45 bits. The L2 port may hold an ack for any time
+after it has returned the write's credit, so the unacknowledged bytes are
+bounded only by the operation itself, at most 256^5 x 16 = 2^44 bytes. Counts
+of 45 bits never wrap, so the count equals the total only when every byte has
+been acknowledged. When it does, the slot's done flag is set. The tracker
+sends at most one ``trk_cpl`` per lane per cycle, lowest done slot first, and
+clears the slot's counts and flag as it does. A slot is allocated again only
+after its completion has been sent, so an ack never lands on a reused slot.

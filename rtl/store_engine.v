@@ -1,8 +1,16 @@
 // Store engine top level: eight store_lane partitions around the spine, which
 // holds the L2 retiming, the completion trackers, the AHB-Lite registers and
 // the crossings between fab_clk and core_clk.
+
+// Both levels take TRACKED_OPS from STORE_TRACKED_OPS, which a build at another
+// size defines. The lanes are hardened blocks, so they are instantiated without
+// a parameter override and their default must follow the top's.
+`ifndef STORE_TRACKED_OPS
+`define STORE_TRACKED_OPS 3
+`endif
+
 module store_engine #(
-    parameter TRACKED_OPS = 3
+    parameter TRACKED_OPS = `STORE_TRACKED_OPS
 ) (
     // Clocks, resets and test
     input  wire           core_clk,
@@ -217,6 +225,7 @@ module store_engine #(
     wire           fab_reset_n;
     wire           core_reset_fab_n;
     wire           fab_reset_core_n;
+    wire           core_running_fab;
     wire           core_in_reset;
     wire           cfg_valid;
     wire [7:0]     cfg_enable;
@@ -237,7 +246,7 @@ module store_engine #(
     wire [8:0]     lane0_ack_tag;
     wire           lane0_trk_total_valid;
     wire [2:0]     lane0_trk_total_slot;
-    wire [19:0]    lane0_trk_total_bytes;
+    wire [44:0]    lane0_trk_total_bytes;
     wire           lane0_trk_cpl_valid;
     wire [2:0]     lane0_trk_cpl_slot;
 
@@ -251,7 +260,7 @@ module store_engine #(
     wire [8:0]     lane1_ack_tag;
     wire           lane1_trk_total_valid;
     wire [2:0]     lane1_trk_total_slot;
-    wire [19:0]    lane1_trk_total_bytes;
+    wire [44:0]    lane1_trk_total_bytes;
     wire           lane1_trk_cpl_valid;
     wire [2:0]     lane1_trk_cpl_slot;
 
@@ -265,7 +274,7 @@ module store_engine #(
     wire [8:0]     lane2_ack_tag;
     wire           lane2_trk_total_valid;
     wire [2:0]     lane2_trk_total_slot;
-    wire [19:0]    lane2_trk_total_bytes;
+    wire [44:0]    lane2_trk_total_bytes;
     wire           lane2_trk_cpl_valid;
     wire [2:0]     lane2_trk_cpl_slot;
 
@@ -279,7 +288,7 @@ module store_engine #(
     wire [8:0]     lane3_ack_tag;
     wire           lane3_trk_total_valid;
     wire [2:0]     lane3_trk_total_slot;
-    wire [19:0]    lane3_trk_total_bytes;
+    wire [44:0]    lane3_trk_total_bytes;
     wire           lane3_trk_cpl_valid;
     wire [2:0]     lane3_trk_cpl_slot;
 
@@ -293,7 +302,7 @@ module store_engine #(
     wire [8:0]     lane4_ack_tag;
     wire           lane4_trk_total_valid;
     wire [2:0]     lane4_trk_total_slot;
-    wire [19:0]    lane4_trk_total_bytes;
+    wire [44:0]    lane4_trk_total_bytes;
     wire           lane4_trk_cpl_valid;
     wire [2:0]     lane4_trk_cpl_slot;
 
@@ -307,7 +316,7 @@ module store_engine #(
     wire [8:0]     lane5_ack_tag;
     wire           lane5_trk_total_valid;
     wire [2:0]     lane5_trk_total_slot;
-    wire [19:0]    lane5_trk_total_bytes;
+    wire [44:0]    lane5_trk_total_bytes;
     wire           lane5_trk_cpl_valid;
     wire [2:0]     lane5_trk_cpl_slot;
 
@@ -321,7 +330,7 @@ module store_engine #(
     wire [8:0]     lane6_ack_tag;
     wire           lane6_trk_total_valid;
     wire [2:0]     lane6_trk_total_slot;
-    wire [19:0]    lane6_trk_total_bytes;
+    wire [44:0]    lane6_trk_total_bytes;
     wire           lane6_trk_cpl_valid;
     wire [2:0]     lane6_trk_cpl_slot;
 
@@ -335,7 +344,7 @@ module store_engine #(
     wire [8:0]     lane7_ack_tag;
     wire           lane7_trk_total_valid;
     wire [2:0]     lane7_trk_total_slot;
-    wire [19:0]    lane7_trk_total_bytes;
+    wire [44:0]    lane7_trk_total_bytes;
     wire           lane7_trk_cpl_valid;
     wire [2:0]     lane7_trk_cpl_slot;
 
@@ -989,7 +998,17 @@ module store_engine #(
     );
 
     // AHB-Lite registers
-    assign core_in_reset = !core_reset_fab_n;
+    // LANE_ENABLE writes and CONFIG_STATUS bit 1 take the core reset through a
+    // two-flop synchroniser of their own. core_reset_fab_n falls asynchronously,
+    // and as a qualifier it could reach some of the block's registers before an
+    // edge and the rest after it.
+    sync_2ff u_core_running_sync (
+        .clk (fab_clk),
+        .d   (core_rst_n),
+        .q   (core_running_fab)
+    );
+
+    assign core_in_reset = !core_running_fab;
 
     engine_ahb_regs #(
         .TRACKED_OPS (TRACKED_OPS)
