@@ -160,7 +160,9 @@ above the dimension count are still sent, and their contents are ignored.
 disabled in ``LANE_ENABLE``, while the configuration has not arrived after a
 reset, and while no operation-table entry is free for a new header. Beats 1 to
 5 of a command that has been started are taken without waiting for a free
-entry, because the header has reserved one.
+entry, because the header has reserved one. It is also low in the cycle after
+the lane takes a beat with both ``first`` and ``last`` set, because that
+malformed command takes an entry of its own.
 
 Header beat (beat 0):
 

@@ -100,9 +100,9 @@ module lane_intake #(
     wire stray       = beat_valid & ~beat_first & ~open;
     wire take        = header & free_any;
 
-    // A header finds the table full only right after a command that ended
-    // early. It is dropped like a first that cuts an open command when no
-    // entry is free, and the beats after it are discarded as strays.
+    // A header finds the table full only when it cuts an open command, since
+    // ready was then high for a body beat. It is dropped, and the beats after
+    // it are discarded as strays.
     wire lost        = header & ~free_any;
     wire cut         = header & open;
     wire header_last = take & beat_last;
@@ -154,7 +154,11 @@ module lane_intake #(
     wire       accept_opens  = sm_cmd_first & free_after & ~sm_cmd_last;
     wire       accept_inside = ~sm_cmd_first & open_next & ~expected_next[4] & ~sm_cmd_last;
     wire       next_body     = accept ? (accept_opens | accept_inside) : open_next;
-    wire       ready_next    = config_valid & config_enable & (next_body | free_after);
+
+    // A header with last takes an entry that free_after does not yet count,
+    // so ready drops for one cycle behind it. Only malformed traffic pays.
+    wire       accept_single = accept & sm_cmd_first & sm_cmd_last;
+    wire       ready_next    = config_valid & config_enable & ~accept_single & (next_body | free_after);
 
     always @(posedge clk) begin
         if (!rst_n) begin
