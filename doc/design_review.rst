@@ -278,7 +278,12 @@ flow step that shows the case handled.
        next response back onto the read's bank. The plan said the streams
        run without conflicts after the first collision.
      - low
-     - None in the design: full rate holds whenever credits keep up, which
-       is the stated condition for throughput. The interface states the rate
-       that can follow a full staging buffer (0.94 to 0.97).
-     - no bench run judges this rate; it was measured once in a directed run of the back end that the repository does not keep
+     - Staging reads take their bank first, and a write that meets a read
+       waits one cycle in a one-entry write register, so a read never waits
+       on a collision and no gap enters the loop of slots, requests and
+       responses. The rate after a full staging buffer is one write per cycle
+       (1.000).
+     - no bench run judges this rate; it was measured in directed runs of
+       the lane that the repository does not keep (credits withheld until
+       all 512 slots held data, then a depth of 12 returned 1 to 4 cycles
+       after each write, shared-memory latency 1 to 11)

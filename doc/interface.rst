@@ -436,19 +436,22 @@ that it did not receive. A completion reaches the lane four ``core_clk`` edges
 after the last ack of its operation is sampled at the engine port, and
 ``sm<i>_bar_valid`` follows two edges later.
 
-Full rate holds whenever credits keep up. If credits are withheld until all
-512 staging slots are held, the rate after they resume can settle a few
-percent below one write per cycle (0.94 to 0.97 in the lane's directed runs),
-because a bank collision then recurs every few tens of sectors.
+Full rate holds whenever credits keep up, including after the staging buffer
+has filled. In directed runs of the lane (not kept in the repository) credits
+were withheld until all 512 staging slots held data and then granted at a
+depth of 12, each returned 1 to 4 cycles after its write. Over the 2,400
+cycles that began 400 cycles after the credits resumed, the lane wrote 1.000
+sectors per cycle at shared-memory latencies of 1, 2, 3, 4, 5, 7, 9 and 11
+cycles.
 
 Latency
 ~~~~~~~
 
-Without contention (credit available, staging read not blocked by a write to
-the same bank) a write leaves the engine 7 ``core_clk`` edges after the
-response that carried its data is sampled at the engine port: edge 1 response
-register, 2 crossbar register, 3 staging write, 4 staging read, 5 read register,
-6 lane output register, 7 engine output register.
+While a credit is free for each staging read, a write leaves the engine 7
+``core_clk`` edges after the response that carried its data is sampled at the
+engine port: edge 1 response register, 2 crossbar register, 3 staging write,
+4 staging read, 5 read register, 6 lane output register, 7 engine output
+register.
 
 AHB-Lite slave
 --------------

@@ -71,12 +71,13 @@ front end owns the operation table and therefore also the completion port.
      - SM band
    * - staging buffer
      - 512 sector slots in two banks. Data macros D0 to D7, metadata macros
-       M0 and M1.
+       M0 and M1, and a one-entry write register for each kind.
      - macro band
    * - read streams
-     - The metadata stream reads ahead into a four-entry skid queue. The data
-       stream reads a slot once its data is written, its metadata is queued
-       and a credit is free, then selects the bank into the read register.
+     - The metadata stream reads up to four slots ahead into a four-entry
+       skid queue. The data stream reads a slot once its data is written, its
+       metadata is queued and a credit is free, then selects the bank into
+       the read register.
      - channels, spine band
    * - formatter
      - Turns the span into the 32-bit strobe, forms the tag and loads the
@@ -166,9 +167,8 @@ Latency
 
 The SM response port goes straight to the lane, and the write leaves the
 engine from the lane's retiming register, which sits a little east of the
-middle of the lane's run to the east edge. Without contention (a
-credit free and no collision in the staging bank) the path has seven
-registers.
+middle of the lane's run to the east edge. While a credit is free for each
+staging read, the path has seven registers.
 
 .. list-table:: Response to write
    :header-rows: 1
@@ -312,22 +312,36 @@ for the tag.
 Each macro is single ported, so a bank can do one read or one write per cycle.
 Data is written at response time and metadata at request time, so each kind
 of macro sees one write stream and one read stream, each with a pointer
-of its own. The rule is the same for both. A write always takes its bank, and a
-read that wants the same bank in that cycle waits one cycle. After the wait the
-read pointer is on the other bank from the write pointer, and because both
-streams then step through the slots in order, one per cycle, they alternate
-between the banks without colliding again. For example, writes go to slots 10,
-11, 12 in cycles t, t+1, t+2 while the read wants slot 8. Slots 8 and 10 are
-both in bank A, so the read waits at t, reads slot 8 at t+1 against the write
-to 11 in bank B, and reads 9 at t+2 against the write to 12. A new collision
-needs one of the streams to pause. In the uncontended case of the latency table
-the read of a slot follows its write by one cycle, so it is always in the other
-bank.
+of its own. The rule is the same for both. A read always takes its bank. A
+write that wants the bank of the read in that cycle is kept in a one-entry
+write register (the 256-bit data word or the 62-bit metadata word) and written
+from there in the next cycle. The read of that next cycle, if there is one, is
+of the following slot and so in the other bank, which leaves the held write's
+bank free. The next write is in the other bank too. It is written at once if no
+read takes that bank, and otherwise it is held in turn, so one entry is
+enough and a cycle can carry two writes, one per bank.
+
+For example, writes arrive for slots 10, 11 and 12 in cycles t, t+1 and t+2
+while slots 8, 9 and 10 are read. Slots 8 and 10 are both in bank A, so slot
+10 is held at t and written at t+1, beside the read of slot 9 in bank B. Slot
+11 is held at t+1 behind that read and written at t+2, beside the read of
+slot 10 in bank A, and so on. Every write lands one cycle late and neither
+stream loses a cycle. A write is held only behind a read that is at least two
+slots older, so the hold never delays a read. In the uncontended case of the
+latency table the read of a slot follows its write by one cycle, so it is
+always in the other bank from the next write. The read streams count the
+writes that have reached the macros, in slot order, and the response path
+counts the responses that arrive.
 
 The metadata stream reads ahead of the data stream into a four-entry skid
-queue, which hides its one-cycle read and its collisions with the
-walker's writes. The data stream reads slot ``r`` only when its data has been
-written, its metadata is in the queue or being read, and a credit is free.
+queue, which hides its one-cycle read. Slot ``s`` always uses entry ``s[1:0]``.
+A metadata read fills its entry at the end of the next cycle, and the
+formatter takes an entry at the end of the second cycle after the data read
+of its slot. So the metadata of slot ``m`` may be read once the data read of
+slot ``m`` - 4 has been issued in an earlier cycle, and the stream runs up to
+four slots ahead. The data stream reads slot ``r`` only when its data has been
+written into the macros, its metadata is in the queue or being read, and a
+credit is free.
 Nothing after the data read can stall, so the read register, the formatter
 and the retiming register need no back-pressure.
 

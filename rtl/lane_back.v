@@ -28,14 +28,17 @@ module lane_back (
     wire         write_valid;
     wire [255:0] write_word;
     wire [8:0]   write_slot;
+    wire         data_buffer_write;
+    wire [8:0]   data_buffer_slot;
     wire         data_read;
     wire [8:0]   data_read_slot;
     wire         meta_read;
     wire [8:0]   meta_read_slot;
+    wire         meta_buffer_write;
+    wire [8:0]   meta_buffer_slot;
     wire [255:0] read_word;
     wire [56:0]  meta_read_word;
     wire [56:0]  meta_head;
-    wire         queue_space;
     wire         credit_available;
     wire         read_valid;
 
@@ -64,36 +67,43 @@ module lane_back (
 
     // Edges 3 to 5, staging write, read and read register
     lane_staging u_staging (
-        .clk             (clk),
-        .data_write      (write_valid),
-        .data_write_slot (write_slot),
-        .data_write_word (write_word),
-        .data_read       (data_read),
-        .data_read_slot  (data_read_slot),
-        .data_read_word  (read_word),
-        .meta_write      (meta_write),
-        .meta_write_slot (meta_slot),
-        .meta_write_word (meta_word),
-        .meta_read       (meta_read),
-        .meta_read_slot  (meta_read_slot),
-        .meta_read_word  (meta_read_word)
+        .clk               (clk),
+        .data_write        (write_valid),
+        .data_write_slot   (write_slot),
+        .data_write_word   (write_word),
+        .data_buffer_write (data_buffer_write),
+        .data_buffer_slot  (data_buffer_slot),
+        .data_read         (data_read),
+        .data_read_slot    (data_read_slot),
+        .data_read_word    (read_word),
+        .meta_write        (meta_write),
+        .meta_write_slot   (meta_slot),
+        .meta_write_word   (meta_word),
+        .meta_buffer_write (meta_buffer_write),
+        .meta_buffer_slot  (meta_buffer_slot),
+        .meta_read         (meta_read),
+        .meta_read_slot    (meta_read_slot),
+        .meta_read_word    (meta_read_word)
     );
 
     lane_read_stream u_read_stream (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .data_write       (write_valid),
-        .data_write_slot  (write_slot),
-        .data_read        (data_read),
-        .data_read_slot   (data_read_slot),
-        .meta_write       (meta_write),
-        .meta_write_bank  (meta_slot[0]),
-        .meta_read        (meta_read),
-        .meta_read_slot   (meta_read_slot),
-        .queue_space      (queue_space),
-        .credit_available (credit_available),
-        .read_issued      (slot_release),
-        .read_valid       (read_valid)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .data_write        (write_valid),
+        .data_write_slot   (write_slot),
+        .data_buffer_write (data_buffer_write),
+        .data_buffer_slot  (data_buffer_slot),
+        .data_read         (data_read),
+        .data_read_slot    (data_read_slot),
+        .meta_write        (meta_write),
+        .meta_write_bank   (meta_slot[0]),
+        .meta_buffer_write (meta_buffer_write),
+        .meta_buffer_slot  (meta_buffer_slot),
+        .meta_read         (meta_read),
+        .meta_read_slot    (meta_read_slot),
+        .credit_available  (credit_available),
+        .read_issued       (slot_release),
+        .read_valid        (read_valid)
     );
 
     lane_meta_queue u_meta_queue (
@@ -103,7 +113,6 @@ module lane_back (
         .reserve_entry (meta_read_slot[1:0]),
         .fill_word     (meta_read_word),
         .pop           (read_valid),
-        .space         (queue_space),
         .head_word     (meta_head)
     );
 
