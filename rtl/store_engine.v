@@ -4,7 +4,7 @@
 
 // Both levels take TRACKED_OPS from STORE_TRACKED_OPS, which a build at another
 // size defines. The lanes are hardened blocks, so they are instantiated without
-// a parameter override and their default must follow the top's.
+// a parameter override, and a top overridden alone stops at elaboration.
 `ifndef STORE_TRACKED_OPS
 `define STORE_TRACKED_OPS 3
 `endif
@@ -220,6 +220,10 @@ module store_engine #(
     output wire           ahb_hresp,
     output wire [31:0]    ahb_hrdata
 );
+
+    if (TRACKED_OPS != `STORE_TRACKED_OPS) begin : g_size_check
+        $error("store_engine: set TRACKED_OPS through STORE_TRACKED_OPS, so that the lanes take it too");
+    end
 
     wire           core_reset_n;
     wire           fab_reset_n;
