@@ -30,8 +30,9 @@ module lane_read_stream (
 );
 
     // Pointers count from reset, with one wrap bit above the slot number.
-    // Arrival pointers count incoming writes, stored pointers the writes that
-    // have reached the macros, and a buffered write is always slot stored.
+    // Write pointers count arriving writes and stored pointers the writes that
+    // have reached the macros, so a held write is the slot its stored pointer
+    // names.
     reg [9:0] data_write_pointer;
     reg [9:0] data_stored_pointer;
     reg [9:0] data_read_pointer;
@@ -45,7 +46,8 @@ module lane_read_stream (
 
     // An entry is refilled at the end of the cycle after its metadata read,
     // and the formatter takes the old contents two cycles after the data
-    // read, so slot m may be read once the data read of slot m - 4 has been issued.
+    // read, so slot m may be read once the data read of slot m - 4 has been
+    // issued.
     assign meta_read = meta_pending & ~meta_lead[2];
 
     wire meta_ready = (meta_lead != 3'd0) | meta_read;
