@@ -229,20 +229,18 @@ package store_engine_ref;
     framed_command current;
     framed_command closed[$];
     int            discarded;
-    bit            early;
 
     function void reset();
       open = 0;
       current = null;
     endfunction
 
-    // Feeds one transferred beat; closed, discarded and early tell what it ended.
+    // Feeds one transferred beat; closed and discarded tell what it ended.
     // A header that finds no free table entry is discarded, and so are the
     // beats after it up to the next first.
     function void take(bit first, bit last, beat_t data, bit no_entry = 0);
       closed.delete();
       discarded = 0;
-      early = 0;
       if (first) begin
         if (open) begin
           current.malformed = 1;
@@ -262,7 +260,6 @@ package store_engine_ref;
           current.malformed = 1;
           closed.push_back(current);
           open = 0;
-          early = 1;
         end
       end else if (!open) begin
         discarded = 1;
@@ -273,7 +270,6 @@ package store_engine_ref;
           current.malformed = !(last && current.count == 6);
           closed.push_back(current);
           open = 0;
-          early = last && current.count < 6;
         end
       end
     endfunction

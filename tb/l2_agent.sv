@@ -20,8 +20,10 @@ module l2_agent #(
   import store_engine_bench::*;
 
   l2_ack    acks[$];
+  l2_ack    parked[$];
   longint   drains[$];
   int       owed;
+  bit       grant_waiting;
   l2_ack    driven;
   int       epoch_seen;
   bit [8:0] stale_tags[$];
@@ -31,9 +33,31 @@ module l2_agent #(
     ack_valid = 0;
     ack_tag = 0;
     owed = 0;
+    grant_waiting = 0;
     driven = null;
     epoch_seen = 0;
   end
+
+  localparam int ELIGIBLE_ACKS = 64;
+
+  // Acks of an operation wait until its last write has left the engine, and
+  // are then due within the usual ack delay
+  function automatic void park_ack(l2_ack entry);
+    l2_ack kept[$];
+    if (entry.op.writes_seen < entry.op.expected_writes()) begin
+      parked.push_back(entry);
+      return;
+    end
+    foreach (parked[i])
+      if (parked[i].op == entry.op) begin
+        parked[i].due = core_cycle + longint'(random_range(lanes[LANE].knobs.ack_min, lanes[LANE].knobs.ack_max));
+        acks.push_back(parked[i]);
+      end else begin
+        kept.push_back(parked[i]);
+      end
+    parked = kept;
+    acks.push_back(entry);
+  endfunction
 
   function automatic bit final_ack_held(operation op);
     longint release_at;
@@ -67,16 +91,20 @@ module l2_agent #(
         stale_tags.delete();
         foreach (acks[i])
           stale_tags.push_back(acks[i].tag);
+        foreach (parked[i])
+          stale_tags.push_back(parked[i].tag);
         acks.delete();
+        parked.delete();
         drains.delete();
         owed = 0;
+        grant_waiting = 0;
         driven = null;
         epoch_seen = lane.epoch;
       end
 
       if (core_rst_n) begin
         if (credit)
-          lane.credits_granted++;
+          credit_seen(LANE);
         if (ack_valid && driven != null)
           ack_seen(LANE, driven.op);
         if (wr_valid) begin
@@ -91,7 +119,10 @@ module l2_agent #(
             entry.due = core_cycle + longint'(random_range(lane.knobs.ack_min, lane.knobs.ack_max));
             if (lane.knobs.ack_plan.size() > 0)
               entry.due = core_cycle + longint'(lane.knobs.ack_plan.pop_front());
-            acks.push_back(entry);
+            if (op.hold_to_walk_end)
+              park_ack(entry);
+            else
+              acks.push_back(entry);
           end
         end
       end
@@ -112,7 +143,11 @@ module l2_agent #(
         eligible.delete();
 
         if (core_release_edge >= 0 && core_cycle == core_release_edge + longint'(lane.knobs.credit_start))
+          grant_waiting = 1;
+        if (grant_waiting && !lane.knobs.credit_withheld) begin
           owed += lane.knobs.credit_depth;
+          grant_waiting = 0;
+        end
         if (!lane.knobs.drain_hold) begin
           foreach (drains[i])
             if (drains[i] <= core_cycle + 1)
@@ -125,9 +160,13 @@ module l2_agent #(
         if (owed > 0)
           owed--;
 
-        foreach (acks[i])
+        // A long backlog of due acks is drawn from its oldest entries
+        foreach (acks[i]) begin
           if (acks[i].due <= core_cycle + 1 && !final_ack_held(acks[i].op))
             eligible.push_back(i);
+          if (eligible.size() == ELIGIBLE_ACKS)
+            break;
+        end
         if (eligible.size() > 0) begin
           int pick;
           pick = eligible[$urandom_range(eligible.size() - 1, 0)];
@@ -140,7 +179,8 @@ module l2_agent #(
           ack_valid <= 0;
         end
       end
-      lane.l2_acks_pending = acks.size() + (driven != null ? 1 : 0) + owed + drains.size();
+      lane.l2_acks_pending = acks.size() + parked.size() + (driven != null ? 1 : 0) + owed + drains.size() +
+                             int'(grant_waiting);
     end
   end
 

@@ -6,6 +6,7 @@ package store_engine_bench;
   localparam int LANES = 8;
   localparam int READ_CAP = 32;
   localparam int LATENCY_CYCLES = 7;
+  localparam int LATENCY_LIMIT = 8;
   localparam int MAX_ERRORS = 20;
 
   // Edge counters, advanced by non-blocking assignment so that every process
@@ -69,6 +70,9 @@ package store_engine_bench;
     bit stale_in_reset;
     bit sm_keeps_beats;
     bit hold_final_acks;
+    bit hold_acks_to_walk_end;
+    bit credit_withheld;
+    int beat_idle_percent;
     int ack_plan[$];
   endclass
 
@@ -221,6 +225,7 @@ package store_engine_bench;
     bit             lost;
     bit             discarded;
     bit             hold_final;
+    bit             hold_to_walk_end;
     longint         release_edge = -1;
     int             release_barrier = -1;
     int             release_offset;
@@ -260,8 +265,6 @@ package store_engine_bench;
     bit            driver_busy;
     bit            driver_flush;
     bit            beat_held;
-    longint        early_close_edge = -1;
-    longint        lost_header_edge = -1;
 
     // Scoreboard
     operation      open_op;
@@ -291,6 +294,15 @@ package store_engine_bench;
     int            latency_max = -1;
     int            latency_min = 1000000;
     int            latency_samples;
+
+    // Writes whose data read met a free credit and no earlier read waiting
+    longint        credit_edges[$];
+    longint        credits_usable;
+    longint        previous_write_edge = -1;
+    longint        responses_since_reset;
+    longint        uncontended_writes;
+    longint        uncontended_late;
+    int            uncontended_worst = -1;
     int            completions;
     int            error_completions;
     int            bar_pulses;
@@ -377,29 +389,29 @@ package store_engine_bench;
       opened.barrier_id = decode_header(data).barrier_id;
       opened.header_edge = taken_edge;
       opened.hold_final = l.knobs.hold_final_acks;
+      opened.hold_to_walk_end = l.knobs.hold_acks_to_walk_end;
       if (l.by_id.exists(int'(opened.barrier_id)) && !l.by_id[int'(opened.barrier_id)].completed &&
           !l.by_id[int'(opened.barrier_id)].lost && !l.by_id[int'(opened.barrier_id)].discarded)
         fail($sformatf("bench reused barrier id %h on lane %0d", opened.barrier_id, lane));
       l.by_id[int'(opened.barrier_id)] = opened;
 
-      // cmd_ready is decided a beat ahead, so a header may meet a full table
-      // only when it cuts an open command, or follows at once an early last
-      // or a header that found the table full
+      // Only a header that cuts an open command can meet a full table, since
+      // the open command's beats are taken without waiting. Any other header
+      // must wait with cmd_ready low, also right after a one-beat command or
+      // a discarded header.
       no_entry = l.live.size() >= tracked_ops;
       if (no_entry) begin
-        if (!l.framer.open && l.early_close_edge != taken_edge - 1 && l.lost_header_edge != taken_edge - 1)
-          fail($sformatf("lane %0d took a header with all %0d operation-table entries in use", lane, tracked_ops));
+        if (!l.framer.open)
+          fail($sformatf("lane %0d took header %h with all %0d operation-table entries in use and no command open",
+                         lane, opened.barrier_id, tracked_ops));
         note($sformatf("lane %0d: header of barrier %h found the table full and is discarded", lane, opened.barrier_id));
         opened.discarded = 1;
-        l.lost_header_edge = taken_edge;
       end else begin
         l.live.push_back(opened);
       end
     end
 
     l.framer.take(first, last, data, no_entry);
-    if (l.framer.early)
-      l.early_close_edge = taken_edge;
     framing_events = l.framer.discarded;
     foreach (l.framer.closed[i]) begin
       framed_command command;
@@ -511,7 +523,67 @@ package store_engine_bench;
     lane_record l;
     l = lanes[lane];
     l.outstanding_reads--;
+    l.responses_since_reset++;
     l.response_edges.push_back(core_cycle);
+  endfunction
+
+  // L2 credit pulses as the engine port samples them. A pulse in the first
+  // cycles after a core reset may be lost, so it is not counted for latency.
+  localparam int FIRST_CREDIT_CYCLES = 8;
+
+  function automatic void credit_seen(int lane);
+    lane_record l;
+    l = lanes[lane];
+    l.credits_granted++;
+    if (core_cycle >= core_release_edge + FIRST_CREDIT_CYCLES)
+      l.credit_edges.push_back(core_cycle);
+  endfunction
+
+  // The latency bound holds for a write whose data read was due, three edges
+  // after its response was sampled, while no earlier read of the lane was
+  // still waiting and a credit was in the counter. A pulse sampled at the
+  // port can be taken by a read three edges later, and every earlier write
+  // has taken one. The read of a write is four edges before the write.
+  function automatic void judge_latency(int lane, longint response_edge, int latency);
+    lane_record l;
+    bit queued;
+    bit credit_free;
+    l = lanes[lane];
+    while (l.credit_edges.size() > 0 && l.credit_edges[0] <= response_edge) begin
+      void'(l.credit_edges.pop_front());
+      l.credits_usable++;
+    end
+    queued = l.previous_write_edge >= 0 && l.previous_write_edge - 4 >= response_edge + 3;
+    credit_free = l.credits_usable >= l.writes_since_reset;
+    l.previous_write_edge = core_cycle;
+    if (queued || !credit_free)
+      return;
+    l.uncontended_writes++;
+    if (latency > l.uncontended_worst)
+      l.uncontended_worst = latency;
+    if (latency > LATENCY_LIMIT) begin
+      if (l.uncontended_late == 0)
+        fail($sformatf("lane %0d: write %0d left %0d cycles after its response at %0d, with a credit free and no read waiting (at most %0d)",
+                       lane, l.writes_since_reset, latency, response_edge, LATENCY_LIMIT));
+      l.uncontended_late++;
+    end
+  endfunction
+
+  function automatic int worst_uncontended_latency();
+    int worst;
+    worst = -1;
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i].uncontended_worst > worst)
+        worst = lanes[i].uncontended_worst;
+    return worst;
+  endfunction
+
+  function automatic void report_uncontended_latency();
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i].uncontended_writes > 0)
+        note($sformatf("lane %0d: %0d uncontended writes, worst latency %0d, %0d over %0d cycles",
+                       i, lanes[i].uncontended_writes, lanes[i].uncontended_worst, lanes[i].uncontended_late,
+                       LATENCY_LIMIT));
   endfunction
 
   // L2 write link
@@ -532,7 +604,10 @@ package store_engine_bench;
                      lane, l.writes_since_reset, l.credits_granted));
     if (l.response_edges.size() > 0) begin
       int latency;
-      latency = int'(core_cycle - l.response_edges.pop_front());
+      longint response_edge;
+      response_edge = l.response_edges.pop_front();
+      latency = int'(core_cycle - response_edge);
+      judge_latency(lane, response_edge, latency);
       if (l.measure_latency) begin
         l.latency_samples++;
         if (latency > l.latency_max)
@@ -595,6 +670,10 @@ package store_engine_bench;
       l.write_owner.delete();
       l.response_edges.delete();
       l.outstanding_reads = 0;
+      l.responses_since_reset = 0;
+      l.credit_edges.delete();
+      l.credits_usable = 0;
+      l.previous_write_edge = -1;
       l.credits_granted = 0;
       l.writes_since_reset = 0;
       l.l2_acks_pending = 0;
@@ -771,6 +850,8 @@ package store_engine_bench;
     item.last = last;
     item.data = data;
     item.delay = delay;
+    if (lanes[lane].knobs.beat_idle_percent > 0 && random_range(0, 99) < lanes[lane].knobs.beat_idle_percent)
+      item.delay++;
     lanes[lane].send_queue.push_back(item);
   endfunction
 

@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 
 // Self-checking testbench of the store engine
-module store_engine_tb;
+module store_engine_tb #(
+    parameter int TRACKED_OPS = 3
+);
 
   import store_engine_ref::*;
   import store_engine_bench::*;
@@ -20,6 +22,7 @@ module store_engine_tb;
   bit   first_core_reset = 1;
   bit   first_fab_reset = 1;
   string test_name;
+  real   watchdog_ns;
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
@@ -554,6 +557,7 @@ module store_engine_tb;
     for (int i = 0; i < LANES; i++)
       note($sformatf("lane %0d: %0d beats taken, %0d reads, %0d completions (%0d with error)",
                      i, lanes[i].beats_taken, lanes[i].reads_total, lanes[i].completions, lanes[i].error_completions));
+    report_uncontended_latency();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -781,6 +785,20 @@ module store_engine_tb;
     return sectors;
   endfunction
 
+  // A box of exactly the given number of full sectors, every byte in bounds
+  function automatic tile dense_tile(int lane, int sectors, int swizzle);
+    int elem_log2;
+    int row_sectors;
+    int widths[$];
+    elem_log2 = random_range(0, 4);
+    for (int width = 1; width <= 8; width *= 2)
+      if (sectors % width == 0 && sectors / width <= 256)
+        widths.push_back(width);
+    row_sectors = widths[random_range(0, widths.size() - 1)];
+    return inside_tile(lane, elem_log2, 2, row_sectors * (32 >> elem_log2), sectors / row_sectors, 1, 1, 1, swizzle,
+                       FILL_RANDOM);
+  endfunction
+
   function automatic tile small_tile(int lane, int sectors);
     tile t;
     t = inside_tile(lane, random_range(0, 4), 1, 1, 1, 1, 1, 1, random_range(0, 3), FILL_RANDOM);
@@ -853,6 +871,60 @@ module store_engine_tb;
       fail($sformatf("sustained rate %.4f sectors per lane and cycle, below 0.99", rate));
   endtask
 
+  // Streams that pause in several ways. Each phase after the first starts
+  // with a core reset, so that its credit depth is granted.
+  localparam int STREAM_PHASES = 4;
+
+  function automatic string stream_phase(int phase);
+    int latencies [LANES] = '{1, 2, 3, 5, 8, 13, 21, 28};
+    for (int i = 0; i < LANES; i++) begin
+      lane_knobs k;
+      k = lanes[i].knobs;
+      case (phase)
+        0: begin
+          // Streams at the same latencies as the single sectors
+          k.smem_latency = latencies[i];
+          send_tile(i, stream_tile(i, 64, i % 4, FILL_RANDOM), 0, 0);
+        end
+        1: begin
+          // Requests refused in 40% of cycles, 64 credits each returned in
+          // the cycle after its write
+          k.smem_latency = 3 + i;
+          k.req_ready_percent = 60;
+          k.credit_depth = 64;
+          for (int n = 0; n < 4; n++)
+            send_tile(i, dense_tile(i, random_range(200, 256), (i + n) % 4), 0, 0);
+        end
+        2: begin
+          // An idle cycle between command beats, into a 14-cycle shared memory
+          k.smem_latency = 14;
+          k.req_ready_percent = 100;
+          k.beat_idle_percent = 30;
+          for (int n = 0; n < 16; n++)
+            send_tile(i, dense_tile(i, random_range(1, 40), (i + n) % 4), 0, 0);
+        end
+        default: begin
+          // Latency, refusals and stalls, beat gaps, credits and clipping at random
+          k.smem_latency = random_range(1, 28);
+          k.req_ready_percent = random_range(50, 100);
+          k.req_stall_percent = random_range(0, 2);
+          k.beat_idle_percent = random_range(0, 50);
+          k.credit_depth = random_range(12, 64);
+          k.drain_max = random_range(1, 4);
+          k.ack_max = random_range(1, 40);
+          for (int n = 0; n < 6; n++)
+            send_tile(i, stream_tile(i, random_range(8, 160), random_range(0, 3), FILL_RANDOM), random_range(0, 20), 1);
+        end
+      endcase
+    end
+    case (phase)
+      0: return "streaming";
+      1: return "requests refused at random";
+      2: return "commands with idle cycles";
+      default: return "random traffic";
+    endcase
+  endfunction
+
   // Uncontended latency from a response at the port to its write at the port
   task automatic test_latency();
     int latencies [LANES] = '{1, 2, 3, 5, 8, 13, 21, 28};
@@ -887,20 +959,25 @@ module store_engine_tb;
         worst = lanes[i].latency_max;
       if (lanes[i].latency_min < best)
         best = lanes[i].latency_min;
+      lanes[i].measure_latency = 0;
     end
     report_rates("isolated sectors");
-    $display("FIGURE latency_cycles %0d", worst);
     if (worst != LATENCY_CYCLES || best != LATENCY_CYCLES)
       fail($sformatf("uncontended latency %0d to %0d cycles, expected %0d", best, worst, LATENCY_CYCLES));
 
-    // Streaming latency is printed for the record and not judged
-    clear_statistics();
+    for (int phase = 0; phase < STREAM_PHASES; phase++) begin
+      string what;
+      if (phase > 0)
+        reset_core();
+      clear_statistics();
+      what = stream_phase(phase);
+      wait_idle(what, 12000);
+      report_rates(what);
+    end
     for (int i = 0; i < LANES; i++)
-      send_tile(i, stream_tile(i, 64, i % 4, FILL_RANDOM), 0, 0);
-    wait_idle("streaming latency", 4000);
-    report_rates("streaming");
-    for (int i = 0; i < LANES; i++)
-      lanes[i].measure_latency = 0;
+      if (lanes[i].uncontended_writes == 0)
+        fail($sformatf("lane %0d had no uncontended write to judge", i));
+    $display("FIGURE latency_cycles %0d", worst_uncontended_latency());
   endtask
 
   function automatic tile long_tile(int lane, int rows);
@@ -910,6 +987,7 @@ module store_engine_tb;
   // Credits from the earliest pulse, starvation, 255 credits and R1
   task automatic test_credit();
     int depths [LANES] = '{1, 1, 2, 2, 3, 3, 255, 255};
+    int stall_latencies [LANES] = '{1, 3, 5, 9, 2, 4, 8, 14};
     for (int i = 0; i < LANES; i++) begin
       lanes[i].knobs.credit_depth = 12;
       lanes[i].knobs.drain_min = 4;
@@ -1019,6 +1097,81 @@ module store_engine_tb;
       lanes[i].knobs.drain_hold = 0;
     end
     wait_idle("four credits after a core reset", 4000);
+
+    // Credits withheld until every staging slot holds data, then twelve
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.smem_latency = stall_latencies[i];
+      lanes[i].knobs.credit_depth = 12;
+      lanes[i].knobs.drain_min = 1;
+      lanes[i].knobs.drain_max = 4;
+      lanes[i].knobs.credit_withheld = 1;
+    end
+    reset_core();
+    for (int i = 0; i < LANES; i++)
+      for (int n = 0; n < 3; n++)
+        send_tile(i, dense_tile(i, 8 * random_range(75, 125), (i + n) % 4), 0, 0);
+    check_rate_after_stall();
+    wait_idle("after a full credit stall", 8000);
+  endtask
+
+  // Once credits resume, the first 128 writes let the credit loop settle
+  // (the grant arrives one pulse per cycle and a returned credit is usable
+  // 8 cycles after it was taken). The rate is then judged over 1,024 writes,
+  // every staging slot twice, against the sustained-rate bar of 0.99.
+  localparam int STAGING_SLOTS = 512;
+  localparam int SETTLE_WRITES = 128;
+  localparam int WINDOW_WRITES = 1024;
+
+  task automatic check_rate_after_stall();
+    bit     released [LANES];
+    bit     measured [LANES];
+    longint start_count [LANES];
+    longint start_edge [LANES];
+    int     waited;
+    bit     done;
+    for (int i = 0; i < LANES; i++) begin
+      released[i] = 0;
+      measured[i] = 0;
+      start_count[i] = -1;
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      done = 1;
+      for (int i = 0; i < LANES; i++) begin
+        lane_record l;
+        l = lanes[i];
+        if (!released[i]) begin
+          if (l.responses_since_reset >= STAGING_SLOTS) begin
+            l.knobs.credit_withheld = 0;
+            released[i] = 1;
+          end
+        end else if (start_count[i] < 0) begin
+          if (l.writes_since_reset >= SETTLE_WRITES) begin
+            start_count[i] = l.writes_since_reset;
+            start_edge[i] = l.last_write_edge;
+          end
+        end else if (!measured[i] && l.writes_since_reset >= start_count[i] + WINDOW_WRITES) begin
+          real rate;
+          rate = real'(l.writes_since_reset - start_count[i]) / real'(l.last_write_edge - start_edge[i]);
+          note($sformatf("lane %0d after a full credit stall (shared-memory latency %0d): %0d writes in %0d cycles (%.4f per cycle)",
+                         i, l.knobs.smem_latency, l.writes_since_reset - start_count[i], l.last_write_edge - start_edge[i], rate));
+          if (rate < 0.99)
+            fail($sformatf("lane %0d runs at %.4f writes per cycle after a full credit stall with twelve credits",
+                           i, rate));
+          measured[i] = 1;
+        end
+        if (!measured[i])
+          done = 0;
+      end
+      if (++waited > 8000) begin
+        for (int i = 0; i < LANES; i++)
+          if (!measured[i])
+            fail($sformatf("lane %0d after a full credit stall: %0d responses and %0d writes", i,
+                           lanes[i].responses_since_reset, lanes[i].writes_since_reset));
+        finish_run();
+      end
+    end while (!done);
   endtask
 
   // Waits until the given number of beats has been taken, then returns between edges
@@ -1416,6 +1569,29 @@ module store_engine_tb;
     send_tile(lane, small_tile(lane, 1), random_range(0, 3), 0);
   endfunction
 
+  // One entry free. A one-beat command takes it and a conforming command
+  // follows at once, whose header must wait for that completion. Then a
+  // command takes the entry, a first with last cuts it and is discarded, and
+  // again a conforming command follows at once.
+  task automatic case_header_behind_last_entry();
+    for (int round = 0; round < 2 * tracked_ops; round++) begin
+      pin_slots(round / 2);
+      for (int i = 0; i < LANES; i++) begin
+        if (round % 2 == 1) begin
+          tile t;
+          t = small_tile(i, 2);
+          for (int b = 0; b <= (round + i) % 5; b++)
+            send_beat(i, b == 0, 0, t.beat(b), 0);
+        end
+        send_beat(i, 1, 1, small_tile(i, 1).beat(0), 0);
+        send_tile(i, small_tile(i, 2), 0, 0);
+      end
+      wait_pinned($sformatf("header behind the last entry, round %0d", round), 2000);
+      unpin_slots();
+      wait_idle($sformatf("header behind the last entry, round %0d", round), 2000);
+    end
+  endtask
+
   // Framing: discards, early and late last, first while open (R3)
   task automatic test_framing();
     start_up("together");
@@ -1441,6 +1617,7 @@ module store_engine_tb;
       unpin_slots();
       wait_idle($sformatf("framing cases in slot %0d", slot), 2000);
     end
+    case_header_behind_last_entry();
     check_error_status();
     write(8'h04, 32'hff00);
     check_error_status();
@@ -1627,6 +1804,8 @@ module store_engine_tb;
     case_one_beat_then_header();
     case_second_ack_first();
     case_queue_backlog();
+    case_table_depth();
+    case_mebibyte();
     case_reset_in_flight();
   endtask
 
@@ -1804,14 +1983,89 @@ module store_engine_tb;
     for (int i = 0; i < LANES; i++) begin
       operation op;
       op = find_operation(i, follower[i].barrier_id);
-      if (op == null) begin
-        fail($sformatf("lane %0d did not take the header behind a one-beat command", i));
-        continue;
-      end
-      if (i == 0)
-        note($sformatf("header behind a one-beat command into the last entry: %s", op.discarded ? "discarded" : "executed"));
-      check_pulses("one-beat command and a header behind it", i, tracked_ops + (op.discarded ? 1 : 2));
+      if (op == null || op.discarded || !op.completed)
+        fail($sformatf("lane %0d did not execute the header behind a one-beat command into the last entry", i));
+      check_pulses("one-beat command and a header behind it", i, tracked_ops + 2);
     end
+  endtask
+
+  // Every table entry taken by a header while the L2 side holds the acks
+  task automatic case_table_depth();
+    bit [15:0] ids [LANES][$];
+    int waited;
+    bit ready;
+    count_pulses();
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.hold_final_acks = 1;
+      for (int n = 0; n < tracked_ops; n++) begin
+        tile t;
+        t = small_tile(i, 2);
+        ids[i].push_back(t.barrier_id);
+        send_tile(i, t, 0, 0);
+      end
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      ready = 1;
+      for (int i = 0; i < LANES; i++)
+        if (lanes[i].live.size() < tracked_ops)
+          ready = 0;
+      if (++waited > 40 * tracked_ops) begin
+        for (int i = 0; i < LANES; i++)
+          if (lanes[i].live.size() < tracked_ops)
+            fail($sformatf("lane %0d took %0d of %0d headers while the L2 side held the acks",
+                           i, lanes[i].live.size(), tracked_ops));
+        break;
+      end
+    end while (!ready);
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].knobs.hold_final_acks = 0;
+      foreach (ids[i][n]) begin
+        operation op;
+        op = find_operation(i, ids[i][n]);
+        if (op != null)
+          op.release_edge = core_cycle;
+      end
+    end
+    wait_idle("every table entry in use", 3000);
+    for (int i = 0; i < LANES; i++)
+      check_pulses("every table entry in use", i, tracked_ops);
+  endtask
+
+  // One operation of exactly 1 MiB on lane 0, and one of 1 MiB and 8 KiB on
+  // lane 1, with every ack held until the operation's last write has left
+  localparam int MEBIBYTE_CYCLES = 70000;
+
+  task automatic case_mebibyte();
+    tile big [2];
+    int waited;
+    big[0] = inside_tile(0, 4, 2, 256, 256, 1, 1, 1, 0, FILL_RANDOM);
+    big[1] = inside_tile(1, 4, 3, 256, 129, 2, 1, 1, 1, FILL_RANDOM);
+    for (int i = 0; i < 2; i++) begin
+      lanes[i].knobs.drain_min = 1;
+      lanes[i].knobs.drain_max = 2;
+      lanes[i].knobs.ack_min = 1;
+      lanes[i].knobs.ack_max = 4;
+      lanes[i].knobs.hold_acks_to_walk_end = 1;
+      send_tile(i, big[i], 0, 0);
+    end
+    watchdog_ns += 2.0 * MEBIBYTE_CYCLES * core_period_ns;
+    waited = 0;
+    while (find_operation(0, big[0].barrier_id) == null || find_operation(1, big[1].barrier_id) == null) begin
+      if (++waited > 200) begin
+        fail("the 1 MiB commands were not taken");
+        finish_run();
+      end
+      @(posedge core_clk);
+    end
+    for (int i = 0; i < 2; i++) begin
+      operation op;
+      lanes[i].knobs.hold_acks_to_walk_end = 0;
+      op = find_operation(i, big[i].barrier_id);
+      note($sformatf("lane %0d: operation of %0d bytes in %0d writes", i, op.outcome.bytes, op.expected_writes()));
+    end
+    wait_idle("1 MiB operations with late acks", MEBIBYTE_CYCLES);
   endtask
 
   // Two full-sector writes, the second acked first, both after the total
@@ -2529,17 +2783,27 @@ module store_engine_tb;
     wait_idle("after the configuration write in reset", 3000);
   endtask
 
-  // Watchdog, about twice the longest run's simulated time
+  // The engine as built with TRACKED_OPS, which the bench is told
+  task automatic test_table_depth();
+    start_up("together");
+    if (tracked_ops != TRACKED_OPS)
+      fail($sformatf("PARAMETERS gives TRACKED_OPS %0d, the engine is built with %0d", tracked_ops, TRACKED_OPS));
+    set_traffic(4, 16, 1, 6);
+    case_table_depth();
+  endtask
+
+  // Watchdog, about twice the longest run's simulated time; a long case
+  // extends it by its own allowance
   initial begin
-    real limit_ns;
     #1;
     case (test_name)
-      "fab_reset": limit_ns = 150000.0;
-      "descriptor": limit_ns = 120000.0;
-      default: limit_ns = 40000.0;
+      "fab_reset": watchdog_ns = 150000.0;
+      "descriptor": watchdog_ns = 120000.0;
+      default: watchdog_ns = 40000.0;
     endcase
-    #(limit_ns);
-    fail($sformatf("watchdog: the run did not finish in %.0f ns", limit_ns));
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
+    fail($sformatf("watchdog: the run did not finish in %.0f ns", watchdog_ns));
     finish_run();
   end
 
@@ -2573,6 +2837,7 @@ module store_engine_tb;
       "descriptor": test_descriptor();
       "smem_latency": test_smem_latency();
       "ahb": test_ahb();
+      "table_depth": test_table_depth();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
