@@ -100,6 +100,10 @@ signoff_step engine_mutants 40 run signoff/store_engine.toml --only mutants --ou
 signoff_step lane_coverage 20 run signoff/store_lane.toml --only coverage --out build/signoff/ci_store_lane_coverage
 signoff_step engine_coverage 20 run signoff/store_engine.toml --only coverage --out build/signoff/ci_store_engine_coverage
 
+# The engine bench's table_depth run with six operations per lane, which the
+# sign-off bench cannot build because it keeps the design's defaults
+step bench_tracked_ops 15 scripts/bench_tracked_ops.sh 6
+
 # Four-state reset simulation of the engine's RTL, and the same check on a
 # copy without one reset, which must fail
 own_step reset_x reset_x:store_engine 10 python3 scripts/reset_x.py --work build/ci/reset_x
