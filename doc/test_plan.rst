@@ -37,15 +37,25 @@ and ``ERROR_STATUS`` agrees with the errors that the run provoked.
        sectors per lane and cycle, and the run prints it as a figure and
        gives the activity for power.
    * - ``latency``
-     - Single sectors at shared-memory latencies from 1 to 28 cycles. Every
-       write must leave the engine exactly 7 cycles after its response.
-       Streaming latency is printed and not judged.
+     - Single sectors at shared-memory latencies from 1 to 28 cycles, each of
+       which must leave the engine exactly 7 cycles after its response. Then
+       streams at those latencies, streams of 200 to 256 sectors whose
+       requests are refused in 40% of cycles (latency 3 to 10, 64 credits),
+       commands of up to 40 sectors with an idle cycle between beats 30% of
+       the time into a 14-cycle shared memory, and random traffic. The run
+       prints the worst uncontended latency (below) as the figure
+       ``latency_cycles``.
    * - ``credit``
      - Twelve credits returned 4 cycles after each write sustain full rate,
        also after a core reset in mid-traffic with stale credit pulses in the
        reset. Lanes starved at 1 to 3 credits, a grant of 255 used before any
        returns, 255 credits banked before the command arrives, and R1 (writes
-       outstanding at a core reset, then a grant of 4).
+       outstanding at a core reset, then a grant of 4). Then credits withheld
+       until all 512 staging slots hold data, and a grant of 12 with each
+       credit returned 1 to 4 cycles after its write, at shared-memory
+       latencies 1 to 14. After 128 writes, in which the grant and the credit
+       loop settle, the next 1,024 writes (every slot twice) must run at 0.99
+       writes per cycle at least.
    * - ``core_reset``
      - A core reset alone in mid-traffic with stale responses, credits and
        acks presented during it, and commands offered in the first cycle
@@ -64,7 +74,10 @@ and ``ERROR_STATUS`` agrees with the errors that the run provoked.
    * - ``framing``
      - Discarding up to the next ``first``, early and late ``last``, a
        ``first`` that cuts an open command and one-beat commands, first with
-       a free table and then with a single free entry in each slot.
+       a free table and then with a single free entry in each slot. With a
+       single free entry, a conforming command right behind a one-beat
+       command, and right behind a ``first`` with ``last`` that cuts the open
+       command, must wait for a free entry and then run.
    * - ``completion``
      - Two operations of a lane done in the same cycle leave lowest slot
        first, in both slot orders (R5). Zero-byte, one-beat and malformed
@@ -72,8 +85,11 @@ and ``ERROR_STATUS`` agrees with the errors that the run provoked.
        full table whose waiting header is taken in the cycle after the
        completion, a one-beat command into the last free entry with a header
        behind it, and acks out of order. Three operations waiting in the
-       walker's queue at once. A core reset with writes, credits and acks in
-       flight and the first credit 8 cycles after the release.
+       walker's queue at once. Every table entry taken while the acks are
+       held. One operation of exactly 1 MiB and one of 1 MiB and 8 KiB, with
+       every ack held until the operation's last write has left, which must
+       complete only after their last ack. A core reset with writes, credits
+       and acks in flight and the first credit 8 cycles after the release.
    * - ``swizzle``
      - All four swizzle modes at every row phase, with ``smem_base`` at each
        row offset (R6).
@@ -102,8 +118,29 @@ low and already 50 ps after it falls. ``ahb_hreadyout`` must be low in a
 fabric reset, ``sm<i>_cmd_ready`` low from the fifth core cycle of a fabric
 reset and while the lane is disabled, and ``scan_out`` zero in functional
 mode. A lane may never have more than 32 reads outstanding, issue more writes
-than the credits granted since its last reset, or hold back beats 1 to 5 of a
-started command.
+than the credits granted since its last reset, hold back beats 1 to 5 of a
+started command, or take a header with every table entry in use unless the
+header cuts an open command.
+
+Every uncontended write in every run must leave the engine at most 8 cycles
+after its response. A write is uncontended when its data read was due, three
+cycles after the response, with no earlier read of the lane still waiting and
+a credit in the lane's counter. The earlier read is still waiting if the
+previous write leaves 7 or more cycles after this response. A credit pulse
+reaches the counter in time if the port sampled it no later than the
+response, and the pulses so counted since the last core reset must outnumber
+the lane's earlier writes. Pulses in the first 8 cycles after a core reset
+are not counted, because the lane may lose them. A correct lane gives every
+such write 7 cycles.
+
+Other parameter values
+----------------------
+
+The sign-off bench builds the engine with its default ``TRACKED_OPS``.
+``scripts/bench_tracked_ops.sh 6`` builds the same bench in Verilator with the
+engine at ``TRACKED_OPS`` = 6 and runs ``table_depth``: ``PARAMETERS`` must
+read 6, and every lane must take six commands while the L2 side holds the
+acks and complete all of them once the acks flow. CI runs it as one step.
 
 Mutants
 -------
