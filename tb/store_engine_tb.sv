@@ -2037,6 +2037,12 @@ module store_engine_tb #(
   // lane 1, with every ack held until the operation's last write has left
   localparam int MEBIBYTE_CYCLES = 70000;
 
+  function automatic bit command_closed(int lane, int id);
+    operation op;
+    op = find_operation(lane, id);
+    return op != null && op.outcome != null;
+  endfunction
+
   task automatic case_mebibyte();
     tile big [2];
     int waited;
@@ -2052,7 +2058,7 @@ module store_engine_tb #(
     end
     watchdog_ns += 2.0 * MEBIBYTE_CYCLES * core_period_ns;
     waited = 0;
-    while (find_operation(0, big[0].barrier_id) == null || find_operation(1, big[1].barrier_id) == null) begin
+    while (!command_closed(0, big[0].barrier_id) || !command_closed(1, big[1].barrier_id)) begin
       if (++waited > 200) begin
         fail("the 1 MiB commands were not taken");
         finish_run();
