@@ -15,7 +15,8 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # The sign-off bench may not override the design's parameters, so only this
-# copy of it passes its own TRACKED_OPS to the engine
+# copy of it passes its own TRACKED_OPS to the engine. The lanes take their
+# size from STORE_TRACKED_OPS, which is defined to the same value.
 instance='^  store_engine dut ($'
 found=$(grep -c "$instance" tb/store_engine_tb.sv)
 if [ "$found" -ne 1 ]; then
@@ -28,7 +29,7 @@ sed "s/$instance/  store_engine #(.TRACKED_OPS(TRACKED_OPS)) dut (/" tb/store_en
 # which GCC takes many minutes to optimise, so the build is not optimised
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups "$threads" \
-    --output-split-cfuncs 1000 --top-module store_engine_tb -GTRACKED_OPS="$value" --Mdir "$work/obj" \
+    --output-split-cfuncs 1000 --top-module store_engine_tb -GTRACKED_OPS="$value" -DSTORE_TRACKED_OPS="$value" --Mdir "$work/obj" \
     --prefix Vbench -o bench -Itb -Imodel rtl/*.v model/fakeram_256x64.v tb/icg_cell.sv \
     model/store_engine_ref.sv tb/store_engine_bench.sv tb/sm_agent.sv tb/smem_agent.sv tb/l2_agent.sv \
     tb/ahb_master.sv "$work/store_engine_tb.sv" >"$work/build.log" 2>&1 &&
