@@ -3,9 +3,8 @@
 const
   SLOTS: 2;
   DEPTH: 2;
-  MAX_WRITES: 2;
-  MAX_BYTES: 2;
-  COUNT_MOD: 8;
+  MAX_WRITES: 3;
+  MAX_BYTES: 1;
   STAGING: 4;
   SKID: 2;
   SYNC_MIN: 2;
@@ -15,11 +14,12 @@ const
 type
   slot_t: 0..SLOTS-1;
   bytes_t: 1..MAX_BYTES;
-  count_t: 0..COUNT_MOD-1;
   sum_t: 0..MAX_WRITES*MAX_BYTES;
   writes_t: 0..MAX_WRITES;
   credit_t: 0..DEPTH;
   staging_index_t: 0..STAGING-1;
+  staging_count_t: 0..STAGING;
+  skid_index_t: 0..SKID-1;
   buffer_index_t: 0..DEPTH-1;
   bank_t: 0..1;
 
@@ -41,11 +41,11 @@ type
   total_register_t: record
     valid: boolean;
     slot: slot_t;
-    bytes: count_t;
+    bytes: sum_t;
   end;
 
-  -- Written and acked are the operation's true byte counts, kept only to
-  -- check the tracker, which counts modulo COUNT_MOD.
+  -- Written and acked are the operation's true byte counts, kept to check
+  -- the tracker's own count.
   op_state_t: enum { FREE, QUEUED, WALKED };
   op_t: record
     state: op_state_t;
@@ -54,8 +54,8 @@ type
   end;
 
   track_t: record
-    acked: count_t;
-    total: count_t;
+    acked: sum_t;
+    total: sum_t;
     total_valid: boolean;
     done: boolean;
   end;
@@ -75,18 +75,26 @@ type
     walk_queue: array [slot_t] of slot_t;
     walk_count: 0..SLOTS;
     walk_writes: writes_t;
-    walk_total: count_t;
+    walk_total: sum_t;
     total_out: total_register_t;
 
-    -- lane: staging buffer, oldest sector first. The oldest filled entries
-    -- hold data, the oldest meta_ready entries have their metadata in the
-    -- skid queue.
+    -- lane: staging buffer. Slots and counts are relative to the data read
+    -- pointer, whose slot is in bank head % 2 and skid entry head. Staged
+    -- holds the tags of the reserved slots, and the macros hold what has
+    -- actually been written to each slot and not yet read.
     staged: array [staging_index_t] of tag_t;
-    staged_count: 0..STAGING;
-    filled: 0..STAGING;
-    meta_ready: 0..STAGING;
-    meta_read: boolean;
-    head_bank: bank_t;
+    staged_count: staging_count_t;
+    data_arrived: staging_count_t;
+    data_stored: staging_count_t;
+    data_held: tag_register_t;
+    data_macro: array [staging_index_t] of tag_register_t;
+    meta_stored: staging_count_t;
+    meta_lead: 0..SKID;
+    meta_held: tag_register_t;
+    meta_macro: array [staging_index_t] of tag_register_t;
+    meta_fill: tag_register_t;
+    skid: array [skid_index_t] of tag_register_t;
+    head: skid_index_t;
 
     -- lane: credits and write pipeline
     credits: credit_t;
@@ -161,10 +169,21 @@ begin
 
   undefine n.staged;
   n.staged_count := 0;
-  n.filled := 0;
-  n.meta_ready := 0;
-  n.meta_read := false;
-  n.head_bank := 0;
+  n.data_arrived := 0;
+  n.data_stored := 0;
+  empty_tag(n.data_held);
+  n.meta_stored := 0;
+  n.meta_lead := 0;
+  empty_tag(n.meta_held);
+  for i: staging_index_t do
+    empty_tag(n.data_macro[i]);
+    empty_tag(n.meta_macro[i]);
+  end;
+  empty_tag(n.meta_fill);
+  for e: skid_index_t do
+    empty_tag(n.skid[e]);
+  end;
+  n.head := 0;
 
   n.credits := 0;
   n.credit_pin := false;
@@ -203,6 +222,23 @@ begin
   r.grants := DEPTH;
 end;
 
+-- Staging slot i counted from the data read pointer. SKID is even, so the
+-- skid entry also gives the bank.
+function bank(i: 0..STAGING): bank_t;
+begin
+  return (r.head + i) % 2;
+end;
+
+function entry(i: 0..STAGING+2*SKID): skid_index_t;
+begin
+  return (r.head + i) % SKID;
+end;
+
+function same_tag(a: tag_t; b: tag_t): boolean;
+begin
+  return a.slot = b.slot & a.bytes = b.bytes;
+end;
+
 -- One core_clk edge
 
 procedure clock(cmd: boolean; walk: walk_t; bytes: bytes_t; response: boolean;
@@ -215,8 +251,18 @@ var n: registers_t;
     s: slot_t;
     tag: tag_t;
     reserve: boolean;
-    read_issue: boolean;
-    next_meta: 0..STAGING;
+    data_read: boolean;
+    data_hold: boolean;
+    meta_read: boolean;
+    meta_hold: boolean;
+    read_here: boolean;
+    held_here: boolean;
+    new_here: boolean;
+    write_here: boolean;
+    address: staging_index_t;
+    word: tag_t;
+    fill_entry: skid_index_t;
+    pop_entry: skid_index_t;
     allocated: boolean;
 begin
   n := r;
@@ -306,7 +352,7 @@ begin
       if r.op[s].acked + r.ack_east.tag.bytes > r.op[s].written then
         error "more bytes acked than written";
       end;
-      n.track[s].acked := (r.track[s].acked + r.ack_east.tag.bytes) % COUNT_MOD;
+      n.track[s].acked := r.track[s].acked + r.ack_east.tag.bytes;
       n.op[s].acked := r.op[s].acked + r.ack_east.tag.bytes;
     end;
     if r.total_out.valid then
@@ -330,53 +376,157 @@ begin
   if r.lane_in_reset then
     reset_lane(n);
   else
-    -- credit reserve at read issue, write out two edges later. The read also
-    -- waits for its metadata in the skid queue and for a data write to its
-    -- bank.
-    read_issue := r.filled > 0 & r.meta_ready > 0 & r.credits > 0
-                  & !(response & (r.head_bank + r.filled) % 2 = r.head_bank);
+    -- read streams
+    reserve := walk = SECTOR | walk = LAST;
+    if reserve then
+      tag.slot := r.walk_queue[0];
+      tag.bytes := bytes;
+    else
+      undefine tag;
+    end;
+    meta_read := r.meta_stored > r.meta_lead & r.meta_lead < SKID;
+    data_read := r.data_stored > 0 & (r.meta_lead > 0 | meta_read) & r.credits > 0;
+    data_hold := response & data_read & bank(r.data_arrived) = bank(0);
+    meta_hold := reserve & meta_read & bank(r.staged_count) = bank(r.meta_lead);
+
+    -- credit reserve at read issue, write out three edges later
     n.credit_pin := r.credit_east;
     if r.credit_pin then
-      if r.credits = DEPTH & !read_issue then
+      if r.credits = DEPTH & !data_read then
         error "credit counter passes the L2 port's depth";
       end;
       n.credits := n.credits + 1;
     end;
-    if read_issue then
+    if data_read then
       n.credits := n.credits - 1;
-      n.macro_out.valid := true;
-      n.macro_out.tag := r.staged[0];
+    end;
+
+    -- data banks, read first
+    for b: bank_t do
+      read_here := data_read & bank(0) = b;
+      held_here := r.data_held.valid & bank(r.data_stored) = b;
+      new_here := response & bank(r.data_arrived) = b;
+      write_here := !read_here & (held_here | new_here);
+      if held_here & !write_here then
+        error "held data write not written in the next cycle";
+      end;
+      if new_here & !(write_here & !held_here) & !data_hold then
+        error "data write neither written nor held";
+      end;
+      if write_here then
+        if held_here then
+          address := r.data_stored;
+          word := r.data_held.tag;
+        else
+          address := r.data_arrived;
+          word := r.staged[r.data_arrived];
+        end;
+        if r.data_macro[address].valid then
+          error "data slot written before its read";
+        end;
+        n.data_macro[address].valid := true;
+        n.data_macro[address].tag := word;
+      end;
+    end;
+    cover "data write held behind a read" data_hold;
+    cover "held data write beside a new one" r.data_held.valid & response & !data_hold;
+    cover "data write held in turn" r.data_held.valid & data_hold;
+    if data_hold then
+      n.data_held.valid := true;
+      n.data_held.tag := r.staged[r.data_arrived];
+    else
+      empty_tag(n.data_held);
+    end;
+    if response then
+      n.data_arrived := r.data_arrived + 1;
+    end;
+    n.data_stored := data_hold ? r.data_arrived : n.data_arrived;
+
+    if data_read then
+      if !r.data_macro[0].valid then
+        error "slot read before its data is in the macros";
+      end;
+      n.macro_out := r.data_macro[0];
+      empty_tag(n.data_macro[0]);
     else
       empty_tag(n.macro_out);
     end;
     n.read_out := r.macro_out;
-    n.write_out := r.read_out;
 
-    -- metadata stream, stalled by a metadata write to its bank
-    reserve := walk = SECTOR | walk = LAST;
-    next_meta := r.meta_ready + (r.meta_read ? 1 : 0);
-    n.meta_read := next_meta < r.staged_count & next_meta < SKID
-                   & !(reserve & (r.head_bank + r.staged_count) % 2
-                                 = (r.head_bank + next_meta) % 2);
-
-    -- staging buffer
-    if r.meta_read then
-      n.meta_ready := n.meta_ready + 1;
-    end;
-    if response then
-      n.filled := n.filled + 1;
-    end;
-    if read_issue then
-      for i: staging_index_t do
-        if i < r.staged_count-1 then
-          n.staged[i] := r.staged[i+1];
-        end;
+    -- metadata banks, read first
+    for b: bank_t do
+      read_here := meta_read & bank(r.meta_lead) = b;
+      held_here := r.meta_held.valid & bank(r.meta_stored) = b;
+      new_here := reserve & bank(r.staged_count) = b;
+      write_here := !read_here & (held_here | new_here);
+      if held_here & !write_here then
+        error "held metadata write not written in the next cycle";
       end;
-      n.staged_count := r.staged_count - 1;
-      undefine n.staged[n.staged_count];
-      n.filled := n.filled - 1;
-      n.meta_ready := n.meta_ready - 1;
-      n.head_bank := 1 - r.head_bank;
+      if new_here & !(write_here & !held_here) & !meta_hold then
+        error "metadata write neither written nor held";
+      end;
+      if write_here then
+        if held_here then
+          address := r.meta_stored;
+          word := r.meta_held.tag;
+        else
+          address := r.staged_count;
+          word := tag;
+        end;
+        if r.meta_macro[address].valid then
+          error "metadata slot written before its read";
+        end;
+        n.meta_macro[address].valid := true;
+        n.meta_macro[address].tag := word;
+      end;
+    end;
+    cover "metadata write held behind a read" meta_hold;
+    cover "metadata write held in turn" r.meta_held.valid & meta_hold;
+    if meta_hold then
+      n.meta_held.valid := true;
+      n.meta_held.tag := tag;
+    else
+      empty_tag(n.meta_held);
+    end;
+    n.meta_stored := meta_hold ? r.staged_count : r.staged_count + (reserve ? 1 : 0);
+
+    if meta_read then
+      if !r.meta_macro[r.meta_lead].valid then
+        error "slot read before its metadata is in the macros";
+      end;
+      n.meta_fill := r.meta_macro[r.meta_lead];
+      empty_tag(n.meta_macro[r.meta_lead]);
+      n.meta_lead := r.meta_lead + 1;
+    else
+      empty_tag(n.meta_fill);
+    end;
+
+    -- The formatter pairs the read register with the skid queue's head,
+    -- which is the slot read one or two reads before the pointer.
+    pop_entry := entry(2*SKID - 1 - (r.macro_out.valid ? 1 : 0));
+    if r.read_out.valid then
+      if !r.skid[pop_entry].valid then
+        error "formatter takes an empty skid entry";
+      end;
+      if !same_tag(r.skid[pop_entry].tag, r.read_out.tag) then
+        error "write pairs data and metadata of different sectors";
+      end;
+      n.write_out.valid := true;
+      n.write_out.tag := r.skid[pop_entry].tag;
+      empty_tag(n.skid[pop_entry]);
+    else
+      empty_tag(n.write_out);
+    end;
+
+    -- An entry may be refilled at the edge at which the formatter takes it.
+    if r.meta_fill.valid then
+      fill_entry := entry(SKID + r.meta_lead - 1);
+      if r.skid[fill_entry].valid & !(r.read_out.valid & pop_entry = fill_entry) then
+        error "skid entry refilled before the formatter took it";
+      end;
+      cover "skid entry refilled as the formatter takes it"
+        r.read_out.valid & pop_entry = fill_entry;
+      n.skid[fill_entry] := r.meta_fill;
     end;
 
     -- walker
@@ -386,12 +536,10 @@ begin
     if walk != STALL then
       s := r.walk_queue[0];
       if reserve then
-        tag.slot := s;
-        tag.bytes := bytes;
-        n.staged[n.staged_count] := tag;
-        n.staged_count := n.staged_count + 1;
+        n.staged[r.staged_count] := tag;
+        n.staged_count := r.staged_count + 1;
         n.walk_writes := r.walk_writes + 1;
-        n.walk_total := (r.walk_total + bytes) % COUNT_MOD;
+        n.walk_total := r.walk_total + bytes;
         n.op[s].written := r.op[s].written + bytes;
       end;
       if walk = LAST | walk = FINISH then
@@ -407,6 +555,26 @@ begin
         n.walk_writes := 0;
         n.walk_total := 0;
       end;
+    end;
+
+    -- the data read frees the oldest slot
+    if data_read then
+      for i: staging_index_t do
+        if i < STAGING-1 then
+          n.staged[i] := n.staged[i+1];
+          n.data_macro[i] := n.data_macro[i+1];
+          n.meta_macro[i] := n.meta_macro[i+1];
+        end;
+      end;
+      undefine n.staged[STAGING-1];
+      empty_tag(n.data_macro[STAGING-1]);
+      empty_tag(n.meta_macro[STAGING-1]);
+      n.staged_count := n.staged_count - 1;
+      n.data_arrived := n.data_arrived - 1;
+      n.data_stored := n.data_stored - 1;
+      n.meta_stored := n.meta_stored - 1;
+      n.meta_lead := n.meta_lead - 1;
+      n.head := (r.head + 1) % SKID;
     end;
 
     -- completion to the SM, which frees the slot
@@ -491,7 +659,7 @@ ruleset cmd: boolean; walk: walk_t; bytes: bytes_t; response: boolean;
     & ((walk = SECTOR | walk = LAST)
        -> (r.walk_writes < MAX_WRITES & r.staged_count < STAGING))
     & ((walk = STALL | walk = FINISH) -> bytes = 1)
-    & (response -> r.filled < r.staged_count)
+    & (response -> r.data_arrived < r.staged_count)
     & (grant -> (r.grants > 0 & r.cycles_since_release >= FIRST_CREDIT))
     & drain <= r.buffer_count
   ==>
@@ -512,6 +680,12 @@ begin
           end)
        | (exists i: slot_t do
             i < r.walk_count & r.walk_queue[i] = s
+          end)
+       | (r.data_held.valid & r.data_held.tag.slot = s)
+       | (r.meta_held.valid & r.meta_held.tag.slot = s)
+       | (r.meta_fill.valid & r.meta_fill.tag.slot = s)
+       | (exists e: skid_index_t do
+            r.skid[e].valid & r.skid[e].tag.slot = s
           end)
        | (r.macro_out.valid & r.macro_out.tag.slot = s)
        | (r.read_out.valid & r.read_out.tag.slot = s)
@@ -538,13 +712,32 @@ invariant "a free slot has nothing in flight"
 invariant "tracker count is the acked bytes"
   forall s: slot_t do
     (r.op[s].state != FREE & !completing(s) & !r.top_in_reset)
-      -> r.track[s].acked = r.op[s].acked % COUNT_MOD
+      -> r.track[s].acked = r.op[s].acked
   end;
 
 invariant "acked bytes never pass written bytes"
   forall s: slot_t do
     r.op[s].state != FREE -> r.op[s].acked <= r.op[s].written
   end;
+
+invariant "stored pointers count the slots in the macros"
+  forall i: staging_index_t do
+    r.data_macro[i].valid = (i < r.data_stored)
+    & r.meta_macro[i].valid = (r.meta_lead <= i & i < r.meta_stored)
+  end;
+
+invariant "a held write is the slot after the stored ones"
+  r.data_arrived = r.data_stored + (r.data_held.valid ? 1 : 0)
+  & r.staged_count = r.meta_stored + (r.meta_held.valid ? 1 : 0);
+
+invariant "macros hold the tags of their slots"
+  forall i: staging_index_t do
+    (r.data_macro[i].valid -> same_tag(r.data_macro[i].tag, r.staged[i]))
+    & (r.meta_macro[i].valid -> same_tag(r.meta_macro[i].tag, r.staged[i]))
+  end;
+
+invariant "metadata reaches the macros no later than data"
+  r.data_stored <= r.meta_stored;
 
 invariant "every credit is held once"
   r.credits + (r.credit_pin ? 1 : 0) + (r.credit_east ? 1 : 0)
@@ -580,15 +773,8 @@ cover "ack counted while the total is on its way"
 cover "zero-byte operation done"
   exists s: slot_t do r.track[s].done & r.op[s].written = 0 end;
 
-cover "staging read held by a write to its bank"
-  r.filled > 0 & r.meta_ready > 0 & r.credits > 0 & r.filled % 2 = 0
-  & r.filled < r.staged_count;
-
-cover "staging read held for its metadata"
-  r.filled > 0 & r.meta_ready = 0 & r.credits > 0;
-
-cover "metadata read held by the skid queue"
-  r.meta_ready + (r.meta_read ? 1 : 0) = SKID & r.staged_count > SKID;
+cover "metadata stream a full skid queue ahead"
+  r.meta_lead = SKID & r.meta_stored > SKID;
 
 cover "credit returned while the counter is full and a read issues"
   r.credit_pin & r.credits = DEPTH - 1 & r.buffer_count = 0;
