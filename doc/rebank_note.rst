@@ -36,17 +36,18 @@ register takes a 2:1 bank select of the two.
 
 Each macro is single ported. Data is written at response time and read when
 the write to L2 is due, so a write and a read can want one bank in the same
-cycle. The write always wins, and the read waits one cycle. That puts the read
-pointer on the other bank from the write pointer, and as both streams then
-step through the slots one per cycle, they alternate between the banks and
-do not meet again until one of them pauses. A collision therefore costs one
-cycle of the read stream. The metadata macros follow the same rule between
-the walker's writes and the metadata reads. In the uncontended case of the
-latency count a slot is read one cycle after its write, while the next write
-goes to the other bank. After credits have been withheld until all 512 slots
-are full, a collision can recur every few tens of sectors and the rate can
-settle at 0.94 to 0.97 writes per cycle, as *Interfaces of the store engine*
-states (section L2 write link).
+cycle. The read always takes its bank, and the write waits one cycle in a
+one-entry write register and is written from there in the next cycle, when
+the read has moved to the other bank. The next write is in the other bank
+too and is written at once or held in turn, so a cycle can carry two writes,
+one per bank, and a collision costs the read stream nothing. The metadata
+macros follow the same rule between the walker's writes and the metadata
+reads. In the uncontended case of the latency count a slot is read one cycle
+after its write, while the next write goes to the other bank. After credits
+have been withheld until all 512 slots held data, the rate returns to 1.000
+writes per cycle, measured at shared-memory latencies of 1 to 5, 7, 9 and 11
+cycles with a stimulus on the RTL that the repository does not keep
+(*Interfaces of the store engine*, section L2 write link).
 
 Cost
 ----
