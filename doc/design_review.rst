@@ -283,7 +283,5 @@ flow step that shows the case handled.
        on a collision and no gap enters the loop of slots, requests and
        responses. The rate after a full staging buffer is one write per cycle
        (1.000).
-     - no bench run judges this rate; it was measured in directed runs of
-       the lane that the repository does not keep (credits withheld until
-       all 512 slots held data, then a depth of 12 returned 1 to 4 cycles
-       after each write, shared-memory latency 1 to 11)
+     - bench ``credit`` run (full stall at shared-memory latencies 1 to 5,
+       8, 9 and 14, at least 0.99 writes per cycle judged, 1.000 measured)

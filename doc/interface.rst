@@ -375,7 +375,7 @@ Barrier completion port
      - The command was malformed and wrote nothing.
 
 An operation completes when every byte that it wrote has been acknowledged
-by the L2 port, or at once if it writes no byte. Completions have no
+by the L2 port, or, if it writes no byte, once the walker has finished it. Completions have no
 back-pressure. Each cycle the lowest done slot of the lane leaves, so an
 operation that is done can wait up to ``TRACKED_OPS`` - 1 cycles behind lower
 slots. The order of commands plays no part.
@@ -442,12 +442,10 @@ at edge 6, so ``sm<i>_bar_valid`` is high in the sixth cycle after the cycle
 in which the last ack is presented.
 
 Full rate holds whenever credits keep up, including after the staging buffer
-has filled. In directed runs of the lane (not kept in the repository) credits
-were withheld until all 512 staging slots held data and then granted at a
-depth of 12, each returned 1 to 4 cycles after its write. Over the 2,400
-cycles that began 400 cycles after the credits resumed, the lane wrote 1.000
-sectors per cycle at shared-memory latencies of 1, 2, 3, 4, 5, 7, 9 and 11
-cycles.
+has filled. The testbench's credit run withholds credits until all 512 staging
+slots hold data and then grants 12, each returned 1 to 4 cycles after its
+write. Each lane then writes 1.000 sectors per cycle at shared-memory
+latencies of 1, 2, 3, 4, 5, 8, 9 and 14 cycles.
 
 Latency
 ~~~~~~~

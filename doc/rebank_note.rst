@@ -45,9 +45,8 @@ macros follow the same rule between the walker's writes and the metadata
 reads. In the uncontended case of the latency count a slot is read one cycle
 after its write, while the next write goes to the other bank. After credits
 have been withheld until all 512 slots held data, the rate returns to 1.000
-writes per cycle, measured at shared-memory latencies of 1 to 5, 7, 9 and 11
-cycles with a stimulus on the RTL that the repository does not keep
-(*Interfaces of the store engine*, section L2 write link).
+writes per cycle (the testbench's credit run, at shared-memory latencies of 1
+to 5, 8, 9 and 14 cycles).
 
 Cost
 ----
