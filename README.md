@@ -18,43 +18,38 @@ database (`PICTURE_NETS=1 PICTURE_PIXELS=1400`, signal and clock wiring shown).
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
 checkout of it, and the release bars on each level). Runs 17 to 35
-(runs/r17 to r33, which name their commits) then rebuilt the engine top.
-The top's figures below come from run 33 unless the run column says
-otherwise: the route and final stages through `make` at eb1e551 and
-2ce6ca1 on run 32's global route (the top rebuilt from synthesis on the
-lane's views with the cells' slew limit on every pin, 8a30e4d), and the
-sign-off command on its final database, every check but `bench`,
-`coverage` and `mutants`, which judge the RTL and benches that these runs
-did not change, with `drc` in a run of its own beside it (runs/r33). The
-lane's figures come from run 16.
+(runs/r17 to r33, which name their commits) rebuilt the engine top on that
+release's RTL. The RTL has changed since at both levels: the intake holds
+`sm<i>_cmd_ready` low for a cycle after a one-beat command, staging reads take
+their bank before writes, completion counts are 45 bits wide, `LANE_ENABLE`
+writes are qualified by a synchronised copy of the core reset, and
+`TRACKED_OPS` sizes both levels from one define (runs/r36). Run 36 lays
+this RTL out at both levels from synthesis. Until it is signed off, the
+layout figures below are those of the earlier RTL, run 33 for the top and
+run 16 for the lane, unless the run column says otherwise.
 
-The design is **not signed off**: the lane is, the engine top is not.
+The design is **not signed off**.
 
-- `store_lane` is **signed off**: `signoff run signoff/store_lane.toml
-  --release` gave SIGNOFF PASS (29 checks passed; lock, frozen, antenna,
-  rebuilt and levels not applicable) on the lane that this commit builds, and
-  the project's own checks pass on it.
-- `store_engine` (run 33) is routed to GDS with no router violations, and
+- The RTL at this commit passes the sign-off command's bench (every run,
+  throughput 1.0000 and worst uncontended latency 7 cycles), mutants and
+  coverage at both levels, and the bench at `TRACKED_OPS` = 6
+  (`scripts/bench_tracked_ops.sh 6`). A trial layout of its lane (runs/r36,
+  synthesis to GDS) passed sign-off's slack (setup +51.2 ps at SS, hold
+  +3.8 ps at FF), electrical and clocks checks at 53.7% routed utilisation.
+- On the earlier RTL, `store_lane` was signed off (`signoff run
+  signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
+  `store_engine` (run 33) was routed to GDS with no router violations, with
   sign-off's slack (setup +5.0 ps at SS, hold +3.8 ps at FF, both modes),
   electrical (worst slew 0.302 ns against 0.32 at SS), clocks, routing,
-  lvs, drc (616 of 3,078 windows) and every other check run pass, except the `tool:` row of the static
-  drop (the command's 3.2% sits only at the node where it sinks each lane's
-  power; the spread model, `scripts/grid_drop.py`, stands in) and the bench
-  goals, which a run without the bench does not measure. The project's
-  scan shift, outline, floorplan, SLVT and spread drop checks pass on it
-  (1.47% on VDD, 1.25% on VSS). Flat timing of
-  both levels misses setup by 4.8 ps at SS and hold by 14.8 ps at FF on
-  454 endpoints (908 in shift); the project's clock report passes at SS and
-  FF and misses at TT on 22 pins of the tree over 60 ps (125.7 ps).
-- Causes found and fixes committed after run 33, not yet built through to
-  a routed top: the lane's fast view gave each output its longest path's
-  clock-to-output, with which the top timed hold (51f90ce writes the
-  shortest; on run 33's database the top then reads -16.4 ps where flat
-  timing reads -14.8 ps), and the nets above the clock tree's split leaves
-  were as long as the leaves (37d2ed1 puts repeaters on them; at global
-  route the worst clock slew went from 220.7 to 117.7 ps at SS, run 34).
-  The lane's views are inputs of every top stage, so the top is rebuilt
-  from synthesis: run 35 reached its global route (no overflow, setup -26.1 ps at SS, hold +9.4 ps at FF; runs/r33), and its route and final stages are still to run.
+  lvs, drc (616 of 3,078 windows) and every other check run passing, except
+  the `tool:` row of the static drop (the command's 3.2% sits only at the
+  node where it sinks each lane's power; the spread model,
+  `scripts/grid_drop.py`, stands in). Flat timing of both levels missed
+  setup by 4.8 ps at SS and hold by 14.8 ps at FF on 454 endpoints (908 in
+  shift), and the project's clock report missed at TT on 22 pins of the
+  tree over 60 ps (125.7 ps). The flow changes made after run 33 (the
+  lane's fast view written with each output's shortest path, repeaters
+  above the clock tree's split leaves; runs/r33) are part of run 36.
 - Open items, each with its best figure and cause, are in `signoff/pending`.
 
 ## Targets and measured results
@@ -62,7 +57,7 @@ The design is **not signed off**: the lane is, the engine top is not.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (sign-off bench) |
-| latency, response to L2 write | at most 8 core cycles | 7 | bench `+test=latency` |
+| latency, response to L2 write | at most 8 core cycles | 7, the worst write whose credit was free in any bench run (requests refused at random and commands with gaps among them) | sign-off bench, every run |
 | lane core clock | 952 ps at SS 0.63 V 100 C | setup +35.8 ps (SS), hold +7.0 ps (FF) | runs/r16, sign-off |
 | lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 50.1 ps, port skew 23.6 ps | runs/r16, sign-off clocks check |
 | lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.63 x 120.42 um (1.500:1), 51.9% routed, die 22,078 um2 | runs/r16, `scripts/check_outline.tcl` |
@@ -74,7 +69,7 @@ The design is **not signed off**: the lane is, the engine top is not.
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (run 33); the project's stricter report passes at SS and FF (port registers within 19.1 / 27.6 ps of their mean, lanes against the retiming registers 10.5 / 25.2 ps, limit 30) and misses at TT on 22 pins of the tree over 60 ps (125.7 ps at a leaf split buffer's input; run 26: 18 pins, 110.7 ps). Run 34 (repeaters above the split leaves, 37d2ed1) at global route: worst clock slew 117.7 ps at SS, run 32 220.7 ps | runs/r33, sign-off clocks check and `scripts/clock_report.tcl` |
 | top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.47% VDD, 1.25% VSS on run 33 (stands in, `tool:` row); the command 3.219% and 3.256% at the one node where it sinks each lane's power (run 33), 0.88% and 0.74% at every other node (run 17) | runs/r33 and r17, `scripts/grid_drop.py` and the sign-off ir check |
 | top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 40,057 placed after repair, the tree and the final ECO (run 33) | sign-off size check; runs/r33 |
-| lane cells | about 22,000 (limit 44,000) | 21,929 synthesised at TRACKED_OPS = 3 | runs/r16 |
+| lane cells | about 22,000 (limit 44,000) | 24,548 synthesised at TRACKED_OPS = 3 (21,929 before the staging write registers and 45-bit totals, runs/r16) | runs/r36 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 29 of 30, 20 of 20; engine 30 of 30, 19 of 20 | sign-off mutants, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
@@ -114,6 +109,7 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` | utilisation (52 +/- 2% routed, 48 to 54% placed) and aspect, channels and spine; pins, M6 bands, supply and scan chains (per domain, whole, no link leaving a synchroniser's first stage but into its second) on a placed or routed level |
 | `scripts/flat_timing.sh` | both levels flat in OpenSTA, every lane copy with its own SPEF, one corner and mode a session: setup, hold, and slew against the cells' limits, the lanes' first cells behind their pins included |
 | `scripts/slvt_share.py` | SLVT share of the standard cells per level |
+| `scripts/bench_tracked_ops.sh` | the engine testbench built in Verilator at another `TRACKED_OPS` (CI: 6), whose `table_depth` run needs every lane to take and complete that many operations |
 | `scripts/route_check.sh` | the route stages' stop: fails when detailed routing ended with violations (the last count of the route log and of the top's repair sessions after it), unless `ALLOW_ROUTE_VIOLATIONS=1` is given for a diagnostic run |
 | `scripts/check_abstract.tcl` | a level's LEF abstract against its die, with every M6 band free from the west edge to the east edge (run by `make handoff`) |
 | `scripts/grid_drop.py` | the top's static drop, standing in for the sign-off command's `ir` check (a `tool:` row in `signoff/pending`: the command sinks each lane's power at one node at the lane's centre, runs/r17): each lane's current spread over its V6 vias on M7 to M9 from the bumps, plus the standard cells' drop from OpenROAD's analyzer, each at its worst node; `make signoff` runs it on the final database with the sign-off run's `power/instances.tsv` and the lane's power from the lane's sign-off run, against 1.9% |
@@ -121,7 +117,9 @@ The project's own checks, for what the sign-off command does not measure:
 Each was seen to fail on a damaged input (a cut chain, a removed reset, a
 netlist with a withdrawn macro, an unplaced database, a lane core 12% too
 small, a route log that ends with violations, a LEF with M6 across a band, run 12's
-sparser supply grid for `grid_drop.py`).
+sparser supply grid for `grid_drop.py`, and for `bench_tracked_ops.sh` the RTL
+whose top did not pass `TRACKED_OPS` to its lanes, on which each lane took 3
+of 6 headers).
 A check that cannot run exits 2.
 
 Tools that the project needs, all installed on the build machine: the
