@@ -359,3 +359,12 @@ have no figure.
      - 0
      -
      - die 805.84 x 380 um, 39,539 top cells
+   * - r36, trial
+     - lane: the RTL mends of run 36 before the RTL was final (runs/r36)
+     - GDS; sign-off slack, electrical and clocks
+     - +51.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - router 0
+     - die 181.71 x 121.50 um, 53.7% routed
