@@ -113,8 +113,9 @@ following.
   ``LANE_ENABLE`` wait while the core domain is in reset.
 * ``fab_rst_n`` alone: the AHB-Lite registers return to their reset values.
   The core side drops its copy of the configuration, holds every
-  ``sm<i>_cmd_ready`` low, and fetches the reset values once the fabric side
-  is out of reset. Traffic already accepted continues. Error events raised
+  ``sm<i>_cmd_ready`` low from the fifth ``core_clk`` cycle of the reset at
+  the latest, and fetches the reset values once the fabric side is out of
+  reset. Beats taken before ``sm<i>_cmd_ready`` falls are processed. Traffic already accepted continues. Error events raised
   while the fabric domain is in reset are dropped, and an error cleared
   before the fabric reset is never reported again.
   The master must not address the engine while ``fab_rst_n`` is low. A
