@@ -146,12 +146,11 @@ Mutants
 -------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-more in control logic, at each level. Before the cases below were added it
-caught 28 of 30 and 19 of 20 in the lane, and 30 of 30 and 18 of 20 in the
-engine. With them it catches 29 of 30 and 20 of 20 in the lane, and 30 of 30
-and 19 of 20 in the engine. Three of the five survivors are caught by the new
-cases. The other two change nothing that any input sequence can show at the
-ports, and they stay listed here.
+more in control logic, at each level. On the RTL with the staging write
+registers it catches 30 of 30 and 20 of 20 in the lane, with two more proved
+equivalent. In the engine it caught 30 of 30 (one more proved equivalent) and
+19 of 20 before the second case of the walker's queue in ``completion`` was
+added, and 20 of 20 with it. Each survivor so far has led to a new case.
 
 .. list-table::
    :header-rows: 1
@@ -177,35 +176,12 @@ ports, and they stay listed here.
    * - ``lane_op_table``, walker queue, shift of the last position
      - The last position loses its entry at every edge without a take, so
        the third queued operation is dropped.
-     - the same case in ``completion``
-   * - ``lane_staging``, ``data_enable_a``, the term
-       ``data_read & ~data_read_slot[0]``
-     - Bit 0 of the read slot is stuck at 0, so a read of bank B also
-       enables bank A.
-     - none, see below
-   * - ``lane_staging``, ``data_enable_a``, the same term
-     - The whole term is stuck at 1, so bank A is enabled in every cycle
-       that does not write it.
-     - none, see below
-
-Both staging mutants only add reads of bank A's data macros (D0 to D3) in
-cycles when the staging read goes to bank B or no slot is read. Neither
-changes a write enable, address or write data, so the contents of every macro
-stay as they were. The read register takes D\ *k* or D\ *k*\ +4 by
-``data_bank``, which is bit 0 of the read slot registered in the same cycle as
-the read.
-
-* When the read slot is odd, ``data_bank`` is 1 in the next cycle and the
-  register takes bank B. The extra read of bank A is never selected. This
-  covers the first mutant completely, so no output changes at all.
-* When no slot is read, the word that the read register takes is paired
-  with a low ``read_valid``. It reaches only ``l2_wr_data`` and
-  ``l2x<i>_wr_data``, in cycles where the write valid is low, and the
-  interface gives the write bus no meaning then. In the design as written
-  the register takes the output of an idle macro in those cycles, which the
-  macro model leaves unknown, so there is no value that a check could
-  expect.
-
-Neither mutant can therefore be shown by any input sequence, at
-``TRACKED_OPS`` = 3 or any other value. All they change is the power of the
-extra macro reads.
+     - ``completion`` sends a six-beat command, a header and a header that
+       cuts it. Behind a one-beat command ``sm_cmd_ready`` is low for a
+       cycle, and the third header then came too late to wait in the last
+       position, so the case above no longer reached it.
+   * - ``lane_staging``, bank B's write enable stuck at 1
+     - Every cycle without a read of bank B writes it, so a slot of bank B
+       is overwritten by the word meant for bank A.
+     - ``credit`` fills all 512 slots with credits withheld, and the second
+       write of each lane carries the wrong data.

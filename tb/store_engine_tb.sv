@@ -2087,9 +2087,10 @@ module store_engine_tb #(
   endtask
 
   // A command, a one-beat command and a header right behind them, into an
-  // idle lane. The first is handed to the walker only once its start address
-  // is summed, a few cycles after its last beat, so the third operation waits
-  // in the last position of the walker's queue.
+  // idle lane, then a command, a header and a header that cuts it. The first
+  // is handed to the walker only once its start address is summed, a few
+  // cycles after its last beat, so the third operation waits in the last
+  // position of the walker's queue.
   task automatic case_queue_backlog();
     count_pulses();
     for (int i = 0; i < LANES; i++) begin
@@ -2100,6 +2101,19 @@ module store_engine_tb #(
     wait_idle("three operations queued for the walker", 2000);
     for (int i = 0; i < LANES; i++)
       check_pulses("three operations queued for the walker", i, 3);
+
+    // The one-beat command holds ready low for a cycle, so the third header
+    // can come too late to queue behind it. A header that cuts an open
+    // command needs no such cycle.
+    count_pulses();
+    for (int i = 0; i < LANES; i++) begin
+      send_tile(i, small_tile(i, 2), 0, 0);
+      send_beat(i, 1, 0, small_tile(i, 1).beat(0), 0);
+      send_tile(i, small_tile(i, 2), 0, 0);
+    end
+    wait_idle("three operations queued behind a cut", 2000);
+    for (int i = 0; i < LANES; i++)
+      check_pulses("three operations queued behind a cut", i, 3);
   endtask
 
   // A core reset with writes, credits and acks in flight, the first credit
