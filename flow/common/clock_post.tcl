@@ -1,8 +1,8 @@
 # After the clock tree: the SRAMs hang on the register tree, the constraints
 # are read again on the built tree (the flow no longer holds SDC_FILE here, so
 # the path comes as CONSTRAINTS_SDC) with flow-only margins on the scan inputs
-# and the request ready, weak clock drivers go up a size, then setup and hold
-# repair.
+# and the request ready, weak clock drivers go up a size, nets that the largest
+# driver leaves slow are split, then setup and hold repair.
 
 flow::attach_macro_clocks
 flow::read_built_constraints
@@ -26,6 +26,10 @@ set_input_delay {*}$reference -max [expr {450 + 60}] [get_ports sm_req_ready]
 set_input_delay {*}$reference -min -30 [get_ports sm_req_ready]
 set_wire_rc -clock -layer M5
 flow::strengthen_clock_drivers 45
+for {set round 0} {$round < 3} {incr round} {
+    if {![flow::split_slow_clock_nets 45 30 BUFx12_ASAP7_75t_L]} break
+    flow::strengthen_clock_drivers 45
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -200,3 +200,103 @@ proc flow::strengthen_clock_drivers {target_ps {rounds 4}} {
     }
     return $total
 }
+
+# A buffer at x y (um) between a net and some of its loads. Its output net
+# takes the buffer's name. Returns the output net.
+proc flow::clock_buffer {name master x y input loads} {
+    set inst [flow::new_cell $master $name $x $y]
+    set net [odb::dbNet_create [flow::block] $name]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    flow::connect $inst A $input
+    flow::connect $inst Y $net
+    return $net
+}
+
+# Half perimeter of a list of {x y} points, in um
+proc flow::points_hpwl {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[flow::um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+}
+
+# Groups of {iterm x y} entries that each span at most max_span um: halves at
+# the median along the longer side, until a group fits or holds one entry
+proc flow::bisect_loads {entries max_span} {
+    set points [lmap entry $entries {lrange $entry 1 2}]
+    if {[llength $entries] <= 1 || [flow::points_hpwl $points] <= $max_span} {
+        return [list $entries]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [flow::bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+                   [flow::bisect_loads [lrange $sorted $half end] $max_span]]
+}
+
+# Clock nets that a driver of the largest size still leaves over the slew
+# target. On run 36's lane a BUFx24 of the tree's fifth level drove 13 leaf
+# buffers up to 78 um away, and their inputs read 89.6 ps at TT on the routed
+# lane, against 60. The loads of such a net are halved by place until each
+# group spans at most group_span um, and each group gets a buffer half-way
+# between the driver and the group's centre, so every load of the net gains
+# the same stage. Returns the count of buffers.
+namespace eval flow {
+    variable slow_split_count 0
+}
+
+proc flow::split_slow_clock_nets {target_ps group_span master_name} {
+    variable slow_split_count
+    set block [flow::block]
+    estimate_parasitics -placement
+    set added 0
+    set nets_split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set entries {}
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin ne "NULL"} {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            lappend entries [list $iterm {*}[flow::iterm_xy $iterm]]
+        }
+        if {$driver eq "NULL" || $slew <= $target_ps || [llength $entries] < 2} continue
+        if {[flow::next_clock_size [[[$driver getInst] getMaster] getName]] ne ""} continue
+        set points [lmap entry $entries {lrange $entry 1 2}]
+        set span [expr {min($group_span, [flow::points_hpwl $points] / 2.0)}]
+        lassign [flow::iterm_xy $driver] dx dy
+        foreach group [flow::bisect_loads $entries $span] {
+            set x 0.0
+            set y 0.0
+            foreach entry $group {
+                set x [expr {$x + [lindex $entry 1]}]
+                set y [expr {$y + [lindex $entry 2]}]
+            }
+            set x [flow::um [expr {($x / [llength $group] + $dx) / 2.0}]]
+            set y [flow::um [expr {($y / [llength $group] + $dy) / 2.0}]]
+            flow::clock_buffer clock_split_$slow_split_count $master_name $x $y $net \
+                [lmap entry $group {lindex $entry 0}]
+            incr slow_split_count
+            incr added
+        }
+        incr nets_split
+    }
+    utl::info FLW 992 [format "Clock nets over %.1f ps with the largest driver: %d split behind %d buffers" \
+        $target_ps $nets_split $added]
+    return $added
+}

@@ -134,21 +134,6 @@ proc flow::path_points {path count} {
     return $points
 }
 
-# A buffer at x y (um) between a net and some of its loads. Its output net
-# takes the buffer's name. Returns the output net.
-proc flow::clock_buffer {name master x y input loads} {
-    set inst [flow::new_cell $master $name $x $y]
-    set net [odb::dbNet_create [flow::block] $name]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    flow::connect $inst A $input
-    flow::connect $inst Y $net
-    return $net
-}
-
 # Trunk from the clock port to the centre, and a chain of equal length and
 # equal stages from the centre to each branch's end. Returns the nets that
 # the tree builder is to grow: {branch net} for each register branch.
@@ -619,32 +604,6 @@ namespace eval flow {
 proc flow::is_clock_tree_cell {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[regexp {^(BUF|INV|ICG|HB|CKINV)} $master] || [[$inst getMaster] isBlock]}]
-}
-
-# Half perimeter of a list of {x y} points, in um
-proc flow::points_hpwl {points} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    return [expr {[flow::um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
-}
-
-# Groups of {iterm x y} entries that each span at most max_span um: halves at
-# the median along the longer side, until a group fits or holds one entry
-proc flow::bisect_loads {entries max_span} {
-    set points [lmap entry $entries {lrange $entry 1 2}]
-    if {[llength $entries] <= 1 || [flow::points_hpwl $points] <= $max_span} {
-        return [list $entries]
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $entries]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [flow::bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
-                   [flow::bisect_loads [lrange $sorted $half end] $max_span]]
 }
 
 proc flow::split_long_leaves {max_span} {
