@@ -368,3 +368,23 @@ have no figure.
      - 0
      - router 0
      - die 181.71 x 121.50 um, 53.7% routed
+   * - r36
+     - lane: this RTL (runs/r36), sign-off on the first build; the clock
+       tree's split at b82b893 on the second
+     - GDS, sign-off (all checks but ``record``) on the first build
+     - +51.2 (first build)
+     - 0
+     - +3.8 (FF, first build)
+     - 0
+     - router 0, deck passes
+     - die 181.71 x 121.50 um, 53.7% routed (54.1% with taps)
+   * - r36
+     - engine, on the first build's lane views (runs/r36)
+     - global route; route stopped
+     - -107.2 (flow, global route parasitics; a functional-mode scan path
+       into lane 3)
+     -
+     -
+     - 0
+     -
+     - die 805.84 x 380 um, 41,720 top cells

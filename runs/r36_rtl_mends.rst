@@ -138,9 +138,60 @@ the outline now has 0.3 points to spare. The hold slack of +3.8 ps at FF
 leaves less than the 4 to 6 ps by which flat timing has read hold inside a
 block worse than the block alone.
 
-Run 36
-------
+Run 36: the lane
+----------------
 
-Run 36 is ``make lane-final``, ``lane-views``, ``top-grt``, ``top-route``
-and ``top-final`` at eight threads for the lane and ten for the top, on
-this RTL, followed by sign-off at both levels.
+``make lane-final`` at eight threads on this RTL (the trial's RTL with its
+comments reworded) and the sign-off command on the result, every check but
+``record``, which the run did not write::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  record       11 of 17 items passed
+    SIGNOFF FAIL store_lane (not signed off): 29 passed; failed: record
+
+``record`` compares the run's figures with ``runs/signoff.csv``, which still
+held the earlier RTL's (``synth_cells`` 24,538 against 21,929), and passes
+once a run writes them. The project's checks on the same database::
+
+    typical: FAIL  clock_slew: worst 89.6 ps over 6901 clock network pins at clkbuf_leaf_285_core_clk_regs/A, 45.6 ps at register clock pins, 27 pins over (limit 60)
+    FAIL  utilization: 54.1% of the core, routed (52 +/- 2)
+    scan_shift: PASS: 2 chains of store_lane
+    slvt_share: PASS: store_lane SLVT 0.0% of cells (at most 25%)
+
+The clock slew comes from the tree's fifth level. ``clkbuf_5_0_0_core_clk_regs``
+(BUFx24, the largest size) at (64.9, 23.0) um drove 13 leaf buffers as far as
+(5.8, 4.0) um, and the strengthening of the drivers after the tree stopped at
+91.5 ps at slow against its target of 45. A trial with the tree builder's
+buffer distance at 30 um read 76.9 ps there and was stopped. Commit b82b893
+splits each clock net that a driver of the largest size still leaves over the
+target: its loads are halved by place into groups of at most 30 um, each
+behind a BUFx12 half-way between the driver and the group, for up to three
+rounds. On a trial lane built at that commit's content::
+
+    [INFO FLW-0992] Clock nets over 45.0 ps with the largest driver: 6 split behind 21 buffers
+    [INFO FLW-0962] Clock drivers, round 1: worst slew 60.6 ps at slow against 45.0, 0 drivers one size up
+    [INFO FLW-0992] Clock nets over 45.0 ps with the largest driver: 2 split behind 8 buffers
+    [INFO FLW-0962] Clock drivers, round 0: worst slew 43.4 ps at slow against 45.0, 0 drivers one size up
+
+    typical: PASS  clock_slew: worst 47.3 ps over 6959 clock network pins at wire4489/A, 38.2 ps at register clock pins, 0 pins over (limit 60)
+    slow: PASS  port_registers core_clk: 846 registers on port paths, mean 284.7 ps, 262.5 to 300.7 (spread 38.2), furthest 22.2 ps from the mean (limit 30)
+    fast: PASS  port_registers core_clk: 846 registers on port paths, mean 170.9 ps, 155.1 to 181.3 (spread 26.1), furthest 15.8 ps from the mean (limit 30)
+
+That trial's build folder became run 36's lane, since its stages' inputs are
+this commit's. Utilisation stays over the floorplan check's band, which counts
+the taps (54.2%, against 53.8% in the outline check, which leaves them out as
+the specification's sizing does); it is listed in ``signoff/pending``.
+
+Run 36: the top on the first lane
+---------------------------------
+
+The top was synthesised (17,155 cells) and taken through its global route on
+the first lane's views before the clock fix. The setup repair at the global
+route ended at -107.2 ps on a functional-mode scan path into lane 3
+(``u_lane3/scan_in[0]``, run 35: -26.1 ps into lane 7). The repair took 27
+minutes, the global route had no overflow, and the top held 41,720 cells. Its route stage was
+stopped after 28 minutes, since the lane's views had changed, and the top
+starts again from synthesis on the lane above.
