@@ -33,9 +33,15 @@ The design is **not signed off**.
 - The RTL at this commit passes the sign-off command's bench (every run,
   throughput 1.0000 and worst uncontended latency 7 cycles), mutants and
   coverage at both levels, and the bench at `TRACKED_OPS` = 6
-  (`scripts/bench_tracked_ops.sh 6`). A trial layout of its lane (runs/r36,
-  synthesis to GDS) passed sign-off's slack (setup +51.2 ps at SS, hold
-  +3.8 ps at FF), electrical and clocks checks at 53.7% routed utilisation.
+  (`scripts/bench_tracked_ops.sh 6`).
+- Run 36's lane (runs/r36) is routed to GDS on this RTL. Sign-off on its
+  first build passed every check but `record`, which that run did not write
+  (setup +51.2 ps at SS, hold +3.8 ps at FF). The project's clock report then
+  failed at TT (89.6 ps against 60), which b82b893 mends by splitting the
+  tree's slow nets; the lane rebuilt at that commit passes the clock report
+  at every corner (47.3 ps at TT). The floorplan check reads 54.2%
+  utilisation with the taps counted, over its band of 52 +/- 2
+  (`signoff/pending`). The top is being rebuilt on that lane.
 - On the earlier RTL, `store_lane` was signed off (`signoff run
   signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
   `store_engine` (run 33) was routed to GDS with no router violations, with
