@@ -202,10 +202,13 @@ proc flow::strengthen_clock_drivers {target_ps {rounds 4}} {
 }
 
 # A buffer at x y (um) between a net and some of its loads. Its output net
-# takes the buffer's name. Returns the output net.
-proc flow::clock_buffer {name master x y input loads} {
+# takes the buffer's name unless net_name is given. Returns the output net.
+proc flow::clock_buffer {name master x y input loads {net_name ""}} {
     set inst [flow::new_cell $master $name $x $y]
-    set net [odb::dbNet_create [flow::block] $name]
+    if {$net_name eq ""} {
+        set net_name $name
+    }
+    set net [odb::dbNet_create [flow::block] $net_name]
     $net setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -289,8 +292,10 @@ proc flow::split_slow_clock_nets {target_ps group_span master_name} {
             }
             set x [flow::um [expr {($x / [llength $group] + $dx) / 2.0}]]
             set y [flow::um [expr {($y / [llength $group] + $dy) / 2.0}]]
-            flow::clock_buffer clock_split_$slow_split_count $master_name $x $y $net \
-                [lmap entry $group {lindex $entry 0}]
+            # A net named like its buffer is a wire and a cell of one name
+            # in the netlist, which Yosys refuses
+            flow::clock_buffer clkbuf_split_$slow_split_count $master_name $x $y $net \
+                [lmap entry $group {lindex $entry 0}] clknet_split_$slow_split_count
             incr slow_split_count
             incr added
         }
