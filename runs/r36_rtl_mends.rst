@@ -180,8 +180,23 @@ rounds. On a trial lane built at that commit's content::
     slow: PASS  port_registers core_clk: 846 registers on port paths, mean 284.7 ps, 262.5 to 300.7 (spread 38.2), furthest 22.2 ps from the mean (limit 30)
     fast: PASS  port_registers core_clk: 846 registers on port paths, mean 170.9 ps, 155.1 to 181.3 (spread 26.1), furthest 15.8 ps from the mean (limit 30)
 
-That trial's build folder became run 36's lane, since its stages' inputs are
-this commit's. Utilisation stays over the floorplan check's band, which counts
+That trial's build folder became run 36's lane, since its stages' inputs were
+those of b82b893. Its sign-off (``signoff run ... --record``) then stopped in
+every check that reads the routed netlist::
+
+    ERROR rtl          0 of 1 items passed
+            error run: yosys exited with 1: .../layout/final.v:35193: ERROR: Cannot add cell `\clock_split_0' because a signal with the same name was already created at .../layout/final.v:27007.7-27007.20!
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 29 of 34212 loaded nets have no or partial parasitics (unrouted or open?): clock_split_0, clock_split_1, ...
+
+and the same in structure, crossings, equiv, power, ir and gatesim, while
+slack (+47.7 ps setup, +9.5 ps hold, with those nets unextracted), drc, lvs,
+bench and mutants passed. The
+split named each buffer's output net after the buffer, as the top's tree
+script does for its own buffers. Commit 6dab5f8 names the nets apart
+(``clknet_split_N`` behind ``clkbuf_split_N``), and the lane is built again
+from its clock tree at that commit. The figures that this run wrote to
+``runs/signoff.csv`` were not kept. Utilisation stays over the floorplan check's band, which counts
 the taps (54.2%, against 53.8% in the outline check, which leaves them out as
 the specification's sizing does); it is listed in ``signoff/pending``.
 

@@ -39,9 +39,11 @@ The design is **not signed off**.
   (setup +51.2 ps at SS, hold +3.8 ps at FF). The project's clock report then
   failed at TT (89.6 ps against 60), which b82b893 mends by splitting the
   tree's slow nets; the lane rebuilt at that commit passes the clock report
-  at every corner (47.3 ps at TT). The floorplan check reads 54.2%
-  utilisation with the taps counted, over its band of 52 +/- 2
-  (`signoff/pending`). The top is being rebuilt on that lane.
+  at every corner (47.3 ps at TT), but its sign-off stopped on a netlist in
+  which the split buffers and their nets shared names, which 6dab5f8 mends.
+  The lane is rebuilt from its clock tree at that commit, and the top from
+  synthesis. The floorplan check reads 54.2% utilisation with the taps
+  counted, over its band of 52 +/- 2 (`signoff/pending`).
 - On the earlier RTL, `store_lane` was signed off (`signoff run
   signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
   `store_engine` (run 33) was routed to GDS with no router violations, with
