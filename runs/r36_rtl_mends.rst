@@ -207,6 +207,21 @@ The top was synthesised (17,155 cells) and taken through its global route on
 the first lane's views before the clock fix. The setup repair at the global
 route ended at -107.2 ps on a functional-mode scan path into lane 3
 (``u_lane3/scan_in[0]``, run 35: -26.1 ps into lane 7). The repair took 27
-minutes, the global route had no overflow, and the top held 41,720 cells. Its route stage was
-stopped after 28 minutes, since the lane's views had changed, and the top
-starts again from synthesis on the lane above.
+minutes, the global route had no overflow, and the top held 41,720 cells.
+Its route stage was stopped after 28 minutes, since the lane's views had
+changed, and the top started again from synthesis on the split lane.
+
+Run 36: the top on the split lane
+---------------------------------
+
+On b82b893's lane views, ``make top-grt`` at eight threads ran synthesis,
+placement and the tree again. The tree stage ended with setup +0.4 ps
+(``u_lane1/sm_req_ready``) and hold at its 15 ps margin after repair, with
+36,427 cells::
+
+    [INFO FLW-0990] Clock leaves: 25 repeaters on 21 nets above split leaves, for loads over 60 um from their driver (farthest 154.2 um)
+
+Its global route was running when this record was written. The lane built
+again at 6dab5f8 is routed in a folder of its own, since only its net names
+should differ. If its views come out unchanged the top's stages stand,
+otherwise the top starts again from synthesis.
