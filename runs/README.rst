@@ -378,6 +378,16 @@ have no figure.
      - 0
      - router 0, deck passes
      - die 181.71 x 121.50 um, 53.7% routed (54.1% with taps)
+   * - r36, 6dab5f8
+     - lane: this RTL, built again from the tree at 6dab5f8 (runs/r36)
+     - GDS, SIGNOFF PASS with ``--record``
+     - +49.3 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - router 0, deck passes
+     - die 181.71 x 121.50 um, 53.8% routed (54.2% with taps), 4,669 um2
+       of cells
    * - r36
      - engine, on the first build's lane views (runs/r36)
      - global route; route stopped

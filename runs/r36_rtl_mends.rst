@@ -221,7 +221,56 @@ placement and the tree again. The tree stage ended with setup +0.4 ps
 
     [INFO FLW-0990] Clock leaves: 25 repeaters on 21 nets above split leaves, for loads over 60 um from their driver (farthest 154.2 um)
 
-Its global route was running when this record was written. The lane built
-again at 6dab5f8 is routed in a folder of its own, since only its net names
-should differ. If its views come out unchanged the top's stages stand,
-otherwise the top starts again from synthesis.
+Its global route was stopped when the lane built again at 6dab5f8 (in a
+folder of its own, since only its net names should differ) came out with
+other views.
+
+Run 36: the lane at 6dab5f8
+---------------------------
+
+``make lane-views`` at eight threads took the lane from its tree stage
+(whose database differs from b82b893's only in the 29 split nets' names)
+through detailed routing (0 violations after the seventh pass, about 20
+minutes), the final stage and the three views. The abstract came out the same
+byte for byte, but the Liberty views did not: the hold constraint of
+``cfg_enable`` reads 132.9 ps in the slow view against 123.5 ps from b82b893's
+lane (fast 103.1 against 96.6 ps), so the routing differs. The top's stages
+read the views, so the top started again from synthesis on these views
+(``make top-final`` at ten threads).
+
+Sign-off on this lane (``signoff run signoff/store_lane.toml --record -j 4``,
+35 minutes)::
+
+    PASS  electrical   13 of 13 items passed, 390 s
+    PASS  slack        42 of 42 items passed, 390 s
+    PASS  clocks       10 of 10 items passed, 1556 s
+    PASS  bench        15 of 15 items passed, 1646 s
+    PASS  ir           2 of 2 items passed, 1772 s
+    PASS  gatesim      24 of 24 items passed, 2012 s
+    PASS  drc          3 of 3 items passed, 2015 s
+    PASS  rtl          7 of 7 items passed, 2069 s
+    PASS  mutants      2 of 2 items passed, 2105 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS store_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    figures: ... cell_area_um2=4669.3 wire_length_um=1.9363e+05 power_mw=68.488 period_ns=0.952 setup_slack_ns=0.049314 hold_slack_ns=0.008274 timed_endpoints=22512 ...
+
+The static drop reads 0.29% on VDD and 0.33% on VSS (limit 0.6%); power in
+the workload run 68.49 mW, of which the SRAMs 54.7 mW (an estimate: the
+SRAM has only a typical view); the deck ran on 50 of 247 windows with no
+judged marker. Hold at FF is +8.3 ps, against +3.8 ps on the first build.
+The project's checks on the same database::
+
+    typical: PASS  clock_slew: worst 47.3 ps over 6959 clock network pins at wire4489/A, 38.3 ps at register clock pins, 0 pins over (limit 60)
+    slow: PASS  port_registers core_clk: 846 registers on port paths, mean 296.2 ps, 271.7 to 323.3 (spread 51.6), furthest 27.1 ps from the mean (limit 30)
+    fast: PASS  port_registers core_clk: 846 registers on port paths, mean 179.0 ps, 161.5 to 197.9 (spread 36.5), furthest 19.0 ps from the mean (limit 30)
+    scan_shift: PASS: 2 chains of store_lane, 300 s
+    check_outline: store_lane: 2 of 2 checks pass, utilisation 53.8%, core 180.63 x 120.42 um
+    FAIL  utilization: 54.2% of the core, routed (52 +/- 2)
+    slvt_share: PASS: store_lane SLVT 0.0% of cells (at most 25%)
+
+The floorplan check's utilisation stays the open row of ``signoff/pending``.
+
+The top's tree script also names each of its buffers' output nets after
+the buffer; its final stage renames every net that shares an instance's name
+before extraction (``flow/store_engine/names.tcl``), so the top's netlist
+does not meet the lane's fault.

@@ -24,9 +24,9 @@ release's RTL. The RTL has changed since at both levels: the intake holds
 their bank before writes, completion counts are 45 bits wide, `LANE_ENABLE`
 writes are qualified by a synchronised copy of the core reset, and
 `TRACKED_OPS` sizes both levels from one define (runs/r36). Run 36 lays
-this RTL out at both levels from synthesis. Until it is signed off, the
-layout figures below are those of the earlier RTL, run 33 for the top and
-run 16 for the lane, unless the run column says otherwise.
+this RTL out at both levels from synthesis. The lane's figures below are
+run 36's; the top's are those of the earlier RTL (run 33) until its rebuild
+is signed off, unless the run column says otherwise.
 
 The design is **not signed off**.
 
@@ -34,16 +34,12 @@ The design is **not signed off**.
   throughput 1.0000 and worst uncontended latency 7 cycles), mutants and
   coverage at both levels, and the bench at `TRACKED_OPS` = 6
   (`scripts/bench_tracked_ops.sh 6`).
-- Run 36's lane (runs/r36) is routed to GDS on this RTL. Sign-off on its
-  first build passed every check but `record`, which that run did not write
-  (setup +51.2 ps at SS, hold +3.8 ps at FF). The project's clock report then
-  failed at TT (89.6 ps against 60), which b82b893 mends by splitting the
-  tree's slow nets; the lane rebuilt at that commit passes the clock report
-  at every corner (47.3 ps at TT), but its sign-off stopped on a netlist in
-  which the split buffers and their nets shared names, which 6dab5f8 mends.
-  The lane is rebuilt from its clock tree at that commit, and the top from
-  synthesis. The floorplan check reads 54.2% utilisation with the taps
-  counted, over its band of 52 +/- 2 (`signoff/pending`).
+- `store_lane` on this RTL is signed off: run 36's lane, built at 6dab5f8,
+  passes `signoff run signoff/store_lane.toml --record` (SIGNOFF PASS, setup
+  +49.3 ps at SS, hold +8.3 ps at FF; runs/r36) and the project's clock
+  report, scan shift, outline and SLVT checks. The floorplan check reads
+  54.2% utilisation with the taps counted, over its band of 52 +/- 2
+  (`signoff/pending`). The top is rebuilt on this lane's views.
 - On the earlier RTL, `store_lane` was signed off (`signoff run
   signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
   `store_engine` (run 33) was routed to GDS with no router violations, with
@@ -66,12 +62,12 @@ The design is **not signed off**.
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (sign-off bench) |
 | latency, response to L2 write | at most 8 core cycles | 7, the worst write whose credit was free in any bench run (requests refused at random and commands with gaps among them) | sign-off bench, every run |
-| lane core clock | 952 ps at SS 0.63 V 100 C | setup +35.8 ps (SS), hold +7.0 ps (FF) | runs/r16, sign-off |
-| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | slew 50.1 ps, port skew 23.6 ps | runs/r16, sign-off clocks check |
-| lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.63 x 120.42 um (1.500:1), 51.9% routed, die 22,078 um2 | runs/r16, `scripts/check_outline.tcl` |
-| lane static IR drop | 0.6% per rail | 0.37% | runs/r16, sign-off |
-| lane DRC, LVS, antennas | clean | router 0, deck 0, LVS by trace clean, the kit has no antenna rules | runs/r16, sign-off |
-| lane power | | 66.45 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | runs/r16, sign-off |
+| lane core clock | 952 ps at SS 0.63 V 100 C | setup +49.3 ps (SS), hold +8.3 ps (FF) | run 36 at 6dab5f8 (runs/r36), sign-off |
+| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | sign-off clocks check passes; the project's report: slew 47.3 ps at TT, port registers within 27.1 ps (SS) and 19.0 ps (FF) of their mean (limit 30) | run 36 at 6dab5f8, sign-off clocks check and `scripts/clock_report.tcl` |
+| lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.63 x 120.42 um (1.500:1), 53.8% routed (54.2% with the taps, over the floorplan check's band, `signoff/pending`), die 22,078 um2 | run 36 at 6dab5f8, `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` |
+| lane static IR drop | 0.6% per rail | 0.29% VDD, 0.33% VSS | run 36 at 6dab5f8, sign-off |
+| lane DRC, LVS, antennas | clean | router 0, deck 0 (50 of 247 windows), LVS by trace clean, the kit has no antenna rules | run 36 at 6dab5f8, sign-off |
+| lane power | | 68.49 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | run 36 at 6dab5f8, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
 | top routed timing | 952 ps at SS | run 33: sign-off setup +5.0 ps at SS, hold +3.8 ps at FF (both modes, the views before 51f90ce), no slew or capacitance miss (worst 0.302 ns against 0.32); flat timing setup -4.8 ps at SS (lane 2's sm_cmd_ready), hold -14.8 ps at FF (454 endpoints; 908 in shift), no pin over a slew limit. With the hold view of 51f90ce the top's own check on run 33 reads hold -16.4 ps at FF (13 endpoints). Run 26: sign-off setup +3.8 ps, hold +0.5 ps, 2 slew misses; flat -8.8 / -9.1 / -13.4 ps | runs/r33 and r26, sign-off and `scripts/flat_timing.sh` |
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (run 33); the project's stricter report passes at SS and FF (port registers within 19.1 / 27.6 ps of their mean, lanes against the retiming registers 10.5 / 25.2 ps, limit 30) and misses at TT on 22 pins of the tree over 60 ps (125.7 ps at a leaf split buffer's input; run 26: 18 pins, 110.7 ps). Run 34 (repeaters above the split leaves, 37d2ed1) at global route: worst clock slew 117.7 ps at SS, run 32 220.7 ps | runs/r33, sign-off clocks check and `scripts/clock_report.tcl` |
