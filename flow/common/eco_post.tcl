@@ -54,18 +54,20 @@ foreach inst [$block getInsts] {
 set fill_masters [flow::eco_remove_fill]
 global_route -start_incremental
 set inserted [flow::eco_buffer_slew 0.95 BUFx12f_ASAP7_75t_R]
+# This script is the session's main script, where a return would be an error
+# (run 36's final stage stopped on it when no net needed a buffer)
 if {$inserted == 0} {
     global_route -end_incremental
     flow::eco_post_result clean
-    return
+} else {
+    set changed [flow::eco_changed $before]
+    flow::eco_legalise $changed
+    set cleared [flow::eco_clear_wires $changed]
+    global_route -end_incremental
+    set unrouted 6_1_eco_post_unrouted.odb
+    orfs_write_db $::env(RESULTS_DIR)/$unrouted
+    set violations [flow::reroute $unrouted 5_route.sdc 6_1_fill.odb {} $fill_masters 6_1_eco_post_route]
+    file delete $::env(RESULTS_DIR)/$unrouted
+    utl::info FLW 989 "ECO slew round on the routed result: $inserted buffers, $cleared nets routed again, $violations violations"
+    flow::eco_post_result "buffered $inserted $violations"
 }
-set changed [flow::eco_changed $before]
-flow::eco_legalise $changed
-set cleared [flow::eco_clear_wires $changed]
-global_route -end_incremental
-set unrouted 6_1_eco_post_unrouted.odb
-orfs_write_db $::env(RESULTS_DIR)/$unrouted
-set violations [flow::reroute $unrouted 5_route.sdc 6_1_fill.odb {} $fill_masters 6_1_eco_post_route]
-file delete $::env(RESULTS_DIR)/$unrouted
-utl::info FLW 989 "ECO slew round on the routed result: $inserted buffers, $cleared nets routed again, $violations violations"
-flow::eco_post_result "buffered $inserted $violations"
