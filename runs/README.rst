@@ -398,3 +398,13 @@ have no figure.
      - 0
      -
      - die 805.84 x 380 um, 41,720 top cells
+   * - r36, 6dab5f8
+     - engine, on the signed-off lane's views (runs/r36)
+     - final stage: the ECO routed (0 violations); the stage stopped on its
+       slew round's script (512923e)
+     - -6.9 (flow, extracted after the ECO's route; one endpoint)
+     - -6.9
+     - +4.0 (FF, flow)
+     - 0
+     - router 0
+     - die 805.84 x 380 um

@@ -270,6 +270,61 @@ The project's checks on the same database::
 
 The floorplan check's utilisation stays the open row of ``signoff/pending``.
 
+Run 36: the top on the lane at 6dab5f8
+--------------------------------------
+
+``make top-final`` on the new views: the top's synthesis came out the same
+as on b82b893's views, so its floorplan and placement stood, and the stages
+from the tree on ran again (the tree and global route at ten threads, route
+and final at fourteen).
+
+- Tree: setup +0.4 ps at SS, hold +12.0 ps at FF after repair, 46,435
+  standard cells; port registers -28.7 to +5.6 ps about their mean at SS.
+- Global route: no overflow (M2 27.5%, M4 23.4%, M6 23.4% used). The
+  flow's repair ended at -0.007 ps on a tracker's scan input, and the
+  project's second repair at -41.2 ps on output ports (``scan_out[6]``,
+  ``l2x0_wr_data[108]``; 7 endpoints, -67.3 ps total), 49,626 cells.
+- Route: 54 minutes, 0 violations after the router's passes; the route
+  check found nothing to repair.
+- Final stage, the ECO on the extracted routed database::
+
+      routed, before the ECO
+        slow   setup WNS    -47.1 ps, TNS     -669.9 ps; hold WNS      3.9 ps, TNS        0.0 ps
+        fast   setup WNS    184.5 ps, TNS        0.0 ps; hold WNS     -4.5 ps, TNS     -123.2 ps
+      after the ECO, new nets without parasitics
+        slow   setup WNS      3.3 ps, TNS        0.0 ps; hold WNS     17.0 ps, TNS        0.0 ps
+        fast   setup WNS    192.9 ps, TNS        0.0 ps; hold WNS      5.0 ps, TNS        0.0 ps
+      [INFO FLW-0970] ECO: 2183 cells added or resized
+
+  Setup repair resized 79 cells (69 of them to a faster threshold voltage)
+  on the L2 write data outputs; hold repair inserted 508 buffers (worst
+  before it -4.5 ps at tracker 5's ``report_bytes``), and the padding step
+  put a BUFx2 before 1,502 hold endpoints (FLW-0974). Its first routing
+  session stopped on DRT-1231 (one pin without access); the second cleared
+  that pin's net and routed 179 nets again in 44 minutes, 0 violations.
+
+- The ECO's slew round on the extracted result then read::
+
+      after the ECO's route, extracted
+        slow   setup WNS     -6.9 ps, TNS       -6.9 ps; hold WNS     17.0 ps, TNS        0.0 ps
+        fast   setup WNS    195.5 ps, TNS        0.0 ps; hold WNS      4.0 ps, TNS        0.0 ps
+      [INFO FLW-0986] ECO slew: 0 nets over 304.0 ps after resizing got a buffer
+
+  and stopped the stage::
+
+      Error: eco_post.tcl, 61 invoked "return" outside of a proc.
+      [ERROR FLW-0901] the ECO's slew round on its routed result failed (see 6_1_eco_post.log): child process exited abnormally
+
+  ``flow/common/eco_post.tcl`` runs as its session's main script, where
+  ``return`` is an error; its clean case, no net over the limit, had not
+  been met before (run 32's trial buffered two nets). Commit 512923e puts
+  the two cases in one ``if``; run by hand on this ECO result at eight
+  threads, the mended script ended without error and wrote ``clean``. The
+  final stage (about 85 minutes at fourteen threads, most of it the ECO's
+  routing sessions) has to run again from the routed database, since its
+  scripts changed, and the top's sign-off follows it. The extracted setup
+  of -6.9 ps at one endpoint is the flow's figure, not sign-off's.
+
 The top's tree script also names each of its buffers' output nets after
 the buffer; its final stage renames every net that shares an instance's name
 before extraction (``flow/store_engine/names.tcl``), so the top's netlist

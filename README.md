@@ -39,7 +39,13 @@ The design is **not signed off**.
   +49.3 ps at SS, hold +8.3 ps at FF; runs/r36) and the project's clock
   report, scan shift, outline and SLVT checks. The floorplan check reads
   54.2% utilisation with the taps counted, over its band of 52 +/- 2
-  (`signoff/pending`). The top is rebuilt on this lane's views.
+  (`signoff/pending`).
+- Run 36's top on that lane's views is routed (0 router violations) and its
+  final stage's ECO routed (setup -6.9 ps at one endpoint at SS and hold
+  +4.0 ps at FF on the flow's extraction, not sign-off's), but the stage
+  stopped in its slew round's script, which 512923e mends; `make top-final`
+  reruns the stage, and the top has no sign-off run on this RTL yet
+  (runs/r36).
 - On the earlier RTL, `store_lane` was signed off (`signoff run
   signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
   `store_engine` (run 33) was routed to GDS with no router violations, with
@@ -72,10 +78,10 @@ The design is **not signed off**.
 | top routed timing | 952 ps at SS | run 33: sign-off setup +5.0 ps at SS, hold +3.8 ps at FF (both modes, the views before 51f90ce), no slew or capacitance miss (worst 0.302 ns against 0.32); flat timing setup -4.8 ps at SS (lane 2's sm_cmd_ready), hold -14.8 ps at FF (454 endpoints; 908 in shift), no pin over a slew limit. With the hold view of 51f90ce the top's own check on run 33 reads hold -16.4 ps at FF (13 endpoints). Run 26: sign-off setup +3.8 ps, hold +0.5 ps, 2 slew misses; flat -8.8 / -9.1 / -13.4 ps | runs/r33 and r26, sign-off and `scripts/flat_timing.sh` |
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (run 33); the project's stricter report passes at SS and FF (port registers within 19.1 / 27.6 ps of their mean, lanes against the retiming registers 10.5 / 25.2 ps, limit 30) and misses at TT on 22 pins of the tree over 60 ps (125.7 ps at a leaf split buffer's input; run 26: 18 pins, 110.7 ps). Run 34 (repeaters above the split leaves, 37d2ed1) at global route: worst clock slew 117.7 ps at SS, run 32 220.7 ps | runs/r33, sign-off clocks check and `scripts/clock_report.tcl` |
 | top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.47% VDD, 1.25% VSS on run 33 (stands in, `tool:` row); the command 3.219% and 3.256% at the one node where it sinks each lane's power (run 33), 0.88% and 0.74% at every other node (run 17) | runs/r33 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 10,799 synthesised, lanes excluded; 40,057 placed after repair, the tree and the final ECO (run 33) | sign-off size check; runs/r33 |
+| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 49,626 standard cells after run 36's global route (run 33, earlier RTL: 40,057 after the final ECO) | runs/r36, runs/r33 |
 | lane cells | about 22,000 (limit 44,000) | 24,548 synthesised at TRACKED_OPS = 3 (21,929 before the staging write registers and 45-bit totals, runs/r16) | runs/r36 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 29 of 30, 20 of 20; engine 30 of 30, 19 of 20 | sign-off mutants, CI |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 30 of 30, 20 of 20; engine 30 of 30, 20 of 20 | sign-off mutants, CI dry run at 0dc0707 and the lane's sign-off run (run 36) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 
 ## Running it
