@@ -323,7 +323,13 @@ and final at fourteen).
   final stage (about 85 minutes at fourteen threads, most of it the ECO's
   routing sessions) has to run again from the routed database, since its
   scripts changed, and the top's sign-off follows it. The extracted setup
-  of -6.9 ps at one endpoint is the flow's figure, not sign-off's.
+  of -6.9 ps at one endpoint is the flow's figure, not sign-off's. Timed by
+  hand on the same database and parasitics (OpenSTA in OpenROAD, slow
+  corner), it is ``l2x4_wr_data[170]``: retiming block 4's register drives
+  the port through an ``INVx1`` with 13.7 fF of load (215.7 ps slew,
+  102.3 ps), and four wire buffers, against an output delay taken from
+  retiming block 0's register clock; 1,558.0 ps arrival against 1,551.0 ps
+  required.
 
 The top's tree script also names each of its buffers' output nets after
 the buffer; its final stage renames every net that shares an instance's name
