@@ -73,15 +73,16 @@ below.
      - kit LEF views
    * - lane cells and utilisation
      -
-     - 4,284 um2 of cells, 54.3% of the routed core
-     - runs/r10
+     - 4,669 um2 of cells, 53.8% of the routed core (54.2% with the taps)
+     - runs/r36
 
 The macro area is the same. The 44 extra pins are the address, enables and
 clock of the four extra macros, and the data pins stay at 1,024. All of them
 are on the macros' west edges on M4, so the macros stand in three columns of
 facing pairs, each pair with a 12 um pin channel that carries one 64-bit slice
 of the sector to both banks. The lane's cells include the bank select, the
-doubled write fan-out and the hold buffers on the macro inputs. The lane has
+doubled write fan-out, the two one-entry write registers and the hold buffers
+on the macro inputs. The lane has
 routed with no violations in every run since run 5, and its core is now
 sized to 52% from the routed cell area of runs/r10.
 
@@ -118,14 +119,14 @@ Measured results
    * - latency, response to L2 write
      - at most 8 cycles
      - 7 cycles
-     - testbench run ``latency``, sign-off runs of runs/r10 (runs/signoff.csv)
+     - testbench run ``latency``, lane sign-off of runs/r36 (runs/signoff.csv)
    * - sustained throughput
      - one sector per lane per cycle (268.8 GB/s per engine)
      - 1.0000 sector per lane per cycle (268.8 GB/s)
-     - testbench run ``workload``, sign-off runs of runs/r10 (runs/signoff.csv)
+     - testbench run ``workload``, lane sign-off of runs/r36 (runs/signoff.csv)
 
 Both runs simulate the macro with the project's model, in which the output is
 valid only in the cycle after a read, so they show the one-cycle read and
 the bank rule working. Whether the read closes at 952 ps rests on the macro's
-typical-only view, derated by 10%. The lane's setup slack of +26.0 ps at SS
-(runs/r07, rebuilt in runs/r10) is therefore an estimate.
+typical-only view, derated by 10%. The lane's setup slack of +49.3 ps at SS
+(lane sign-off of runs/r36) is therefore an estimate.

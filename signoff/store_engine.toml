@@ -64,7 +64,7 @@ from = ["core_rst_n", "fab_rst_n"]
 to = ["u_core_reset_sync*", "u_fab_reset_sync*", "u_core_reset_fab_sync*", "u_fab_reset_core_sync*",
       "u_tracker*u_reset_sync*", "u_l2_retime*u_reset_sync*"]
 modes = ["func"]
-reason = "raw resets reach only the reset synchronisers, which assert at once and release after two edges, and whose outputs serve only as resets"
+reason = "raw resets reach only the reset synchronisers, which assert at once and release after two edges; their outputs serve as resets, and the fabric copy of the core reset also stops the error crossing's capture, where an assertion at that edge can only drop events that a core reset may lose"
 
 [[crossing]]
 scheme = "synchroniser"
