@@ -408,3 +408,14 @@ have no figure.
      - 0
      - router 0
      - die 805.84 x 380 um
+   * - r37
+     - engine: run 36's routed top, final stage again with 512923e
+       (runs/r37)
+     - GDS; full sign-off with ``--record``: SIGNOFF FAIL on slack alone
+       (ir open, ``tool:`` row)
+     - -6.8 (one output, ``l2x4_wr_data[170]``); flat -42.3
+     - -6.8
+     - +4.0 (FF); flat -9.5 (FF, shift)
+     - 0
+     - router 0; deck passes (616 of 3,078 windows)
+     - die 805.84 x 380 um, 51,648 top cells

@@ -24,9 +24,9 @@ release's RTL. The RTL has changed since at both levels: the intake holds
 their bank before writes, completion counts are 45 bits wide, `LANE_ENABLE`
 writes are qualified by a synchronised copy of the core reset, and
 `TRACKED_OPS` sizes both levels from one define (runs/r36). Run 36 lays
-this RTL out at both levels from synthesis. The lane's figures below are
-run 36's; the top's are those of the earlier RTL (run 33) until its rebuild
-is signed off, unless the run column says otherwise.
+this RTL out at both levels from synthesis, and run 37 takes its top through
+the final stage and sign-off. The lane's figures below are run 36's and the
+top's run 37's, unless the run column says otherwise.
 
 The design is **not signed off**.
 
@@ -40,12 +40,15 @@ The design is **not signed off**.
   report, scan shift, outline and SLVT checks. The floorplan check reads
   54.2% utilisation with the taps counted, over its band of 52 +/- 2
   (`signoff/pending`).
-- Run 36's top on that lane's views is routed (0 router violations) and its
-  final stage's ECO routed (setup -6.9 ps at one endpoint at SS and hold
-  +4.0 ps at FF on the flow's extraction, not sign-off's), but the stage
-  stopped in its slew round's script, which 512923e mends; `make top-final`
-  reruns the stage, and the top has no sign-off run on this RTL yet
-  (runs/r36).
+- `store_engine` on this RTL (run 37, on that lane's views) is routed to
+  GDS with no router violations and is **not** signed off: `signoff run
+  signoff/store_engine.toml --record` ends SIGNOFF FAIL on one slack item,
+  output setup -6.8 ps at SS at `l2x4_wr_data[170]` (1 of 3,034 output
+  endpoints), with the static drop open on its `tool:` row; bench, mutants,
+  gatesim, equivalence, crossings, electrical, clocks, routing, lvs, drc
+  (616 of 3,078 windows), power and every other group pass (runs/r37).
+  The project's scan shift, outline, floorplan, SLVT and spread drop model
+  pass; its clock report and flat timing fail (`signoff/pending`).
 - On the earlier RTL, `store_lane` was signed off (`signoff run
   signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
   `store_engine` (run 33) was routed to GDS with no router violations, with
@@ -75,10 +78,11 @@ The design is **not signed off**.
 | lane DRC, LVS, antennas | clean | router 0, deck 0 (50 of 247 windows), LVS by trace clean, the kit has no antenna rules | run 36 at 6dab5f8, sign-off |
 | lane power | | 68.49 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | run 36 at 6dab5f8, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| top routed timing | 952 ps at SS | run 33: sign-off setup +5.0 ps at SS, hold +3.8 ps at FF (both modes, the views before 51f90ce), no slew or capacitance miss (worst 0.302 ns against 0.32); flat timing setup -4.8 ps at SS (lane 2's sm_cmd_ready), hold -14.8 ps at FF (454 endpoints; 908 in shift), no pin over a slew limit. With the hold view of 51f90ce the top's own check on run 33 reads hold -16.4 ps at FF (13 endpoints). Run 26: sign-off setup +3.8 ps, hold +0.5 ps, 2 slew misses; flat -8.8 / -9.1 / -13.4 ps | runs/r33 and r26, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (run 33); the project's stricter report passes at SS and FF (port registers within 19.1 / 27.6 ps of their mean, lanes against the retiming registers 10.5 / 25.2 ps, limit 30) and misses at TT on 22 pins of the tree over 60 ps (125.7 ps at a leaf split buffer's input; run 26: 18 pins, 110.7 ps). Run 34 (repeaters above the split leaves, 37d2ed1) at global route: worst clock slew 117.7 ps at SS, run 32 220.7 ps | runs/r33, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.47% VDD, 1.25% VSS on run 33 (stands in, `tool:` row); the command 3.219% and 3.256% at the one node where it sinks each lane's power (run 33), 0.88% and 0.74% at every other node (run 17) | runs/r33 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 49,626 standard cells after run 36's global route (run 33, earlier RTL: 40,057 after the final ECO) | runs/r36, runs/r33 |
+| engine power | | 596.4 mW in the workload run at TT, each lane at its own run's 68.49 mW | run 37, sign-off |
+| top routed timing | 952 ps at SS | **misses**: sign-off output setup -6.8 ps at SS (`l2x4_wr_data[170]`, one endpoint), register setup +8.1 ps at SS, hold +4.0 ps at FF (both modes), no slew or capacitance miss (worst 0.2912 ns against 0.32); flat timing setup -42.3 ps at SS (8 endpoints, the worst into lane 3's reset synchroniser), hold -7.6 ps at FF (69 endpoints) and -9.5 ps in shift (300), no pin over a slew limit. Run 33 (earlier RTL): sign-off setup +5.0 ps, hold +3.8 ps; flat -4.8 / -14.8 ps | runs/r37 and r33, sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (core_clk port registers within 13.9 ps of their mean at SS, clock-pin slew 47.5 ps at TT); the project's stricter report misses: core_clk port registers with the lanes' (9,600) 35.4 / 33.9 ps from their mean at SS / FF and fab_clk's 40.1 ps at SS (limit 30), 10 tree pins over 60 ps at TT (127.2 ps); lanes against the retiming registers 16.5 / 21.6 ps pass | runs/r37, sign-off clocks check and `scripts/clock_report.tcl` |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.48% VDD, 1.29% VSS (stands in, `tool:` row); the command 3.323% and 3.358% at the one node where it sinks each lane's power (run 37), 0.88% and 0.74% at every other node (run 17) | runs/r37 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 51,648 standard cells after the final ECO (run 33, earlier RTL: 40,057) | runs/r36, r37 |
 | lane cells | about 22,000 (limit 44,000) | 24,548 synthesised at TRACKED_OPS = 3 (21,929 before the staging write registers and 45-bit totals, runs/r16) | runs/r36 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 30 of 30, 20 of 20; engine 30 of 30, 20 of 20 | sign-off mutants, CI dry run at 0dc0707 and the lane's sign-off run (run 36) |
