@@ -83,14 +83,23 @@ Run by hand with the commands of ``scripts/signoff.sh`` for the top:
   pin over a slew limit. Why the reset path reads -42.3 ps flat while the
   views' sign-off passes was not examined in this run.
 
-What comes next
+The setup round
 ---------------
 
-A setup round on the ECO's routed result: where setup at SS still misses
-on the extraction after the ECO's route, size up the cells on the failing
-paths and route their nets again with the slew round's. A trial of it,
-``repair_timing -sequence sizeup`` on run 37's final database without the
-incremental global route that the slew round opens, stopped on a
-segmentation fault in ``GlobalRouter::addDirtyNet`` from the first
-``swapMaster``; it has not been run inside the slew round's session, and no
-change to the flow is in this commit.
+``flow/common/eco_post.tcl`` now has a setup round: where setup at SS still
+misses on the extraction after the ECO's route, ``repair_timing -setup
+-sequence sizeup`` (no buffer added or removed) sizes the cells on the
+failing paths to the ECO's margin, and their nets are routed again with the
+slew round's. Tried on run 37's final database and its SPEF, at two
+threads, with the fill removed and the incremental global route open as in
+the round's session, without the route that follows::
+
+    changed u_l2_retime4/_535_ INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+    margin 0.0: 1 cells changed, setup 5.0 ps slow, hold 4.0 ps fast
+    margin 5.0: 2 cells changed, setup 5.2 ps slow, hold 4.0 ps fast
+
+(A first trial without the incremental global route stopped on a
+segmentation fault in ``GlobalRouter::addDirtyNet`` from the first cell
+swap.) The final stage has not run with the round: run 37's database and
+sign-off are of the flow before it, and its next ``make top-final`` runs the
+whole stage again (about 95 minutes at fourteen threads).

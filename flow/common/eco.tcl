@@ -268,11 +268,13 @@ dict for {name value} $eco_env {
     set ::env($name) $value
 }
 if {$post eq "clean"} {
-    utl::info FLW 989 "ECO slew round on the routed result: no net over the threshold"
-} elseif {[lindex $post 0] eq "buffered" && [string is integer -strict [lindex $post 2]]} {
-    utl::info FLW 989 "ECO slew round on the routed result: [lindex $post 1] nets buffered, [lindex $post 2] violations (6_1_eco_post.log)"
-    if {[lindex $post 2] > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
-        flow::fail "the detailed routing of the ECO's slew round ended with [lindex $post 2] violations"
+    utl::info FLW 989 "ECO round on the routed result: no net over the slew threshold, no setup miss"
+} elseif {[llength $post] == 4 && [lindex $post 0] eq "changed"
+          && [string is integer -strict [lindex $post 1]] && [string is integer -strict [lindex $post 2]]
+          && [string is integer -strict [lindex $post 3]]} {
+    utl::info FLW 989 "ECO round on the routed result: [lindex $post 1] nets buffered, [lindex $post 2] cells resized, [lindex $post 3] violations (6_1_eco_post.log)"
+    if {[lindex $post 3] > 0 && !([info exists ::env(ALLOW_ROUTE_VIOLATIONS)] && $::env(ALLOW_ROUTE_VIOLATIONS) == 1)} {
+        flow::fail "the detailed routing of the ECO's round on its routed result ended with [lindex $post 3] violations"
     }
 } else {
     flow::fail "the ECO's slew round on its routed result wrote an unknown result: $post"

@@ -9,9 +9,12 @@
 # Here the routed result ECO_POST_IN (in the results folder) is timed on its
 # extracted parasitics ECO_POST_SPEF; each net still over 95% of the limit
 # gets a buffer half-way (eco_slew.tcl), and only those nets are routed
-# again, in sessions of their own, into 6_1_fill.odb. The outcome goes to
-# ECO_POST_RESULT: "clean", or "buffered N V" with N buffers and V the
-# router's violations at its end.
+# again, in sessions of their own, into 6_1_fill.odb. Where setup at the
+# slow corner still misses on those parasitics, the cells on the failing
+# paths are sized up (no buffer added or removed) to the ECO's setup margin,
+# and their nets are routed again with the buffered ones. The outcome goes
+# to ECO_POST_RESULT: "clean", or "changed N M V" with N buffers, M resized
+# cells and V the router's violations at its end.
 
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -54,9 +57,41 @@ foreach inst [$block getInsts] {
 set fill_masters [flow::eco_remove_fill]
 global_route -start_incremental
 set inserted [flow::eco_buffer_slew 0.95 BUFx12f_ASAP7_75t_R]
+
+# Setup on the routed result. The ECO repairs to its margin with the wires
+# of the nets it changed unknown; on run 36 its route left one endpoint at
+# -6.9 ps at SS (l2x4_wr_data[170], driven through an INVx1 with 215.7 ps of
+# slew; runs/r36). Sizing alone keeps the change to the cells on the path:
+# on run 37's final database this round took that INVx1 to INVx2 and read
+# +5.0 ps before the net's new route (runs/r37).
+namespace eval flow {
+    variable eco_setup_margin
+}
+if {![info exists flow::eco_setup_margin]} {
+    set flow::eco_setup_margin 0.0
+}
+set resized 0
+set worst [sta::worst_slack -scene slow -max]
+if {$worst < 0.0} {
+    set sized_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set sized_before [$inst getName] [[$inst getMaster] getName]
+    }
+    utl::info FLW 990 [format "ECO setup round: %.1f ps at the slow corner, cells on the failing paths sized up" $worst]
+    repair_timing -setup -setup_margin $flow::eco_setup_margin -sequence sizeup \
+        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -repair_tns 100
+    foreach inst [flow::eco_changed $sized_before] {
+        if {[dict exists $sized_before [$inst getName]]} {
+            incr resized
+        }
+    }
+    utl::info FLW 991 [format "ECO setup round: %d cells resized, %.1f ps at the slow corner on the parasitics before their route" \
+        $resized [sta::worst_slack -scene slow -max]]
+}
+
 # This script is the session's main script, where a return would be an error
 # (run 36's final stage stopped on it when no net needed a buffer)
-if {$inserted == 0} {
+if {$inserted == 0 && $resized == 0} {
     global_route -end_incremental
     flow::eco_post_result clean
 } else {
@@ -68,6 +103,6 @@ if {$inserted == 0} {
     orfs_write_db $::env(RESULTS_DIR)/$unrouted
     set violations [flow::reroute $unrouted 5_route.sdc 6_1_fill.odb {} $fill_masters 6_1_eco_post_route]
     file delete $::env(RESULTS_DIR)/$unrouted
-    utl::info FLW 989 "ECO slew round on the routed result: $inserted buffers, $cleared nets routed again, $violations violations"
-    flow::eco_post_result "buffered $inserted $violations"
+    utl::info FLW 989 "ECO round on the routed result: $inserted buffers, $resized cells resized, $cleared nets routed again, $violations violations"
+    flow::eco_post_result "changed $inserted $resized $violations"
 }
