@@ -1,7 +1,7 @@
 name,figure,value
 store_engine,bench_latency_cycles,7
 store_engine,bench_sectors_per_lane_cycle,1
-store_engine,cell_area_um2,7004.48
+store_engine,cell_area_um2,7004.51
 store_engine,core_area_um2,304831
 store_engine,die_area_um2,306219
 store_engine,excepted_endpoints,1550
@@ -9,11 +9,11 @@ store_engine,exceptions,11
 store_engine,hold_slack_ns,0.00399
 store_engine,max_delays_ns,14.952
 store_engine,period_ns,0.952
-store_engine,power_mw,596.417
-store_engine,setup_slack_ns,-0.006806
+store_engine,power_mw,596.416
+store_engine,setup_slack_ns,0.005813
 store_engine,synth_cells,17147
 store_engine,timed_endpoints,34815
-store_engine,wire_length_um,1.74692e+06
+store_engine,wire_length_um,1.7469e+06
 store_lane,bench_latency_cycles,7
 store_lane,bench_sectors_per_lane_cycle,1
 store_lane,cell_area_um2,4669.33
