@@ -419,3 +419,14 @@ have no figure.
      - 0
      - router 0; deck passes (616 of 3,078 windows)
      - die 805.84 x 380 um, 51,648 top cells
+   * - r38, 6c2c8fc
+     - engine: run 36's routed top, final stage again with the ECO's setup
+       round (runs/r38)
+     - GDS; full sign-off with ``--record``: SIGNOFF OPEN, ir alone open
+       (``tool:`` row)
+     - +5.8 (output, ``l2x4_wr_data[151]``); flat -42.3 (inside the lanes)
+     - 0
+     - +4.0 (FF); flat -9.5 (FF, shift)
+     - 0
+     - router 0; deck passes (616 of 3,078 windows)
+     - die 805.84 x 380 um, 51,648 top cells

@@ -11,9 +11,9 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed engine of run 37: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
+![routed engine of run 38: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
 
-The picture is drawn by `flow/common/picture.tcl` from run 37's final
+The picture is drawn by `flow/common/picture.tcl` from run 38's final
 database (`PICTURE_NETS=1 PICTURE_PIXELS=1400`, signal and clock wiring shown).
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
@@ -24,11 +24,14 @@ release's RTL. The RTL has changed since at both levels: the intake holds
 their bank before writes, completion counts are 45 bits wide, `LANE_ENABLE`
 writes are qualified by a synchronised copy of the core reset, and
 `TRACKED_OPS` sizes both levels from one define (runs/r36). Run 36 lays
-this RTL out at both levels from synthesis, and run 37 takes its top through
-the final stage and sign-off. The lane's figures below are run 36's and the
-top's run 37's, unless the run column says otherwise.
+this RTL out at both levels from synthesis, and run 38 takes its top through
+the final stage again, with the ECO's setup round, and through sign-off. The
+lane's figures below are run 36's and the top's run 38's, unless the run
+column says otherwise.
 
-The design is **not signed off**.
+The design is **not signed off**: the top's sign-off ends SIGNOFF OPEN, its
+one open item the static drop's `tool:` row, and the project's own clock
+report and flat timing of the top fail.
 
 - The RTL at this commit passes the sign-off command's bench (every run,
   throughput 1.0000 and worst uncontended latency 7 cycles), mutants and
@@ -40,15 +43,16 @@ The design is **not signed off**.
   report, scan shift, outline and SLVT checks. The floorplan check reads
   54.2% utilisation with the taps counted, over its band of 52 +/- 2
   (`signoff/pending`).
-- `store_engine` on this RTL (run 37, on that lane's views) is routed to
-  GDS with no router violations and is **not** signed off: `signoff run
-  signoff/store_engine.toml --record` ends SIGNOFF FAIL on one slack item,
-  output setup -6.8 ps at SS at `l2x4_wr_data[170]` (1 of 3,034 output
-  endpoints), with the static drop open on its `tool:` row; bench, mutants,
-  gatesim, equivalence, crossings, electrical, clocks, routing, lvs, drc
-  (616 of 3,078 windows), power and every other group pass (runs/r37).
-  The project's scan shift, outline, floorplan, SLVT and spread drop model
-  pass; its clock report and flat timing fail (`signoff/pending`).
+- `store_engine` on this RTL (run 38, on that lane's views) is routed to
+  GDS with no router violations. `signoff run signoff/store_engine.toml
+  --record` ends SIGNOFF OPEN: 28 groups pass, among them slack (setup
+  +5.8 ps at SS, hold +4.0 ps at FF, both modes), bench, mutants, gatesim,
+  equivalence, crossings, electrical, clocks, routing, lvs, drc (616 of
+  3,078 windows) and power, and the static drop stays open on its `tool:`
+  row, for which the project's spread model (`scripts/grid_drop.py`,
+  1.48% VDD, 1.29% VSS) stands in (runs/r38). The project's scan shift,
+  outline, floorplan, SLVT and spread drop model pass; its clock report and
+  flat timing fail (`signoff/pending`).
 - On the earlier RTL, `store_lane` was signed off (`signoff run
   signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
   `store_engine` (run 33) was routed to GDS with no router violations, with
@@ -78,11 +82,11 @@ The design is **not signed off**.
 | lane DRC, LVS, antennas | clean | router 0, deck 0 (50 of 247 windows), LVS by trace clean, the kit has no antenna rules | run 36 at 6dab5f8, sign-off |
 | lane power | | 68.49 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | run 36 at 6dab5f8, sign-off |
 | engine die | at most 307,000 um2 | 805.84 x 380 um (306,219 um2) | runs/r16 |
-| engine power | | 596.4 mW in the workload run at TT, each lane at its own run's 68.49 mW | run 37, sign-off |
-| top routed timing | 952 ps at SS | **misses**: sign-off output setup -6.8 ps at SS (`l2x4_wr_data[170]`, one endpoint), register setup +8.1 ps at SS, hold +4.0 ps at FF (both modes), no slew or capacitance miss (worst 0.2912 ns against 0.32); flat timing setup -42.3 ps at SS (8 endpoints, the worst into lane 3's reset synchroniser), hold -7.6 ps at FF (69 endpoints) and -9.5 ps in shift (300), no pin over a slew limit. Run 33 (earlier RTL): sign-off setup +5.0 ps, hold +3.8 ps; flat -4.8 / -14.8 ps | runs/r37 and r33, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (core_clk port registers within 13.9 ps of their mean at SS, clock-pin slew 47.5 ps at TT); the project's stricter report misses: core_clk port registers with the lanes' (9,600) 35.4 / 33.9 ps from their mean at SS / FF and fab_clk's 40.1 ps at SS (limit 30), 10 tree pins over 60 ps at TT (127.2 ps); lanes against the retiming registers 16.5 / 21.6 ps pass | runs/r37, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.48% VDD, 1.29% VSS (stands in, `tool:` row); the command 3.323% and 3.358% at the one node where it sinks each lane's power (run 37), 0.88% and 0.74% at every other node (run 17) | runs/r37 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 51,648 standard cells after the final ECO (run 33, earlier RTL: 40,057) | runs/r36, r37 |
+| engine power | | 596.4 mW in the workload run at TT, each lane at its own run's 68.49 mW | run 38, sign-off |
+| top routed timing | 952 ps at SS | sign-off slack passes: output setup +5.8 ps at SS (`l2x4_wr_data[151]`), register setup +8.1 ps at SS, hold +4.0 ps at FF (both modes), no slew or capacitance miss (worst 0.2912 ns against 0.32). Flat timing **misses**: setup -42.3 ps at SS (7 endpoints, the worst into lane 3's reset synchroniser; the top's own endpoints +2.1 ps), hold -7.6 ps at FF (69 endpoints) and -9.5 ps in shift (300), no pin over a slew limit. Run 33 (earlier RTL): sign-off setup +5.0 ps, hold +3.8 ps; flat -4.8 / -14.8 ps | runs/r38 and r33, sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (core_clk port registers within 13.9 ps of their mean at SS, clock-pin slew 47.5 ps at TT); the project's stricter report misses: core_clk port registers with the lanes' (9,600) 35.4 / 33.9 ps from their mean at SS / FF and fab_clk's 40.1 ps at SS (limit 30), 10 tree pins over 60 ps at TT (127.2 ps); lanes against the retiming registers 16.5 / 21.6 ps pass | runs/r38, sign-off clocks check and `scripts/clock_report.tcl` |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.48% VDD, 1.29% VSS (stands in, `tool:` row); the command 3.323% and 3.358% at the one node where it sinks each lane's power (run 38), 0.88% and 0.74% at every other node (run 17) | runs/r38 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 51,648 standard cells after the final ECO (run 33, earlier RTL: 40,057) | runs/r36, r38 |
 | lane cells | about 22,000 (limit 44,000) | 24,548 synthesised at TRACKED_OPS = 3 (21,929 before the staging write registers and 45-bit totals, runs/r16) | runs/r36 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 30 of 30, 20 of 20; engine 30 of 30, 20 of 20 | sign-off mutants, CI dry run at 0dc0707 and the lane's sign-off run (run 36) |
