@@ -94,4 +94,15 @@ Two of the flat misses, read in this run's reports
   credit, account for 59.9 ps; without them the two registers lie 21.1 ps
   apart. How the other hold endpoints divide was not measured.
 
-Neither was mended in this run.
+And two of the clock report's, from ``build/clock_report``:
+
+- Each lane's 846 port registers span 51.6 ps about its pin at SS (36.5 ps
+  at FF); the lane's own report passes them (27.1 ps from its mean at SS).
+  The eight lane pins lie within 9.5 ps at SS and 24.3 ps at FF. Counted
+  against one mean with the top's registers, the lanes' registers alone go
+  past 30 ps (lane 7's latest at 994.4 ps against a mean of 959.0 at SS).
+- The worst TT slew, 127.2 ps, is at a leaf buffer on
+  ``clknet_1_0__leaf_clock_spine3_7``, where one BUFx24 drives two leaf
+  buffers across a box of 200 x 60 um.
+
+None of these was mended in this run; fab_clk's spread was not examined.
