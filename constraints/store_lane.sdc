@@ -62,13 +62,18 @@ if {$views} {
 
 # Drivers and loads
 # A view leaves the clock port undriven, because write_timing_model would add
-# that driver's delay to every arc.
+# that driver's delay to every arc. LANE_VIEW_SLEW gives the inputs a fixed
+# slew in place of the driver, for the views' input checks at each slew.
 if {$views} {
     set driven [all_inputs -no_clocks]
 } else {
     set driven [all_inputs]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+if {$views && [info exists ::env(LANE_VIEW_SLEW)]} {
+    set_input_transition $::env(LANE_VIEW_SLEW) $driven
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+}
 set_load 5 [all_outputs]
 
 set core [at_mean_arrival core_clk]

@@ -1,10 +1,23 @@
-# After the clock tree: the SRAMs hang on the register tree, the constraints
-# are read again on the built tree (the flow no longer holds SDC_FILE here, so
-# the path comes as CONSTRAINTS_SDC) with flow-only margins on the scan inputs
-# and the request ready, weak clock drivers go up a size, nets that the largest
-# driver leaves slow are split, then setup and hold repair.
+# After the clock tree: the SRAMs hang on the register tree, weak clock
+# drivers go up a size, nets that the largest driver leaves slow are split and
+# the branches beside them padded, the constraints are read again on the built
+# tree (the flow no longer holds SDC_FILE here, so the path comes as
+# CONSTRAINTS_SDC) with flow-only margins on the scan inputs and the request
+# ready, then setup and hold repair.
 
 flow::attach_macro_clocks
+flow::read_built_constraints
+
+# Weak drivers and slow nets
+set_wire_rc -clock -layer M5
+flow::strengthen_clock_drivers 45
+for {set round 0} {$round < 3} {incr round} {
+    if {![flow::split_slow_clock_nets 45 30 BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L]} break
+    flow::strengthen_clock_drivers 45
+}
+
+# The constraints choose the input delays' reference register when they are
+# read, so they are read again on the finished tree.
 flow::read_built_constraints
 
 # The sign-off command chooses the reference register of the input delays
@@ -24,12 +37,6 @@ set_input_delay {*}$reference -min -30 [get_ports scan_in*]
 # than the lane's constraints ask (450 ps and 0 ps).
 set_input_delay {*}$reference -max [expr {450 + 60}] [get_ports sm_req_ready]
 set_input_delay {*}$reference -min -30 [get_ports sm_req_ready]
-set_wire_rc -clock -layer M5
-flow::strengthen_clock_drivers 45
-for {set round 0} {$round < 3} {incr round} {
-    if {![flow::split_slow_clock_nets 45 30 BUFx12_ASAP7_75t_L]} break
-    flow::strengthen_clock_drivers 45
-}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -245,63 +245,167 @@ proc flow::bisect_loads {entries max_span} {
                    [flow::bisect_loads [lrange $sorted $half end] $max_span]]
 }
 
+# Driver and loads of a clock net: {driver_iterm {{iterm x y} ...} slew_ps}
+proc flow::clock_net_loads {net} {
+    set driver NULL
+    set entries {}
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin ne "NULL"} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        lappend entries [list $iterm {*}[flow::iterm_xy $iterm]]
+    }
+    return [list $driver $entries $slew]
+}
+
+# One buffer for each group of a net's loads, half-way between the driver on
+# the net and the group's centre
+namespace eval flow {
+    variable slow_split_count 0
+}
+
+proc flow::buffer_load_groups {net driver groups master_name} {
+    variable slow_split_count
+    lassign [flow::iterm_xy $driver] dx dy
+    foreach group $groups {
+        set x 0.0
+        set y 0.0
+        foreach entry $group {
+            set x [expr {$x + [lindex $entry 1]}]
+            set y [expr {$y + [lindex $entry 2]}]
+        }
+        set x [flow::um [expr {($x / [llength $group] + $dx) / 2.0}]]
+        set y [flow::um [expr {($y / [llength $group] + $dy) / 2.0}]]
+        # A net named like its buffer is a wire and a cell of one name
+        # in the netlist, which Yosys refuses
+        flow::clock_buffer clkbuf_split_$slow_split_count $master_name $x $y $net \
+            [lmap entry $group {lindex $entry 0}] clknet_split_$slow_split_count
+        incr slow_split_count
+    }
+    return [llength $groups]
+}
+
+# The clock net that drives a clock net's driver, or NULL at a port
+proc flow::clock_parent {net} {
+    if {[llength [$net getBTerms]]} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        foreach name {A CLK} {
+            set input [$inst findITerm $name]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                return [$input getNet]
+            }
+        }
+    }
+    return NULL
+}
+
 # Clock nets that a driver of the largest size still leaves over the slew
 # target. On run 36's lane a BUFx24 of the tree's fifth level drove 13 leaf
 # buffers up to 78 um away, and their inputs read 89.6 ps at TT on the routed
 # lane, against 60. The loads of such a net are halved by place until each
 # group spans at most group_span um, and each group gets a buffer half-way
-# between the driver and the group's centre, so every load of the net gains
-# the same stage. Returns the count of buffers.
-namespace eval flow {
-    variable slow_split_count 0
-}
-
-proc flow::split_slow_clock_nets {target_ps group_span master_name} {
-    variable slow_split_count
+# between the driver and the group's centre.
+#
+# A buffer on some branches alone left their registers a stage later than the
+# others: on run 36's lane the port registers behind one read 26 ps later at
+# SS, and spread 51.6 ps in all. So every branch that leaves the path from the
+# port to a split net, and holds no split net itself, gets a buffer of
+# pad_master at its first pin. A split buffer that is still slow in a later
+# round gives its loads back to its input net, which groups them again at half
+# the span, so the stage count stays the same. Returns the count of buffers
+# added.
+proc flow::split_slow_clock_nets {target_ps group_span master_name pad_master_name} {
     set block [flow::block]
     estimate_parasitics -placement
-    set added 0
-    set nets_split 0
+
+    # Slow nets with the largest driver
+    set slow {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-        set driver NULL
-        set entries {}
-        set slew 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                continue
-            }
-            set pin [sta::find_pin [$iterm getName]]
-            if {$pin ne "NULL"} {
-                set slew [expr {max($slew, [get_property $pin slew_max])}]
-            }
-            lappend entries [list $iterm {*}[flow::iterm_xy $iterm]]
-        }
+        lassign [flow::clock_net_loads $net] driver entries slew
         if {$driver eq "NULL" || $slew <= $target_ps || [llength $entries] < 2} continue
         if {[flow::next_clock_size [[[$driver getInst] getMaster] getName]] ne ""} continue
-        set points [lmap entry $entries {lrange $entry 1 2}]
-        set span [expr {min($group_span, [flow::points_hpwl $points] / 2.0)}]
-        lassign [flow::iterm_xy $driver] dx dy
-        foreach group [flow::bisect_loads $entries $span] {
-            set x 0.0
-            set y 0.0
-            foreach entry $group {
-                set x [expr {$x + [lindex $entry 1]}]
-                set y [expr {$y + [lindex $entry 2]}]
-            }
-            set x [flow::um [expr {($x / [llength $group] + $dx) / 2.0}]]
-            set y [flow::um [expr {($y / [llength $group] + $dy) / 2.0}]]
-            # A net named like its buffer is a wire and a cell of one name
-            # in the netlist, which Yosys refuses
-            flow::clock_buffer clkbuf_split_$slow_split_count $master_name $x $y $net \
-                [lmap entry $group {lindex $entry 0}] clknet_split_$slow_split_count
-            incr slow_split_count
-            incr added
-        }
-        incr nets_split
+        lappend slow $net
     }
-    utl::info FLW 992 [format "Clock nets over %.1f ps with the largest driver: %d split behind %d buffers" \
-        $target_ps $nets_split $added]
-    return $added
+
+    set added 0
+    set regrouped 0
+    set split {}
+    foreach net $slow {
+        lassign [flow::clock_net_loads $net] driver entries slew
+        set inst [$driver getInst]
+        set points [lmap entry $entries {lrange $entry 1 2}]
+
+        # A new stage on a slow net
+        if {![string match clkbuf_split_* [$inst getName]]} {
+            set span [expr {min($group_span, [flow::points_hpwl $points] / 2.0)}]
+            incr added [flow::buffer_load_groups $net $driver [flow::bisect_loads $entries $span] $master_name]
+            lappend split $net
+            continue
+        }
+
+        # A slow split buffer's loads grouped again on its input net
+        set input [[$inst findITerm A] getNet]
+        lassign [flow::clock_net_loads $input] parent
+        set span [expr {min($group_span, [flow::points_hpwl $points]) / 2.0}]
+        foreach entry $entries {
+            [lindex $entry 0] disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set groups [flow::bisect_loads $entries $span]
+        foreach group $groups {
+            foreach entry $group {
+                [lindex $entry 0] connect $input
+            }
+        }
+        incr added [expr {[flow::buffer_load_groups $input $parent $groups $master_name] - 1}]
+        incr regrouped
+    }
+
+    # Nets on the paths from the port to the split nets
+    set on_path [dict create]
+    foreach net $split {
+        set at [flow::clock_parent $net]
+        while {$at ne "NULL" && ![dict exists $on_path [$at getName]]} {
+            dict set on_path [$at getName] $at
+            set at [flow::clock_parent $at]
+        }
+    }
+    set split_names [lmap net $split {$net getName}]
+
+    # A buffer at each pin that leaves those paths
+    set pads 0
+    dict for {name net} $on_path {
+        if {$name in $split_names} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set output ""
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    set output [[$pin getNet] getName]
+                }
+            }
+            if {$output ne "" && ([dict exists $on_path $output] || $output in $split_names)} continue
+            lassign [flow::iterm_xy $iterm] x y
+            flow::clock_buffer clkbuf_split_$flow::slow_split_count $pad_master_name [flow::um $x] [flow::um $y] \
+                $net [list $iterm] clknet_split_$flow::slow_split_count
+            incr flow::slow_split_count
+            incr pads
+        }
+    }
+    utl::info FLW 992 [format "Clock nets over %.1f ps with the largest driver: %d split behind %d buffers, %d regrouped, %d branches beside them padded" \
+        $target_ps [llength $split] $added $regrouped $pads]
+    return [expr {$added + $pads}]
 }

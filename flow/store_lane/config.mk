@@ -17,15 +17,15 @@ endif
 
 # Floorplan
 # The core is sized from the routed lane, not from the synthesised area: scan,
-# the clock tree and hold repair grew the cells from 3,776 um2 at synthesis to
-# 4,284 um2 after routing (runs/r10), which put a core sized at synthesis at
-# 54.3%. Cells 4,284 um2 and macros 7,022 um2 at 52% need 21,742 um2 of core;
-# at 1.5:1 that is 180.6 x 120.4 um, rounded up to whole sites (3,345 x
-# 0.054 um) and rows (446 x 0.27 um). Two rows of margin keep the outer rails
-# and their vias inside the die.
+# the clock tree and hold repair grow the cells by about a seventh after
+# synthesis (runs/r10, r36). The engine's die limit of 307,000 um2 bounds the
+# lane, since the engine's outline follows from it: the largest core that
+# keeps the engine inside it, at 1.49:1 (within 1.5 +/- 0.02), is 448 rows of
+# 0.27 um and 3,341 sites of 0.054 um, 180.41 x 120.96 um. Two rows of margin
+# keep the outer rails and their vias inside the die.
 CORE_MARGIN_UM  = 0.54
-CORE_WIDTH_UM   = 180.63
-CORE_HEIGHT_UM  = 120.42
+CORE_WIDTH_UM   = 180.414
+CORE_HEIGHT_UM  = 120.96
 export DIE_AREA    = 0 0 $(shell awk 'BEGIN {print $(CORE_WIDTH_UM) + 2 * $(CORE_MARGIN_UM), $(CORE_HEIGHT_UM) + 2 * $(CORE_MARGIN_UM)}')
 export CORE_AREA   = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell awk 'BEGIN {print $(CORE_WIDTH_UM) + $(CORE_MARGIN_UM), $(CORE_HEIGHT_UM) + $(CORE_MARGIN_UM)}')
 export MAX_ROUTING_LAYER = M6
@@ -39,9 +39,11 @@ export POST_RESIZE_TCL        = $(FLOW_LIB)/resize.tcl
 
 # Clock tree, with repair after the constraints are read on the built tree.
 # The flow's hold estimate read up to 11 ps better than sign-off's at FF on
-# the routed lane, so the lane repairs hold to a 15 ps margin.
+# the routed lane of run 13, and 6.7 ps better on run 36's, so the lane
+# repairs hold to a 10 ps margin. At 15 ps the repair put 3,509 buffers
+# (256 um2) on run 36's lane, most of them on scan paths between neighbours.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 export PRE_CTS_TCL            = $(FLOW_LIB)/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_LIB)/clock_post.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
