@@ -113,14 +113,194 @@ proc flow::view_hold_arcs {view} {
         $moved [dict size $shifts] [expr {-$largest}]]
 }
 
+# Input checks of the view, measured on the block
+#
+# write_timing_model gives each input one setup and one hold value for each
+# edge, measured without the block's derates and at the slew of the
+# constraints' driving cell, and none for an edge that reaches no timing check.
+# On run 38 flat timing read setup 9.9 ps short at lane 7's scan input, with
+# 140 ps of slew at the lane's pin and the lane's own paths derated, where the
+# views passed it; and the falling core_rst_n, which reaches the reset
+# synchroniser as a bounded path to no check, was timed at no lane pin
+# (-42.3 ps flat). Each input's checks are therefore measured again: the
+# block is timed with its constraints' derates, no uncertainty, each input
+# arriving at the clock edge, and at each slew of view_slews in a session of
+# its own. The setup value of an edge is the period less the worst slack from
+# the pin, the hold value the hold slack with its sign turned, so that the top
+# meets the lane's own slack at its pin. Paths that end at an output port are
+# the view's delay arcs and count here in neither.
+namespace eval flow {
+    variable view_slews {10 30 60 120 200 320}
+}
+
+# One slew: {pin {setup|hold {rise|fall value}}} to the file VIEW_CHECKS_OUT
+proc flow::measure_input_checks {} {
+    flow::view_session $::env(VIEW_CORNER)
+    set_clock_latency -source 0 [all_clocks]
+    set_clock_uncertainty 0 [all_clocks]
+    set period [get_property [lindex [all_clocks] 0] period]
+    set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+    set checks [dict create]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        foreach edge {rise fall} {
+            foreach {kind delay} {setup max hold min} {
+                set worst ""
+                foreach path_end [find_timing_paths -path_delay $delay -${edge}_from $port \
+                        -group_path_count 1000 -endpoint_path_count 1 -slack_max 1e30 -slack_min -1e30] {
+                    if {[[get_property $path_end endpoint] is_top_level_port]} continue
+                    set slack [get_property $path_end slack]
+                    if {$worst ne "" && $slack >= [lindex $worst 0]} continue
+                    set start [get_property [lindex [get_property $path_end points] 0] arrival]
+                    set worst [list $slack $start]
+                }
+                if {$worst eq ""} continue
+                lassign $worst slack start
+                if {$kind eq "setup"} {
+                    dict set checks $name $kind $edge [expr {$period - $slack - $start}]
+                } else {
+                    dict set checks $name $kind $edge [expr {$start - $slack}]
+                }
+            }
+        }
+    }
+    set file [open $::env(VIEW_CHECKS_OUT) w]
+    puts $file $checks
+    close $file
+}
+
+# The measured checks of every slew in the view, as tables over the input's
+# slew, in place of the view's own setup and hold groups
+proc flow::view_input_checks {view corner} {
+    variable view_slews
+    set folder [file dirname $view]/checks_$corner
+    file mkdir $folder
+    set sessions {}
+    foreach slew $view_slews {
+        lappend sessions "LANE_VIEW_SLEW=$slew VIEW_CHECKS_OUT=$folder/$slew.dict openroad -no_init -no_splash -threads 1 -exit [info script] > $folder/$slew.log 2>&1 &"
+    }
+    if {[catch {exec bash -c "[join $sessions \n]\nfailed=0; for job in \$(jobs -p); do wait \$job || failed=1; done; exit \$failed"} message]} {
+        error "views: an input check session failed ($message), see $folder"
+    }
+    set measured {}
+    foreach slew $view_slews {
+        set file [open $folder/$slew.dict]
+        lappend measured [read $file]
+        close $file
+    }
+
+    # {pin {kind {edge {values}}}}, each edge with a value at every slew
+    set tables [dict create]
+    dict for {pin kinds} [lindex $measured 0] {
+        dict for {kind edges} $kinds {
+            dict for {edge value} $edges {
+                set values {}
+                foreach checks $measured {
+                    if {![dict exists $checks $pin $kind $edge]} {
+                        error "views: $pin $kind $edge measured at some slews only"
+                    }
+                    lappend values [dict get $checks $pin $kind $edge]
+                }
+                dict set tables $pin $kind $edge $values
+            }
+        }
+    }
+    if {![dict size $tables]} {
+        error "views: no input of $view reaches a timing check"
+    }
+
+    # The view's groups of those pins and kinds are replaced
+    set index [join [lmap slew $view_slews {format %.5f $slew}] ", "]
+    set lines [flow::view_read_lines $view]
+    set kept {}
+    set template_added 0
+    set pin ""
+    set group {}
+    set depth 0
+    set replaced 0
+    set added 0
+    set largest 0.0
+    foreach line $lines {
+        if {!$template_added && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+            lappend kept "${indent}lu_table_template(view_input_slew) \{" \
+                "$indent  variable_1 : constrained_pin_transition;" \
+                "$indent  index_1(\"$index\");" "$indent\}"
+            set template_added 1
+        }
+        set opening [regexp -all {\{} $line]
+        set closing [regexp -all {\}} $line]
+        if {$pin eq "" && [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name] && [dict exists $tables $name]} {
+            set pin $name
+            set pin_depth $depth
+            set kinds_left [dict keys [dict get $tables $pin]]
+        }
+        set before $depth
+        incr depth [expr {$opening - $closing}]
+        if {$pin eq ""} {
+            lappend kept $line
+            continue
+        }
+
+        # A group of the pin: kept whole, or dropped when it is a check
+        # measured here
+        if {[llength $group] || ($before == $pin_depth + 1 && [regexp {^\s*timing\(\)\s*\{} $line])} {
+            lappend group $line
+            if {$depth == $pin_depth + 1} {
+                set text [join $group \n]
+                if {[regexp {timing_type\s*:\s*(setup|hold)_rising\s*;} $text -> kind] && $kind in $kinds_left} {
+                    incr replaced
+                    foreach edge {rise fall} {
+                        if {![dict exists $tables $pin $kind $edge]} continue
+                        if {[regexp "${edge}_constraint\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> old]} {
+                            set nearest [lindex [dict get $tables $pin $kind $edge] 1]
+                            set largest [expr {max($largest, abs($nearest - $old))}]
+                        }
+                    }
+                } else {
+                    lappend kept {*}$group
+                }
+                set group {}
+            }
+            continue
+        }
+
+        # The pin's end: the measured checks go in before it
+        if {$depth == $pin_depth} {
+            set indent [string repeat " " [expr {[string length $line] - [string length [string trimleft $line]] + 2}]]
+            foreach kind $kinds_left {
+                lappend kept "${indent}timing() \{" "$indent  related_pin : \"[flow::view_clock_port]\";" \
+                    "$indent  timing_type : ${kind}_rising;"
+                foreach edge {rise fall} {
+                    if {![dict exists $tables $pin $kind $edge]} continue
+                    set values [join [lmap value [dict get $tables $pin $kind $edge] {format %.5f $value}] ", "]
+                    lappend kept "$indent  ${edge}_constraint(view_input_slew) \{" "$indent    index_1(\"$index\");" \
+                        "$indent    values(\"$values\");" "$indent  \}"
+                }
+                lappend kept "$indent\}"
+                incr added
+            }
+            set pin ""
+        }
+        lappend kept $line
+    }
+    if {!$template_added} {
+        error "views: no table template in $view to add the input checks' beside"
+    }
+    flow::view_write_lines $view $kept
+    utl::info FLW 993 [format "Input checks: %d groups of %d inputs measured at %d slews, %d of the view's own replaced, those up to %.1f ps apart at %s ps" \
+        $added [dict size $tables] [llength $view_slews] $replaced $largest [lindex $view_slews 1]]
+}
+
+proc flow::view_clock_port {} {
+    return [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+}
+
 # The constraints set global variables of their own, so this script keeps its
 # own inside a procedure.
-proc write_views {} {
-    set corner $::env(VIEW_CORNER)
-    set design $::env(DESIGN_NAME)
-    set view_folder $::env(RESULTS_DIR)/views
-    file mkdir $view_folder
-
+# Libraries, database, constraints and wires of one corner. Returns whether
+# the database is routed.
+proc flow::view_session {corner} {
     # The platform names no typical list for the flow, so it is made here
     if {$corner eq "typical"} {
         set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
@@ -146,6 +326,15 @@ proc write_views {} {
         source $::env(PLATFORM_DIR)/setRC.tcl
         estimate_parasitics -placement
     }
+    return $routed
+}
+
+proc write_views {} {
+    set corner $::env(VIEW_CORNER)
+    set design $::env(DESIGN_NAME)
+    set view_folder $::env(RESULTS_DIR)/views
+    file mkdir $view_folder
+    set routed [flow::view_session $corner]
 
     # The top balances the block's insertion delay itself
     set_clock_latency -source 0 [all_clocks]
@@ -169,6 +358,11 @@ proc write_views {} {
         # unset), so the paths are measured without them too
         unset_timing_derate
         flow::view_hold_arcs $view
+    }
+
+    # A routed lane's input checks with its derates and at the top's slews
+    if {$routed && [info exists ::env(LANE_VIEWS)] && $::env(LANE_VIEWS) eq "1"} {
+        flow::view_input_checks $view $corner
     }
 
     # Every pin of the view takes the cells' own slew limit, 320 ps at each
@@ -257,4 +451,8 @@ proc write_views {} {
     }
 }
 
-write_views
+if {[info exists ::env(VIEW_CHECKS_OUT)]} {
+    flow::measure_input_checks
+} else {
+    write_views
+}
