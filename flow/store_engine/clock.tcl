@@ -1,6 +1,7 @@
 # After the tree: the regions back, long leaves split, weak clock drivers a
 # size up, the spine branches' ungated leaves delayed to their branch's
-# median register, the core clock's branches balanced with delay buffers, then the
+# median register, fab_clk's leaves to its latest, the core clock's branches
+# balanced with delay buffers, then the
 # constraints read again on the built tree (the flow no longer holds SDC_FILE
 # here, so the path comes as CONSTRAINTS_SDC) and setup and hold repair
 
@@ -29,6 +30,8 @@ flow::strengthen_clock_drivers 45
 # The spine branches' ungated leaves up to the branch's median register
 # (clock_tree.tcl), before the branches are balanced against each other
 flow::balance_spine_leaves 12.0
+# fab_clk's early leaves up to its latest (clock_tree.tcl)
+flow::balance_clock_leaves fab_clk 12.0
 estimate_parasitics -placement
 set lane_latency [flow::lane_latencies]
 flow::balance_core_clock [dict get $lane_latency slow]

@@ -736,6 +736,10 @@ proc flow::repeat_far_split_loads {max_distance group_span} {
     return $added
 }
 
+namespace eval flow {
+    variable leaf_pad_count 0
+}
+
 # Registers of a spine branch behind the trackers' clock gates arrive after
 # a gate and two levels of the gated net's own tree; those on the branch's
 # ungated leaves arrive straight from the branch. On run 17's routed top the
@@ -750,35 +754,10 @@ proc flow::repeat_far_split_loads {max_distance group_span} {
 # leaves arrived after the median: 103 buffers went ahead of 56 drivers,
 # none behind a clock gate. Returns the count of buffers added.
 proc flow::balance_spine_leaves {max_error} {
-    variable clock_pad
-    set block [flow::block]
     set added 0
-    set pad_count 0
     dict for {branch pins} [flow::core_clock_sinks] {
         if {![string match spine* $branch]} continue
-        # Registers by the net at their clock pin; clock gates are not
-        # registers here
-        set groups [dict create]
-        foreach pin $pins {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} continue
-            dict lappend groups [[$iterm getNet] getName] $pin
-        }
-        # A leaf's driver, when its input net carries no registers of its own
-        set drivers [dict create]
-        dict for {net_name group} $groups {
-            set net [$block findNet $net_name]
-            set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-            set input [[$driver findITerm A] getNet]
-            if {$input eq "NULL" || [dict exists $groups [$input getName]]} continue
-            dict set drivers $net_name $driver
-        }
+        lassign [flow::clock_leaves $pins] groups drivers
         sta::worst_slack_cmd max
         set arrivals {}
         foreach pin $pins {
@@ -786,38 +765,104 @@ proc flow::balance_spine_leaves {max_error} {
         }
         set sorted [lsort -real $arrivals]
         set target [lindex $sorted [expr {[llength $sorted] / 2}]]
-        set branch_pads 0
-        for {set round 0} {$round < 4} {incr round} {
-            sta::worst_slack_cmd max
-            set changes 0
-            dict for {net_name driver} $drivers {
-                set sum 0.0
-                set group [dict get $groups $net_name]
-                foreach pin $group {
-                    set sum [expr {$sum + [flow::clock_arrival $pin slow]}]
-                }
-                set gap [expr {$target - $sum / [llength $group]}]
-                if {$gap <= $max_error} continue
-                # A pad of the flow's delay buffer takes some 24 ps at SS
-                # (the branch balance's step on run 18); the rounds correct it
-                set count [expr {max(1, int(round($gap / 24.0)))}]
-                lassign [$driver getLocation] x y
-                for {set k 0} {$k < $count} {incr k} {
-                    set input [[$driver findITerm A] getNet]
-                    set name clock_leaf_pad_$pad_count
-                    incr pad_count
-                    flow::clock_buffer $name $clock_pad [flow::um $x] [flow::um $y] $input \
-                        [list [$driver findITerm A]]
-                    incr branch_pads
-                    incr changes
-                }
-            }
-            if {$changes == 0} break
-            estimate_parasitics -placement
-        }
+        set branch_pads [flow::pad_early_leaves $groups $drivers $target $max_error]
         utl::info FLW 964 [format "Clock leaves of %s: %d of %d leaves with a driver of their own, %d delay buffers toward %.1f ps at slow" \
             $branch [dict size $drivers] [dict size $groups] $branch_pads $target]
         incr added $branch_pads
     }
+    return $added
+}
+
+# Register clock pins by the net at their clock pin, and the driver of each
+# such leaf whose input net carries no registers of its own. Clock gates are
+# not registers here. Returns {groups drivers}.
+proc flow::clock_leaves {pins} {
+    set block [flow::block]
+    set groups [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} continue
+        dict lappend groups [[$iterm getNet] getName] $pin
+    }
+    set drivers [dict create]
+    dict for {net_name group} $groups {
+        set net [$block findNet $net_name]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL" || [dict exists $groups [$input getName]]} continue
+        dict set drivers $net_name $driver
+    }
+    return [list $groups $drivers]
+}
+
+# Delay buffers ahead of each leaf driver whose registers arrive more than
+# max_error ps before the target at slow, round by round. Returns the count.
+proc flow::pad_early_leaves {groups drivers target max_error} {
+    variable clock_pad
+    variable leaf_pad_count
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        sta::worst_slack_cmd max
+        set changes 0
+        dict for {net_name driver} $drivers {
+            set sum 0.0
+            set group [dict get $groups $net_name]
+            foreach pin $group {
+                set sum [expr {$sum + [flow::clock_arrival $pin slow]}]
+            }
+            set gap [expr {$target - $sum / [llength $group]}]
+            if {$gap <= $max_error} continue
+            # A pad of the flow's delay buffer takes some 24 ps at SS
+            # (the branch balance's step on run 18); the rounds correct it
+            set count [expr {max(1, int(round($gap / 24.0)))}]
+            lassign [$driver getLocation] x y
+            for {set k 0} {$k < $count} {incr k} {
+                set input [[$driver findITerm A] getNet]
+                set name clock_leaf_pad_$leaf_pad_count
+                incr leaf_pad_count
+                flow::clock_buffer $name $clock_pad [flow::um $x] [flow::um $y] $input \
+                    [list [$driver findITerm A]]
+                incr added
+                incr changes
+            }
+        }
+        if {$changes == 0} break
+        estimate_parasitics -placement
+    }
+    return $added
+}
+
+# fab_clk clocks two clusters of registers 370 um apart, the bus registers
+# at the west edge and the crossings east of them, and the tree builder's
+# H-tree over them left leaf-level buffers up to 130 um from their
+# registers. Its wire buffers, the leaf split and the repeaters then gave
+# some leaves up to three stages more than others: on run 38's routed top
+# the bus registers arrived in four groups from 224 to 297 ps at SS, 40.1 ps
+# from their mean. Each leaf of the clock that arrives more than max_error ps
+# before its latest leaf takes delay buffers ahead of its driver. Returns the
+# count of buffers added.
+proc flow::balance_clock_leaves {clock max_error} {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    lassign [flow::clock_leaves $pins] groups drivers
+    sta::worst_slack_cmd max
+    set earliest Inf
+    set latest -Inf
+    dict for {net_name group} $groups {
+        set sum 0.0
+        foreach pin $group {
+            set sum [expr {$sum + [flow::clock_arrival $pin slow]}]
+        }
+        set earliest [expr {min($earliest, $sum / [llength $group])}]
+        set latest [expr {max($latest, $sum / [llength $group])}]
+    }
+    set added [flow::pad_early_leaves $groups $drivers $latest $max_error]
+    utl::info FLW 995 [format "Clock leaves of %s: %d of %d leaves with a driver of their own at %.1f to %.1f ps at slow, %d delay buffers toward the latest" \
+        $clock [dict size $drivers] [dict size $groups] $earliest $latest $added]
     return $added
 }
