@@ -1,7 +1,7 @@
 # After the tree: the regions back, long leaves split, weak clock drivers a
-# size up, the spine branches' ungated leaves delayed to their branch's
-# median register, fab_clk's leaves to its latest, the core clock's branches
-# balanced with delay buffers, then the
+# size up and slow upper nets split, the spine branches' ungated leaves
+# delayed to their branch's median register, fab_clk's leaves to its latest,
+# the core clock's branches balanced with delay buffers, then the
 # constraints read again on the built tree (the flow no longer holds SDC_FILE
 # here, so the path comes as CONSTRAINTS_SDC) and setup and hold repair
 
@@ -27,6 +27,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 flow::strengthen_clock_drivers 45
+# Upper nets that the largest driver leaves slow take a stage for every load
+# (clock_tree.tcl)
+if {[flow::split_slow_tree_nets 45.0 40.0]} {
+    flow::strengthen_clock_drivers 45
+}
 # The spine branches' ungated leaves up to the branch's median register
 # (clock_tree.tcl), before the branches are balanced against each other
 flow::balance_spine_leaves 12.0

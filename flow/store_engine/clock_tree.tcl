@@ -738,6 +738,7 @@ proc flow::repeat_far_split_loads {max_distance group_span} {
 
 namespace eval flow {
     variable leaf_pad_count 0
+    variable stage_count 0
 }
 
 # Registers of a spine branch behind the trackers' clock gates arrive after
@@ -864,5 +865,74 @@ proc flow::balance_clock_leaves {clock max_error} {
     set added [flow::pad_early_leaves $groups $drivers $latest $max_error]
     utl::info FLW 995 [format "Clock leaves of %s: %d of %d leaves with a driver of their own at %.1f to %.1f ps at slow, %d delay buffers toward the latest" \
         $clock [dict size $drivers] [dict size $groups] $earliest $latest $added]
+    return $added
+}
+
+# Nets of the built tree that drive clock buffers alone and stay over the
+# slew target with a driver of the largest size. On run 38 a BUFx24 of the
+# tree builder drove two leaf buffers of spine 3's clock gates, 200 um apart
+# across a box 60 um high, and the far one's input read 127.2 ps at TT in
+# the final database, against 60. The loads of such a net are halved by
+# place until each group spans at most group_span um, and each group gets a
+# buffer half-way between the driver and its centre, so that every load
+# gains the same stage and the leaves below keep their balance. The core
+# clock's trunk and chains are left alone; their balance follows. Returns
+# the count of buffers.
+proc flow::split_slow_tree_nets {target_ps group_span} {
+    variable clock_buffer
+    variable stage_count
+    set block [flow::block]
+    estimate_parasitics -placement
+    set added 0
+    set nets_split 0
+    set worst 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set entries {}
+        set slew 0.0
+        set buffers_only 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                set buffers_only 0
+                break
+            }
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin ne "NULL"} {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            lappend entries [list $iterm {*}[flow::iterm_xy $iterm]]
+        }
+        if {!$buffers_only || $driver eq "NULL" || [llength $entries] == 0 || $slew <= $target_ps} continue
+        set driver_name [[$driver getInst] getName]
+        if {[regexp {^clock_(trunk|lane|retime|spine)} $driver_name]} continue
+        if {[flow::next_clock_size [[[$driver getInst] getMaster] getName]] ne ""} continue
+        set worst [expr {max($worst, $slew)}]
+        set points [lmap entry $entries {lrange $entry 1 2}]
+        set span [expr {min($group_span, [flow::points_hpwl $points] / 2.0)}]
+        lassign [flow::iterm_xy $driver] dx dy
+        foreach group [flow::bisect_loads $entries $span] {
+            set x 0.0
+            set y 0.0
+            foreach entry $group {
+                set x [expr {$x + [lindex $entry 1]}]
+                set y [expr {$y + [lindex $entry 2]}]
+            }
+            set x [flow::um [expr {($x / [llength $group] + $dx) / 2.0}]]
+            set y [flow::um [expr {($y / [llength $group] + $dy) / 2.0}]]
+            flow::clock_buffer clock_stage_$stage_count $clock_buffer $x $y $net \
+                [lmap entry $group {lindex $entry 0}] clock_stage_net_$stage_count
+            incr stage_count
+            incr added
+        }
+        incr nets_split
+    }
+    utl::info FLW 996 [format "Clock tree nets over %.1f ps at slow with the largest driver (worst %.1f ps): %d split behind %d buffers" \
+        $target_ps $worst $nets_split $added]
     return $added
 }
