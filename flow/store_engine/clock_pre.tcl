@@ -18,7 +18,15 @@ foreach {branch net_name} $roots {
     lappend nets $net_name
     lappend nets {*}[flow::gated_clock_nets [[flow::block] findNet $net_name]]
 }
-lappend nets [[flow::port_net fab_clk] getName]
+
+# fab_clk enters through a buffer at its pin. Without it the constraints'
+# driving cell drove the 102 um of wire to the tree builder's first buffer,
+# whose input read 75.4 ps at TT on the tree stage of run 36's placement.
+set fab_net [flow::port_net fab_clk]
+set fab_loads [lmap iterm [$fab_net getITerms] {set iterm}]
+lassign [flow::pin_location [[flow::block] findBTerm fab_clk]] px py
+set fab_net [flow::clock_buffer clock_fab_entry $flow::clock_buffer $px $py $fab_net $fab_loads clock_fab_entry_net]
+lappend nets [$fab_net getName]
 utl::info FLW 945 "Tree builder on [llength $nets] nets"
 
 # The trackers' registers spread over the spine, and their trees' nets ran
