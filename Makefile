@@ -251,11 +251,15 @@ top-route: top-grt
 # routed top it added or resized 101 cells, and its detailed route took 40
 # minutes at seven threads; in run 17's final stage 1,960 cells and three
 # router iterations at fourteen threads (runs/r17).
-# For the lane it stays a choice (ECO=1): there its route reported 235
-# spacing markers between supply rails and clock wires (runs/r13), and the
-# lane closes without it.
-ECO_INPUTS = $(if $(filter 1,$(ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_post.tcl flow/common/eco_slew.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
-ECO_HOOK   = $(if $(filter 1,$(ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl ECO_DONT_USE='$(DONT_USE_LIST)')
+# The lane's final stage runs the same ECO (LANE_ECO = 1), its staging
+# macros' inputs padded to the same margin as the rest: on run 39's routed
+# lane, built with hold repaired to 10 ps at the clock tree, two of those
+# inputs missed hold at FF by up to 1.1 ps. The lane's wires are repaired
+# without slew or capacitance margins, as in its earlier stages.
+LANE_ECO  ?= 1
+ECO_INPUTS = $(if $(filter 1,$(LANE_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_post.tcl flow/common/eco_slew.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/eco_extract.tcl flow/common/clocks.tcl)
+ECO_HOOK   = $(if $(filter 1,$(LANE_ECO)),POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl ECO_DONT_USE='$(DONT_USE_LIST)' \
+               ECO_BLOCK_HOLD_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0)
 TOP_ECO   ?= 1
 TOP_ECO_INPUTS = $(if $(filter 1,$(TOP_ECO)),$(ENGINE_TCL) flow/common/eco.tcl flow/common/eco_post.tcl flow/common/eco_slew.tcl flow/common/reroute_sessions.tcl flow/common/reroute.tcl flow/common/clocks.tcl \
                    flow/store_engine/eco_level.tcl flow/store_engine/regions.tcl)
@@ -275,7 +279,7 @@ top-final: top-route
 	  $(ENGINE_VIEWS) $(wildcard $(LANE_RESULTS)/6_final.gds), \
 	  $(ENGINE_MAKE) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/store_engine/final_pre.tcl \
 	    POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/store_engine/fill_post.tcl ECO=$(TOP_ECO) \
-	    ECO_DONT_USE='$(DONT_USE_LIST)' && $(ENGINE_MAKE) do-gds, \
+	    ECO_DONT_USE='$(DONT_USE_LIST)' ECO_BLOCK_HOLD_MARGIN=15 && $(ENGINE_MAKE) do-gds, \
 	  $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_REPORTS)/final.rpt)
 	@cat $(ENGINE_REPORTS)/final.rpt
 

@@ -30,7 +30,7 @@ namespace eval flow {
 if {![info exists flow::eco_setup_margin]} {
     set flow::eco_setup_margin 0.0
 }
-foreach name {SLEW_MARGIN CAP_MARGIN ECO_HOLD_MARGIN} {
+foreach name {SLEW_MARGIN CAP_MARGIN ECO_HOLD_MARGIN ECO_BLOCK_HOLD_MARGIN} {
     if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
         flow::fail "the ECO needs $name, a number, from the level's configuration"
     }
@@ -75,9 +75,10 @@ global_route -start_incremental
 # own right before the pin, where the pin's setup slack is larger than the
 # buffer can take. On run 16's routed top the ECO's repair left the request
 # and response inputs of one lane at down to -6.4 ps of hold at FF, with 21
-# to 127 ps of setup slack at SS. A hardened block's input pins are padded
-# to a margin of their own: flat timing of run 16 read hold inside that lane
-# 13.5 ps worse than the lane's view did at its pins (runs/r17).
+# to 127 ps of setup slack at SS. A macro's input pins are padded to a
+# margin of their own, ECO_BLOCK_HOLD_MARGIN: at the top, flat timing of run
+# 16 read hold inside a lane 13.5 ps worse than the lane's view did at its
+# pins (runs/r17).
 namespace eval flow {
     variable hold_pad BUFx2_ASAP7_75t_R
     variable hold_pad_count 0
@@ -138,7 +139,7 @@ proc flow::eco_pad_hold {margin block_margin setup_floor} {
 repair_timing -setup -setup_margin $flow::eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
 foreach round {1 2} {
-    if {[flow::eco_pad_hold $::env(ECO_HOLD_MARGIN) 15.0 30.0] == 0} break
+    if {[flow::eco_pad_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_BLOCK_HOLD_MARGIN) 30.0] == 0} break
 }
 
 # Slew and capacitance repair last. It reads the resizer's own estimate of

@@ -109,7 +109,7 @@ count (12) for a local run.
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the engine on the lane's views, which `make lane-views` must have written; editing `flow/store_engine/config.mk` reruns every top stage |
 | `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run --record` on each (the lane's beside the top's build), the scan shift beside the top's run, then the project's own checks; verdicts in `build/signoff_logs/summary.txt`, figures in `runs/signoff.csv`. The release bars (`signoff run ... --release`) run on their own, since the command refuses them together with `--record` |
 | `make handoff` | from the routed databases of both levels, under `build/handoff/`: GDS, LEF abstract, Liberty at slow, fast and typical (each corner in a session of its own), netlist, SPEF, and SDC for `func` and `shift` |
-| `TOP_ECO=0` on `top-final`, `ECO=1` on `lane-final` | the top's final stage runs an ECO on the routed database after the clock trim (`flow/common/eco.tcl`: setup and hold repair on the extracted wires, a delay buffer before each hold endpoint that repair leaves, slew repair on the placement estimate, and a route of the touched nets in sessions of their own); `TOP_ECO=0` leaves it out. At the lane it runs only with `ECO=1` (runs/r13, r17) |
+| `TOP_ECO=0` on `top-final`, `LANE_ECO=0` on `lane-final` | each level's final stage runs an ECO on the routed database, the top's after the clock trim (`flow/common/eco.tcl`: setup and hold repair on the extracted wires, a delay buffer before each hold endpoint that repair leaves, slew repair on the placement estimate, and a route of the touched nets in sessions of their own); `TOP_ECO=0` and `LANE_ECO=0` leave it out (runs/r17, r39) |
 | `make lane-gpl` | the lane through global placement, with its checks (CI) |
 | `make model` | the Murphi models of the completion and credit protocol (not in CI) |
 | `make ci` | the CI steps above |
