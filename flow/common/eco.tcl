@@ -214,9 +214,22 @@ utl::info FLW 975 "ECO: [llength $marked] nets of the route stage's markers ([fi
 global_route -end_incremental
 
 
+# Nets that repair split under the incremental global route have lost
+# their wires already, so they count apart from the wires cleared above. On
+# run 39's lane the ECO inserted 21 hold buffers and resized nothing, cleared
+# no wire, and left their 42 nets unrouted.
+set bare 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr bare
+    }
+}
+utl::info FLW 997 "ECO: $bare signal nets without wires after the ECO's changes"
+
 # The detailed route runs in sessions of its own (flow/common/reroute.tcl,
 # through reroute_sessions.tcl) on a copy of the database written here
-if {$rerouted == 0} {
+if {$rerouted == 0 && $bare == 0} {
     filler_placement $fill_masters
     global_connect
     flow::eco_summary $report "after the ECO, nothing to route"
