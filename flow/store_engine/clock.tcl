@@ -66,7 +66,12 @@ set reset_paths [find_timing_paths -from $reset_ports -to [all_outputs] -path_de
 set reset_slack [expr {[llength $reset_paths] ? [format %.1f [get_property [lindex $reset_paths 0] slack]] : "none"}]
 set_false_path -from $reset_ports -to [all_outputs]
 
-repair_timing_helper
+# Hold repair here pads most of the lanes' inputs: their input delays are set
+# against a register at the mean clock arrival, so each hold check meets an
+# early-derated clock against a late-derated one in the lane. That takes more
+# buffers than the repair's default cap of 20% of the instances, at which it
+# stops the stage (RSZ-0060), so the cap is 50%.
+repair_timing_helper -max_buffer_percent 50
 # Repair's buffers inside an east column region join its group, or
 # legalisation pushes them out of the column (hold buffers of the L2 inputs
 # ended 54 um from their flops); those over the lanes move to a lane edge.
