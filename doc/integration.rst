@@ -10,16 +10,16 @@ south edge and writes to L2 crossbar port *i* on its east edge. Ports,
 handshakes and registers are defined in *Interfaces of the store engine*,
 and the floorplan and clocking are derived in *Store engine specification*.
 
-The outline below is the resized one: the lane's core grows to 180.63 x
-120.42 um so that the routed lane sits at 52% utilisation, and the engine
+The outline below is the resized one: the lane's core is 180.41 x 120.96 um,
+the largest that keeps the engine within its die limit, and the engine
 follows from it. Where a figure can only come from a run on that outline, the
 figure of the last run on the previous outline is given, with that run named.
 
 Outline and orientation
 -----------------------
 
-The engine's die is 805.84 x 380.00 um, with its origin at the south-west
-corner. The lane's die is 181.71 x 121.50 um, a 180.63 x 120.42 um core
+The engine's die is 804.98 x 381.08 um, with its origin at the south-west
+corner. The lane's die is 181.49 x 122.04 um, a 180.41 x 120.96 um core
 inside a margin of 0.54 um.
 
 .. list-table:: Engine outline
@@ -33,7 +33,7 @@ inside a margin of 0.54 um.
      - 15
      - width
    * - four lanes
-     - 4 x 181.71
+     - 4 x 181.49
      - width
    * - three lane channels
      - 3 x 8
@@ -42,19 +42,19 @@ inside a margin of 0.54 um.
      - 40
      - width
    * - **die width**
-     - **805.84**
+     - **804.98**
      -
    * - south and north margins
      - 2 x 6
      - height
    * - two lane rows
-     - 2 x 121.50
+     - 2 x 122.04
      - height
    * - spine
      - 125
      - height
    * - **die height**
-     - **380.00**
+     - **381.08**
      -
 
 .. list-table:: Lane placement inside the engine
@@ -66,17 +66,17 @@ inside a margin of 0.54 um.
      - y (um)
      - orientation
    * - ``u_lane0`` to ``u_lane3``
-     - 15.00, 204.71, 394.42, 584.13
+     - 15.00, 204.49, 393.99, 583.48
      - 6.00
      - R0
    * - ``u_lane4`` to ``u_lane7``
-     - 15.00, 204.71, 394.42, 584.13
-     - 252.50
+     - 15.00, 204.49, 393.99, 583.48
+     - 253.04
      - MX
 
 The floorplan moves each lane by less than one routing track so that its pins
-land on the top's tracks. The spine runs from y = 127.5 to 252.5 um and the
-east column from x = 765.84 um to the east edge. The lane channels hold no
+land on the top's tracks. The spine runs from y = 128.04 to 253.04 um and the
+east column from x = 764.98 um to the east edge. The lane channels hold no
 standard cells.
 
 The engine may be placed R0, MX, MY or R180, but never turned by 90 degrees.
@@ -121,17 +121,17 @@ All signal pins are on the die edge, one free track between neighbours.
      - 6
      - west
      - M4
-     - y = 187.0 to 193.0 um, the middle of the spine
+     - y = 188.0 to 193.0 um, the middle of the spine
    * - ``ahb_*``
      - 82
      - west
      - M4
-     - y = 129.5 to 185.0 um
+     - y = 130.4 to 185.2 um
    * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - 38
      - west
      - M4
-     - y = 195.0 to 250.5 um
+     - y = 196.3 to 250.3 um
    * - ``VDD``, ``VSS``
      -
      - top face
@@ -150,7 +150,7 @@ A third of the lanes' M6 tracks is kept free for cluster buses that cross the
 engine. The free tracks form horizontal bands that line up across each lane
 row and run through the channels and both columns from the west edge to the
 east edge. Each lane has 12 bands of 53 tracks (3.392 um) on a 9.6 um period,
-centred on the lane, which is 636 of its 1,898 M6 tracks (33.5%). The north
+centred on the lane, which is 636 of its 1,906 M6 tracks (33.4%). The north
 row is mirrored, so its bands lie at the mirrored heights.
 
 .. list-table:: Band positions on the engine, y in um
@@ -161,43 +161,43 @@ row is mirrored, so its bands lie at the mirrored heights.
      - south row
      - north row
    * - 1
-     - 12.208 to 15.600
-     - 258.800 to 262.192
+     - 12.464 to 15.856
+     - 259.640 to 263.032
    * - 2
-     - 21.808 to 25.200
-     - 268.400 to 271.792
+     - 22.064 to 25.456
+     - 269.240 to 272.632
    * - 3
-     - 31.408 to 34.800
-     - 278.000 to 281.392
+     - 31.664 to 35.056
+     - 278.840 to 282.232
    * - 4
-     - 41.008 to 44.400
-     - 287.600 to 290.992
+     - 41.264 to 44.656
+     - 288.440 to 291.832
    * - 5
-     - 50.608 to 54.000
-     - 297.200 to 300.592
+     - 50.864 to 54.256
+     - 298.040 to 301.432
    * - 6
-     - 60.208 to 63.600
-     - 306.800 to 310.192
+     - 60.464 to 63.856
+     - 307.640 to 311.032
    * - 7
-     - 69.808 to 73.200
-     - 316.400 to 319.792
+     - 70.064 to 73.456
+     - 317.240 to 320.632
    * - 8
-     - 79.408 to 82.800
-     - 326.000 to 329.392
+     - 79.664 to 83.056
+     - 326.840 to 330.232
    * - 9
-     - 89.008 to 92.400
-     - 335.600 to 338.992
+     - 89.264 to 92.656
+     - 336.440 to 339.832
    * - 10
-     - 98.608 to 102.000
-     - 345.200 to 348.592
+     - 98.864 to 102.256
+     - 346.040 to 349.432
    * - 11
-     - 108.208 to 111.600
-     - 354.800 to 358.192
+     - 108.464 to 111.856
+     - 355.640 to 359.032
    * - 12
-     - 117.808 to 121.200
-     - 364.400 to 367.792
+     - 118.064 to 121.456
+     - 365.240 to 368.632
 
-These positions come from the flow's band rule applied to the 121.50 um lane
+These positions come from the flow's band rule applied to the 122.04 um lane
 at the lane origins above, so a lane row's bands move with it by less than a
 track. Inside a band the engine has no M6 wire, pin, strap or via landing on
 M6. The engine's LEF obstructs every layer that it uses over the whole die,
@@ -216,7 +216,7 @@ Supply
 The engine has one supply, ``VDD`` and ``VSS``, and its drop is figured on
 0.7 V. It is fed only through bumps on M9, which the LEF gives as pins of
 ``VDD`` and ``VSS``. Each net has a 16 x 16 um bump every 50 um in both
-directions. Both nets use the same rows, on the 380 um die at y = 15 +
+directions. Both nets use the same rows, on the 381.08 um die at y = 15.54 +
 50\ *k* um (*k* = 0 to 7), and the ``VSS`` columns sit 25 um east of the
 ``VDD`` columns, so that both rails get the same number of bumps. The
 floorplan stage logs the columns of each net (``FLW-0950``). The chip must
@@ -498,7 +498,7 @@ What was not checked
 --------------------
 
 * The lane passes the floorplan check with its 12 bands holding 636 of
-  1,898 M6 tracks, and the engine's abstract from ``make handoff`` leaves its
+  1,906 M6 tracks, and the engine's abstract from ``make handoff`` leaves its
   24 bands open from the west edge to the east edge (``check_abstract.tcl``,
   4 of 4 checks at each level on run 17, where ``make handoff`` built all 12
   files of each level).

@@ -83,11 +83,11 @@ facing pairs, each pair with a 12 um pin channel that carries one 64-bit slice
 of the sector to both banks. The lane's cells include the bank select, the
 doubled write fan-out, the two one-entry write registers and the hold buffers
 on the macro inputs. The lane has
-routed with no violations in every run since run 5, and its core is now
-sized to 52% from the routed cell area of runs/r10.
+routed with no violations in every run since run 5, and its core is sized
+from the routed cell area (runs/r10, r40).
 
 The rebank takes no M6 track. A third of the lane's M6 tracks stays
-reserved for the cluster buses, which on the resized lane is 636 of 1,898
+reserved for the cluster buses, which on the resized lane is 636 of 1,906
 tracks. The macro traffic runs vertically in the channels on M3 and M5. In
 the global route of runs/r05, M6 carried 7.8% of its routing resources
 against 28.5% on M3.

@@ -694,14 +694,20 @@ lane of run 10, which put that core at 54.3%. Most of the growth is hold
 buffers: after the tree, repair put 4,378 of them on the lane, 2,759 of them
 on scan paths, where one flop's output meets the next flop's scan input with
 no logic between. The core is therefore sized from the routed lane. Its
-4,284 um2 of cells and 7,022 um2 of macros at 52% need 21,742 um2, which at
-1:1.5 is 180.6 x 120.4 um. Rounded up to whole sites and rows, the core is
-180.63 x 120.42 um and the die 181.71 x 121.50 um (22,078 um2, against the
-limit of 22,200 um2). The engine die that follows is 805.84 x 380 um
-(306,219 um2, against 307,000 um2).
+4,284 um2 of cells and 7,022 um2 of macros at 52% needed 21,742 um2, which at
+1:1.5 is 180.6 x 120.4 um. The staging write registers and the 45-bit byte
+totals then took the routed cells to 4,669 um2, 54.2% of that core with the
+taps. The engine's die limit bounds the lane, since the engine's outline
+follows from it, so the core is now the largest that keeps the engine within
+307,000 um2: 180.41 x 120.96 um (448 rows and 3,341 sites, 1.49:1), in a die
+of 181.49 x 122.04 um (22,149 um2, against the limit of 22,200 um2). The
+engine die that follows is 804.98 x 381.08 um (306,760 um2). With hold
+repaired to a 10 ps margin at the clock tree, where 15 ps had put most of
+the hold buffers on scan paths, the routed lane of run 40 holds 4,575 um2 of
+cells, 53.1% of the core, and 53.6% with the taps.
 
 The description below is in the south row's orientation, with the SM edge at
-y = 0 and the spine edge at y = 121.5. Lanes in the north row are the same
+y = 0 and the spine edge at y = 122.04. Lanes in the north row are the same
 layout mirrored about the x axis.
 
 .. list-table:: Lane bands, south to north
@@ -833,11 +839,11 @@ on the spine.
      - 15
      - AHB-Lite block, clock and reset entry, scan ports
    * - width
-     - 805.84
-     - 15 + 4 x 181.71 + 3 x 8 + 40
+     - 804.98
+     - 15 + 4 x 181.49 + 3 x 8 + 40
    * - height
-     - 380
-     - 6 + 121.5 + 125 + 121.5 + 6
+     - 381.08
+     - 6 + 122.04 + 125 + 122.04 + 6
 
 Each lane's L2 link has 358 nets (347 for the write bus, 1 for the credit and
 10 for the ack), so 8 x 358 = 2,864 nets cross the spine's east end. They run
@@ -847,7 +853,7 @@ after the clock trunk, the supply vias and the repeaters, each um of spine
 gives 36.5 x 0.75 x 0.85 = 23.2 tracks, and the buses need 2,864 / 23.2 =
 123 um. We take 125 um, which the first global route of the top will confirm.
 
-The east column spreads the 2,864 pins over the whole 380 um east edge. About two thirds of the pins lie north or south
+The east column spreads the 2,864 pins over the whole 381 um east edge. About two thirds of the pins lie north or south
 of the spine, so some 950 nets turn north and as many south inside the column.
 Its 40 um give 1,458 vertical tracks on M5 and M7, about 1,090 at the
 router's 75%. The pins go on M4, where one pin on every other track gives
@@ -880,8 +886,8 @@ lane 7's ``cfg_valid`` missed by 106 ps at run 14's global route. Their
 AHB-Lite block.
 
 Relative to the engine's south-west corner, the south row's lanes start at
-y = 6 and the north row's at y = 252.5. Lane ``i`` of a row starts at
-x = 15 + 189.71 x (i mod 4).
+y = 6 and the north row's at y = 253.04. Lane ``i`` of a row starts at
+x = 15 + 189.49 x (i mod 4).
 
 Pins
 ~~~~

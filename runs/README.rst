@@ -430,3 +430,25 @@ have no figure.
      - 0
      - router 0; deck passes (616 of 3,078 windows)
      - die 805.84 x 380 um, 51,648 top cells
+   * - r39, b7dced6 to b9b2bfb
+     - lane, on the flow changes for the top's flat timing, clock report
+       and the lane's outline (runs/r39)
+     - routed; sign-off FAIL on slack alone before the final-stage ECO;
+       the ECO's rerun and the top's tree stage did not finish
+     - +29.4
+     - 0
+     - -1.08 (FF, staging macro input)
+     - 0
+     - router 0
+     - core 180.41 x 120.96 um
+   * - r40, b9b2bfb and 0b8f200
+     - lane and engine from a clean checkout (runs/r40)
+     - lane: GDS, SIGNOFF PASS and every own check; engine: tree stage
+       (14,480 hold buffers, with the repair's cap raised from 20% to 50%)
+     - lane +31.7; engine tree stage -7.3 (flow)
+     - lane 0; engine -7.3
+     - lane +4.1 (FF); engine tree stage -9.1 (FF, flow)
+     - lane 0
+     - lane router 0, deck 0 (50 of 247 windows)
+     - lane core 180.41 x 120.96 um, 53.6% with the taps; engine die
+       804.98 x 381.08 um, 53,520 top cells

@@ -16,16 +16,16 @@ store_engine,timed_endpoints,34815
 store_engine,wire_length_um,1.7469e+06
 store_lane,bench_latency_cycles,7
 store_lane,bench_sectors_per_lane_cycle,1
-store_lane,cell_area_um2,4669.33
-store_lane,core_area_um2,21751.5
-store_lane,die_area_um2,22077.8
+store_lane,cell_area_um2,4575.13
+store_lane,core_area_um2,21822.9
+store_lane,die_area_um2,22149.5
 store_lane,excepted_endpoints,208
 store_lane,exceptions,5
-store_lane,hold_slack_ns,0.008274
+store_lane,hold_slack_ns,0.004057
 store_lane,max_delays_ns,10.952
 store_lane,period_ns,0.952
-store_lane,power_mw,68.4884
-store_lane,setup_slack_ns,0.049314
+store_lane,power_mw,68.7255
+store_lane,setup_slack_ns,0.031729
 store_lane,synth_cells,24538
 store_lane,timed_endpoints,22512
-store_lane,wire_length_um,193627
+store_lane,wire_length_um,193185
