@@ -57,10 +57,10 @@ hold -49.0 ps at FF (19 minutes).
 
 The tree stage was run twice on that placement, side by side: the stage
 itself with the cap at 50% (``make top-cts NUM_CORES=8``), and a probe in a
-folder of its own at three threads with the flow as at b9b2bfb, which
-wrote the database before the repair and sorted the endpoints under the
-15 ps margin (a script outside the project, wrapped around the stage's hook).
-Before repair::
+folder of its own at three threads: the flow as at b9b2bfb with a wrapper
+around its repair (a script outside the project) that wrote the database
+before the repair and sorted the endpoints under the 15 ps margin. The
+probe was stopped once the sort was read. Before repair::
 
     4,904 endpoints under 15 ps, 141.4 ns short in total (worst of both corners)
     2,048  lanes' sm_rsp_data pins, from the SM ports
@@ -94,3 +94,33 @@ inserted 14,480 and passed (36 minutes)::
 
 The hold figure is after the legalisation that follows the repair; the
 global route stage repairs again.
+
+Global route
+------------
+
+``make top-grt NUM_CORES=14``, 77 minutes, most of it in the stock
+repairs after the route (slew repair over 60,000 nets, then setup and
+hold repair on the global route's parasitics: 1,565 hold endpoints, 1,620
+buffers, ``RSZ-0064`` left some under the margin). No overflow (M2 28.1%,
+M4 23.2%, M6 22.8% of resources)::
+
+    setup WNS at slow                       -93.2 ps
+    setup TNS at slow                      -105.7 ps
+    hold WNS at fast                        -28.2 ps
+    hold TNS at fast                       -166.0 ps
+    standard cells, no taps or fill         57317
+    their area                             7433.0 um2
+
+    Top registers on port paths: 2836
+    slow   mean   940.9, registers  -16.9 to  +17.6, lanes with their latency  -19.7 to  +13.2
+    fast   mean   585.7, registers  -12.6 to  +14.8, lanes with their latency   -8.5 to  +22.6
+
+The hold repair's worst endpoint stayed at ``u_lane6/sm_cmd_last``
+(-28.2 ps at FF) through all of its iterations. The worst setup endpoint,
+read on the stage's database in a session of its own on the placement
+estimate, is ``u_lane3/scan_in[0]`` from the ``scan_in[6]`` port, a shift
+path that the flow times at the functional period because its constraints
+leave ``scan_en`` free (as in runs/r23); the other setup figures of that
+session (placement estimate) were not compared with the stage's.
+
+``make top-route NUM_CORES=8`` started at 17:46 UTC.
