@@ -443,12 +443,14 @@ have no figure.
      - core 180.41 x 120.96 um
    * - r40, b9b2bfb and 0b8f200
      - lane and engine from a clean checkout (runs/r40)
-     - lane: GDS, SIGNOFF PASS and every own check; engine: tree stage
-       (14,480 hold buffers, with the repair's cap raised from 20% to 50%)
-     - lane +31.7; engine tree stage -7.3 (flow)
-     - lane 0; engine -7.3
-     - lane +4.1 (FF); engine tree stage -9.1 (FF, flow)
-     - lane 0
-     - lane router 0, deck 0 (50 of 247 windows)
+     - lane: GDS, SIGNOFF PASS and every own check; engine: detailed
+       route, 0 violations (14,480 hold buffers at the tree stage, with the
+       repair's cap raised from 20% to 50%)
+     - lane +31.7; engine global route -93.2 (flow, a shift path timed at
+       the functional period)
+     - lane 0; engine -105.7 (flow)
+     - lane +4.1 (FF); engine global route -28.2 (FF, flow)
+     - 0
+     - router 0 at both levels; lane deck 0 (50 of 247 windows)
      - lane core 180.41 x 120.96 um, 53.6% with the taps; engine die
-       804.98 x 381.08 um, 53,520 top cells
+       804.98 x 381.08 um, 57,317 top cells

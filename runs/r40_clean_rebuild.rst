@@ -123,4 +123,40 @@ path that the flow times at the functional period because its constraints
 leave ``scan_en`` free (as in runs/r23); the other setup figures of that
 session (placement estimate) were not compared with the stage's.
 
-``make top-route NUM_CORES=8`` started at 17:46 UTC.
+On the same database, read with propagated clocks and the placement
+estimate in a session of its own (not the stage's global-route
+parasitics), ``u_lane6/sm_cmd_last`` reads hold -9.1 ps at FF and setup
++26.3 ps at SS on the same path: ``sm6_cmd_last``'s input delay counts
+from ``u_tracker1/g_slot[2].acked[28]``, the register at the mean clock
+arrival (518.7 ps at FF, early-derated, behind a tracker's clock gate),
+against lane 6's pin at 401.8 ps (late-derated) and the view's hold of
+156.0 ps; the path shows no reconvergence credit for the clock trunk that
+both clock paths share. A hold buffer there costs over twice its FF
+delay at SS, so the repair cannot close hold without breaking setup.
+The lanes' other SM command inputs follow it (``u_lane2/sm_cmd_last``
+-8.8 ps, ``u_lane4/sm_cmd_last`` -7.3 ps). This stands for the final
+stage's ECO and the sign-off to judge on extracted wires.
+
+Detailed route
+--------------
+
+``make top-route NUM_CORES=8``, 70 minutes: 17,301
+violations after the router's first pass, 0 after its last; the route
+check found nothing to repair, and the antenna check found no net or pin
+violation.
+
+Not run
+-------
+
+The top's final stage (the clock trim and the ECO on extracted wires),
+its sign-off, and the project's top checks (scan shift, clock report,
+outline, floorplan, SLVT, grid_drop, flat timing) were not run on run 40:
+the final stage took about 85 minutes at fourteen threads in run 36, and
+the runs had to stop before it and the sign-off could finish. The store_engine rows of
+``runs/signoff.csv`` stay run 38's.
+
+CI
+--
+
+``.ci/run`` from a clean clone of cf31853 with an empty home, CI_CORES=6,
+beside the route: 19 passed, 0 failed, 35 minutes.

@@ -97,10 +97,10 @@ build lane_flow 240 make lane-views || finish
 lane_side=$!
 
 # Engine top, on the lane's views. In run 40 synthesis to placement took 19
-# minutes and the tree stage 36 at eight threads, and the global route 77 at
-# fourteen, most of it in single-threaded repair (runs/r40); run 36's route
-# took 54 minutes and its final stage about 85 at fourteen threads. The
-# time-out leaves room for the last two at eight.
+# minutes, the tree stage 36 and the detailed route 70 at eight threads, and
+# the global route 77 at fourteen, most of it in single-threaded repair
+# (runs/r40); run 36's final stage took about 85 minutes at fourteen
+# threads. The time-out leaves room for that stage at eight.
 build top_flow 480 make top-final || finish
 wait $lane_side
 

@@ -30,7 +30,7 @@ the top's clock tree and the hold repair's buffer cap at its tree stage;
 runs/r39, r40), and run 40 builds both levels with it from a clean checkout.
 The lane's figures below are run 40's. The top's are run 38's, from the
 flow before those changes, unless the run column says otherwise: run 40's
-top has not yet reached its final stage.
+top is routed but has not been through its final stage.
 
 The design is **not signed off**: the top built by this flow has no final
 database and no sign-off run yet, and on run 38's top the project's own
@@ -45,9 +45,10 @@ clock report and flat timing fail.
   PASS, setup +31.7 ps at SS, hold +4.1 ps at FF; runs/r40) and the
   project's clock report, scan shift, outline, floorplan (53.6% with the
   taps) and SLVT checks.
-- `store_engine`: run 40's top, on that lane's views, has passed its tree
-  stage (14,480 hold buffers, 53,520 standard cells) and is being taken
-  through routing (runs/r40). Run 38's top, built by the flow before the
+- `store_engine`: run 40's top, on that lane's views, is routed with no
+  router violations (its tree stage inserted 14,480 hold buffers; 57,317
+  standard cells after global route); its final stage and sign-off have
+  not run (runs/r40). Run 38's top, built by the flow before the
   changes above, was routed to GDS with no router violations, and
   `signoff run signoff/store_engine.toml --record` ended SIGNOFF OPEN on
   it: 28 groups passed, among them slack (setup +5.8 ps at SS, hold +4.0 ps
