@@ -454,3 +454,14 @@ have no figure.
      - router 0 at both levels; lane deck 0 (50 of 247 windows)
      - lane core 180.41 x 120.96 um, 53.6% with the taps; engine die
        804.98 x 381.08 um, 57,317 top cells
+   * - r41, 57e5a0e
+     - lane and engine again from an empty build folder (runs/r41)
+     - lane: GDS, SIGNOFF PASS and every own check, run 40's figures but
+       power (68.49 mW); engine: global route, run 40's figures
+     - lane +31.7; engine global route -93.2 (flow)
+     - lane 0; engine -105.7 (flow)
+     - lane +4.1 (FF); engine global route -28.2 (FF, flow)
+     - 0
+     - lane router 0, deck 0 (50 of 247 windows); engine not routed
+     - lane core 180.41 x 120.96 um; engine die 804.98 x 381.08 um, 57,317
+       top cells

@@ -24,7 +24,7 @@ store_lane,exceptions,5
 store_lane,hold_slack_ns,0.004057
 store_lane,max_delays_ns,10.952
 store_lane,period_ns,0.952
-store_lane,power_mw,68.7255
+store_lane,power_mw,68.4874
 store_lane,setup_slack_ns,0.031729
 store_lane,synth_cells,24538
 store_lane,timed_endpoints,22512

@@ -100,12 +100,16 @@ lane_side=$!
 # minutes, the tree stage 36 and the detailed route 70 at eight threads, and
 # the global route 77 at fourteen, most of it in single-threaded repair
 # (runs/r40); run 36's final stage took about 85 minutes at fourteen
-# threads. The time-out leaves room for that stage at eight.
-build top_flow 480 make top-final || finish
+# threads. Run 41, on another machine, took 31 minutes to placement and 62
+# for the tree stage at ten threads and 101 for the global route at
+# fourteen (runs/r41). The time-out leaves room for the final stage at
+# eight threads at run 41's pace.
+build top_flow 600 make top-final || finish
 wait $lane_side
 
 # The scan shift simulation takes one core beside the top's sign-off run
-check top_scan_shift 150 python3 scripts/scan_shift.py --top store_engine \
+# (4,575 s in run 38)
+check top_scan_shift 240 python3 scripts/scan_shift.py --top store_engine \
     --netlist $top/6_final.v --chains $top/scan_chains.tsv \
     --lane-netlist $lane/6_final.v --lane-chains $lane/scan_chains.tsv --work build/scan_shift/store_engine &
 judge top_signoff 240 "$cores" run signoff/store_engine.toml

@@ -27,10 +27,12 @@ writes are qualified by a synchronised copy of the core reset, and
 laid this RTL out at both levels. The flow has changed since run 38 at both
 levels (the lane's core, clock tree, hold margin, views and final-stage ECO;
 the top's clock tree and the hold repair's buffer cap at its tree stage;
-runs/r39, r40), and run 40 builds both levels with it from a clean checkout.
-The lane's figures below are run 40's. The top's are run 38's, from the
-flow before those changes, unless the run column says otherwise: run 40's
-top is routed but has not been through its final stage.
+runs/r39, r40), and runs 40 and 41 build both levels with it from an empty
+build folder. The lane's figures below are run 41's, which match run 40's
+in every sign-off figure but power. The top's are run 38's, from the flow
+before those changes, unless the run column says otherwise: run 40's top is
+routed but has not been through its final stage, and run 41's reached its
+global route with run 40's figures.
 
 The design is **not signed off**: the top built by this flow has no final
 database and no sign-off run yet, and on run 38's top the project's own
@@ -40,15 +42,18 @@ clock report and flat timing fail.
   throughput 1.0000 and worst uncontended latency 7 cycles), mutants and
   coverage at both levels, and the bench at `TRACKED_OPS` = 6
   (`scripts/bench_tracked_ops.sh 6`).
-- `store_lane` is signed off: run 40's lane, built from a clean checkout by
-  this flow, passes `signoff run signoff/store_lane.toml --record` (SIGNOFF
-  PASS, setup +31.7 ps at SS, hold +4.1 ps at FF; runs/r40) and the
+- `store_lane` is signed off: run 41's lane, built from an empty build
+  folder by this flow, passes `signoff run signoff/store_lane.toml --record`
+  (SIGNOFF PASS, setup +31.7 ps at SS, hold +4.1 ps at FF; runs/r41, as run
+  40's lane, runs/r40) and the
   project's clock report, scan shift, outline, floorplan (53.6% with the
   taps) and SLVT checks.
 - `store_engine`: run 40's top, on that lane's views, is routed with no
   router violations (its tree stage inserted 14,480 hold buffers; 57,317
   standard cells after global route); its final stage and sign-off have
-  not run (runs/r40). Run 38's top, built by the flow before the
+  not run (runs/r40). Run 41's top, built again on run 41's lane, matched
+  run 40's figures at placement, the tree stage and the global route; its
+  detailed route, final stage and sign-off have not run (runs/r41). Run 38's top, built by the flow before the
   changes above, was routed to GDS with no router violations, and
   `signoff run signoff/store_engine.toml --record` ended SIGNOFF OPEN on
   it: 28 groups passed, among them slack (setup +5.8 ps at SS, hold +4.0 ps
@@ -80,21 +85,21 @@ clock report and flat timing fail.
 |---|---|---|---|
 | sustained throughput | one sector per lane per cycle (goal >= 0.99) | 1.0000 | bench `+test=workload` (sign-off bench) |
 | latency, response to L2 write | at most 8 core cycles | 7, the worst write whose credit was free in any bench run (requests refused at random and commands with gaps among them) | sign-off bench, every run |
-| lane core clock | 952 ps at SS 0.63 V 100 C | setup +31.7 ps (SS), hold +4.1 ps (FF) | run 40 (runs/r40), sign-off |
-| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | sign-off clocks check passes; the project's report: slew 55.8 ps at TT, port registers within 12.0 ps (SS) and 9.9 ps (FF) of their mean (limit 30) | run 40, sign-off clocks check and `scripts/clock_report.tcl` |
-| lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.41 x 120.96 um (1.49:1), 53.1% routed (53.6% with the taps, the floorplan check's figure), die 181.49 x 122.04 um (22,150 um2) | run 40, `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` |
-| lane static IR drop | 0.6% per rail | 0.29% VDD, 0.27% VSS | run 40, sign-off |
-| lane DRC, LVS, antennas | clean | router 0, deck 0 (50 of 247 windows), LVS by trace clean, the kit has no antenna rules | run 40, sign-off |
-| lane power | | 68.73 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view) | run 40, sign-off |
-| engine die | at most 307,000 um2 | 804.98 x 381.08 um (306,760 um2) on run 40's lane; run 38's top: 805.84 x 380 um (306,219 um2) | run 40's floorplan, runs/r38 |
+| lane core clock | 952 ps at SS 0.63 V 100 C | setup +31.7 ps (SS), hold +4.1 ps (FF) | run 41 (runs/r41), sign-off |
+| lane clock tree | clock-pin slew at most 60 ps (TT), port registers within 5% of the period | sign-off clocks check passes; the project's report: slew 55.8 ps at TT, port registers within 12.0 ps (SS) and 9.9 ps (FF) of their mean (limit 30) | run 41, sign-off clocks check and `scripts/clock_report.tcl` |
+| lane outline | 52% utilisation at 1:1.5, die at most 22,200 um2 | core 180.41 x 120.96 um (1.49:1), 53.1% routed (53.6% with the taps, the floorplan check's figure), die 181.49 x 122.04 um (22,150 um2) | run 41, `scripts/check_outline.tcl`, `scripts/check_floorplan.tcl` |
+| lane static IR drop | 0.6% per rail | 0.29% VDD, 0.27% VSS | run 41, sign-off |
+| lane DRC, LVS, antennas | clean | router 0, deck 0 (50 of 247 windows), LVS by trace clean, the kit has no antenna rules | run 41, sign-off |
+| lane power | | 68.49 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view); run 40, the same layout by every other sign-off figure: 68.73 mW | run 41, sign-off |
+| engine die | at most 307,000 um2 | 804.98 x 381.08 um (306,760 um2) on the lane of runs 40 and 41; run 38's top: 805.84 x 380 um (306,219 um2) | runs 40 and 41's floorplan, runs/r38 |
 | engine power | | 596.4 mW in the workload run at TT, each lane at run 36's 68.49 mW | run 38, sign-off |
 | top routed timing | 952 ps at SS | sign-off slack passes: output setup +5.8 ps at SS (`l2x4_wr_data[151]`), register setup +8.1 ps at SS, hold +4.0 ps at FF (both modes), no slew or capacitance miss (worst 0.2912 ns against 0.32). Flat timing **misses**: setup -42.3 ps at SS (7 endpoints, the worst into lane 3's reset synchroniser; the top's own endpoints +2.1 ps), hold -7.6 ps at FF (69 endpoints) and -9.5 ps in shift (300), no pin over a slew limit. Run 33 (earlier RTL): sign-off setup +5.0 ps, hold +3.8 ps; flat -4.8 / -14.8 ps | runs/r38 and r33, sign-off and `scripts/flat_timing.sh` |
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (core_clk port registers within 13.9 ps of their mean at SS, clock-pin slew 47.5 ps at TT); the project's stricter report misses: core_clk port registers with the lanes' (9,600) 35.4 / 33.9 ps from their mean at SS / FF and fab_clk's 40.1 ps at SS (limit 30), 10 tree pins over 60 ps at TT (127.2 ps); lanes against the retiming registers 16.5 / 21.6 ps pass | runs/r38, sign-off clocks check and `scripts/clock_report.tcl` |
 | top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.48% VDD, 1.29% VSS (stands in, `tool:` row); the command 3.323% and 3.358% at the one node where it sinks each lane's power (run 38), 0.88% and 0.74% at every other node (run 17) | runs/r38 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 51,648 standard cells after run 38's final ECO (run 33, earlier RTL: 40,057), 53,520 after run 40's tree stage | runs/r36, r38, r40 |
+| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 51,648 standard cells after run 38's final ECO (run 33, earlier RTL: 40,057), 53,520 after the tree stage of runs 40 and 41 | runs/r36, r38, r40, r41 |
 | lane cells | about 22,000 (limit 44,000) | 24,548 synthesised at TRACKED_OPS = 3 (21,929 before the staging write registers and 45-bit totals, runs/r16) | runs/r36 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 30 of 30, 20 of 20; engine 30 of 30, 20 of 20 | sign-off mutants, CI dry run at 0dc0707 and the lane's sign-off run (run 40) |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 30 of 30, 20 of 20; engine 30 of 30, 20 of 20 | sign-off mutants, CI dry run at 0dc0707 and the lane's sign-off run (run 41) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 
 ## Running it
