@@ -76,8 +76,10 @@ The hold repair's worst endpoint stayed at ``u_lane6/sm_cmd_last``
 Not run
 -------
 
-The detailed route was started at eleven threads at 01:17 and had to stop
-before it could end; the top's final stage, its sign-off and the project's
+The detailed route was started at eleven threads at 01:17 and was stopped
+at 02:12 in the router's second pass (17,163 violations after its first;
+run 40's first pass: 17,301), since it could not end before the runs had to
+stop; the top's final stage, its sign-off and the project's
 top checks (scan shift, clock report, outline, floorplan, SLVT, grid_drop,
 flat timing) did not run. The store_engine rows of ``runs/signoff.csv``
 stay run 38's. On this machine the lane and the top's stages to global
