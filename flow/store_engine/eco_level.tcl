@@ -19,3 +19,18 @@ proc flow::eco_before_legalise {} {
     flow::join_regions
     flow::move_off_lanes
 }
+
+# The top's setup repair removes no buffers, as at its global route: on run
+# 42's routed top, OpenROAD's repair_timing -setup stopped on signal 11 at
+# its first move, a buffer removal (Resizer::stitchTrees under
+# UnbufferMove::doMove). A setup call without a move sequence of its own
+# gets -skip_buffer_removal here; the ECO's other steps are unchanged.
+if {[info commands ::flow_stock_repair_timing] eq ""} {
+    rename ::repair_timing ::flow_stock_repair_timing
+    proc ::repair_timing {args} {
+        if {"-setup" in $args && "-sequence" ni $args && "-skip_buffer_removal" ni $args} {
+            lappend args -skip_buffer_removal
+        }
+        uplevel 1 [list ::flow_stock_repair_timing {*}$args]
+    }
+}
