@@ -465,3 +465,13 @@ have no figure.
      - lane router 0, deck 0 (50 of 247 windows); engine not routed
      - lane core 180.41 x 120.96 um; engine die 804.98 x 381.08 um, 57,317
        top cells
+   * - r42, 57e5a0e and 2320c09
+     - the engine of run 41 through its final stage and sign-off (runs/r42)
+     - engine: GDS, 0 router violations; sign-off fails slack (hold at FF);
+       flat timing and the clock report fail
+     - engine sign-off +2.1; flat -11.2 (SM response inputs)
+     - flat -3,705.3
+     - engine sign-off -23.2 (FF, SM command inputs); flat -13.3 (FF)
+     - 0
+     - router 0; deck not ended
+     - engine die 804.98 x 381.08 um, 58,549 top cells

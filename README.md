@@ -11,9 +11,9 @@ eight times around the top level `store_engine`. Each lane stages its sectors
 in eight `fakeram_256x64` data macros and two metadata macros, the 256x128
 shape having been withdrawn from the memory release.
 
-![routed engine of run 38: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
+![routed engine of run 42: eight lanes around the spine, the retiming blocks east of each run's middle, the L2 pins on the east edge](doc/images/store_engine_routed.png)
 
-The picture is drawn by `flow/common/picture.tcl` from run 38's final
+The picture is drawn by `flow/common/picture.tcl` from run 42's final
 database (`PICTURE_NETS=1 PICTURE_PIXELS=1400`, signal and clock wiring shown).
 
 **Release 1.0** is commit 753ab8c (runs/r16: `make signoff` from a clean
@@ -23,48 +23,47 @@ release's RTL. The RTL has changed since at both levels: the intake holds
 `sm<i>_cmd_ready` low for a cycle after a one-beat command, staging reads take
 their bank before writes, completion counts are 45 bits wide, `LANE_ENABLE`
 writes are qualified by a synchronised copy of the core reset, and
-`TRACKED_OPS` sizes both levels from one define (runs/r36). Runs 36 to 38
-laid this RTL out at both levels. The flow has changed since run 38 at both
-levels (the lane's core, clock tree, hold margin, views and final-stage ECO;
-the top's clock tree and the hold repair's buffer cap at its tree stage;
-runs/r39, r40), and runs 40 and 41 build both levels with it from an empty
-build folder. The lane's figures below are run 41's, which match run 40's
-in every sign-off figure but power. The top's are run 38's, from the flow
-before those changes, unless the run column says otherwise: run 40's top is
-routed but has not been through its final stage, and run 41's reached its
-global route with run 40's figures.
+`TRACKED_OPS` sizes both levels from one define (runs/r36). The lane's
+figures below are run 41's and the top's run 42's: one build folder, both
+levels built from empty by the flow of 57e5a0e, the top's final stage by
+that of 2320c09 (runs/r41, r42).
 
-The design is **not signed off**: the top built by this flow has no final
-database and no sign-off run yet, and on run 38's top the project's own
-clock report and flat timing fail.
+The design is **not signed off**: `signoff run signoff/store_engine.toml`
+fails slack on run 42's top (hold at FF, -23.2 ps at the SM command inputs
+into the lanes), and the project's flat timing and clock report fail on it
+(`signoff/pending`).
 
 - The RTL at this commit passes the sign-off command's bench (every run,
   throughput 1.0000 and worst uncontended latency 7 cycles), mutants and
   coverage at both levels, and the bench at `TRACKED_OPS` = 6
   (`scripts/bench_tracked_ops.sh 6`).
-- `store_lane` is signed off: run 41's lane, built from an empty build
-  folder by this flow, passes `signoff run signoff/store_lane.toml --record`
-  (SIGNOFF PASS, setup +31.7 ps at SS, hold +4.1 ps at FF; runs/r41, as run
-  40's lane, runs/r40) and the
-  project's clock report, scan shift, outline, floorplan (53.6% with the
-  taps) and SLVT checks.
-- `store_engine`: run 40's top, on that lane's views, is routed with no
-  router violations (its tree stage inserted 14,480 hold buffers; 57,317
-  standard cells after global route); its final stage and sign-off have
-  not run (runs/r40). Run 41's top, built again on run 41's lane, matched
-  run 40's figures at placement, the tree stage and the global route; its
-  detailed route, final stage and sign-off have not run (runs/r41). Run 38's top, built by the flow before the
-  changes above, was routed to GDS with no router violations, and
-  `signoff run signoff/store_engine.toml --record` ended SIGNOFF OPEN on
-  it: 28 groups passed, among them slack (setup +5.8 ps at SS, hold +4.0 ps
-  at FF, both modes), bench, mutants, gatesim, equivalence, crossings,
-  electrical, clocks, routing, lvs, drc (616 of 3,078 windows) and power,
-  and the static drop stayed open on its `tool:` row, for which the
-  project's spread model (`scripts/grid_drop.py`, 1.48% VDD, 1.29% VSS)
-  stands in (runs/r38). The store_engine rows of `runs/signoff.csv` are
-  that run's. On run 38's top the project's scan shift, outline,
-  floorplan, SLVT and spread drop model passed; its clock report and flat
-  timing failed (`signoff/pending`).
+- `store_lane` is signed off: run 41's lane passes `signoff run
+  signoff/store_lane.toml --record` (SIGNOFF PASS, setup +31.7 ps at SS,
+  hold +4.1 ps at FF) and the project's clock report, scan shift, outline,
+  floorplan (53.6% with the taps) and SLVT checks (runs/r41).
+- `store_engine`: run 42's top, on that lane's views, routed with no router
+  violations, 58,549 standard cells after its final ECO.
+  `signoff run signoff/store_engine.toml --record -j 10` on it: slack fails
+  (hold -23.2 ps at FF in both modes on 20 endpoints, the SM command inputs
+  into the lanes; setup +2.1 ps at SS), the static drop stays open on its
+  `tool:` row (3.28% VDD, 3.26% VSS at the node where the command sinks a
+  lane's power), and sdc, exceptions, clocks and constrained could not run:
+  the command's constraint audit at SS in functional mode had not finished
+  after 60 minutes (patience 3; why it took longer than on run 38's top was
+  not examined). Structure, crossings, design, placement, coverage, bench,
+  equiv, rtl, gatesim, parasitics, mutants, electrical, corners, grid,
+  power, lvs and macros passed.
+  Its drc and routing groups had not ended when this commit was made, so
+  the run has no verdict line yet and `runs/signoff.csv` holds no row of it.
+  The project's outline, floorplan, SLVT and reset checks pass; its scan shift and the spread drop model had not ended when
+  this commit was made; its
+  flat timing misses setup by 11.2 ps at SS (the SM response inputs into
+  the lanes, 847 endpoints) and hold by 13.3 ps at FF (12 endpoints, the
+  SM command inputs), and its clock report misses the core clock's port
+  registers (33.5 ps from their mean at SS, 39.5 ps at FF, limit 30), the
+  lanes against the L2 retiming registers (44.4 ps) and the TT clock slew
+  on 4 pins (66.6 ps, limit 60) (runs/r42). The store_engine rows of
+  `runs/signoff.csv` are still run 38's.
 - On the earlier RTL, `store_lane` was signed off (`signoff run
   signoff/store_lane.toml --release`, SIGNOFF PASS, runs/r16), and
   `store_engine` (run 33) was routed to GDS with no router violations, with
@@ -91,12 +90,12 @@ clock report and flat timing fail.
 | lane static IR drop | 0.6% per rail | 0.29% VDD, 0.27% VSS | run 41, sign-off |
 | lane DRC, LVS, antennas | clean | router 0, deck 0 (50 of 247 windows), LVS by trace clean, the kit has no antenna rules | run 41, sign-off |
 | lane power | | 68.49 mW in the workload run, of which the ten SRAMs 54.7 mW (an estimate: the SRAM has only a typical view); run 40, the same layout by every other sign-off figure: 68.73 mW | run 41, sign-off |
-| engine die | at most 307,000 um2 | 804.98 x 381.08 um (306,760 um2) on the lane of runs 40 and 41; run 38's top: 805.84 x 380 um (306,219 um2) | runs 40 and 41's floorplan, runs/r38 |
+| engine die | at most 307,000 um2 | 804.98 x 381.08 um (306,760 um2) | run 42, `scripts/check_outline.tcl` |
 | engine power | | 596.4 mW in the workload run at TT, each lane at run 36's 68.49 mW | run 38, sign-off |
-| top routed timing | 952 ps at SS | sign-off slack passes: output setup +5.8 ps at SS (`l2x4_wr_data[151]`), register setup +8.1 ps at SS, hold +4.0 ps at FF (both modes), no slew or capacitance miss (worst 0.2912 ns against 0.32). Flat timing **misses**: setup -42.3 ps at SS (7 endpoints, the worst into lane 3's reset synchroniser; the top's own endpoints +2.1 ps), hold -7.6 ps at FF (69 endpoints) and -9.5 ps in shift (300), no pin over a slew limit. Run 33 (earlier RTL): sign-off setup +5.0 ps, hold +3.8 ps; flat -4.8 / -14.8 ps | runs/r38 and r33, sign-off and `scripts/flat_timing.sh` |
-| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | sign-off clocks check passes (core_clk port registers within 13.9 ps of their mean at SS, clock-pin slew 47.5 ps at TT); the project's stricter report misses: core_clk port registers with the lanes' (9,600) 35.4 / 33.9 ps from their mean at SS / FF and fab_clk's 40.1 ps at SS (limit 30), 10 tree pins over 60 ps at TT (127.2 ps); lanes against the retiming registers 16.5 / 21.6 ps pass | runs/r38, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.48% VDD, 1.29% VSS (stands in, `tool:` row); the command 3.323% and 3.358% at the one node where it sinks each lane's power (run 38), 0.88% and 0.74% at every other node (run 17) | runs/r38 and r17, `scripts/grid_drop.py` and the sign-off ir check |
-| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 51,648 standard cells after run 38's final ECO (run 33, earlier RTL: 40,057), 53,520 after the tree stage of runs 40 and 41 | runs/r36, r38, r40, r41 |
+| top routed timing | 952 ps at SS | sign-off slack **misses** hold: -23.2 ps at FF in both modes on 20 endpoints, the SM command inputs into the lanes (`sm6_cmd_last` the worst); setup passes (+2.1 ps at SS, `sm3_rsp_data[151]` into lane 3). Flat timing **misses**: setup -11.2 ps at SS (847 endpoints, the SM response inputs into the lanes; the reset synchronisers +100.3 ps or more), hold -13.3 ps at FF (12 endpoints) and -11.7 ps in shift (10), the SM command inputs; no pin over a slew limit | run 42 (runs/r42), sign-off and `scripts/flat_timing.sh` |
+| top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | the sign-off clocks check could not run (the command's constraint audit timed out); the project's stricter report **misses**: core_clk port registers with the lanes' (9,600) 33.5 / 39.5 ps from their mean at SS / FF (limit 30), the lanes against the L2 retiming registers 44.4 / 39.1 ps, 4 tree pins over 60 ps at TT (66.6 ps); fab_clk's port registers 4.5 ps | run 42, sign-off clocks check and `scripts/clock_report.tcl` |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.48% VDD, 1.29% VSS on run 38's top (stands in, `tool:` row; not yet ended on run 42's); the command 3.285% and 3.260% at the one node where it sinks each lane's power (run 42), 0.88% and 0.74% at every other node (run 17) | runs/r42, r38 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 58,549 standard cells after run 42's final ECO (its tree stage inserted 14,480 hold buffers) | runs/r36, r41, r42 |
 | lane cells | about 22,000 (limit 44,000) | 24,548 synthesised at TRACKED_OPS = 3 (21,929 before the staging write registers and 45-bit totals, runs/r16) | runs/r36 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 30 of 30, 20 of 20; engine 30 of 30, 20 of 20 | sign-off mutants, CI dry run at 0dc0707 and the lane's sign-off run (run 41) |
