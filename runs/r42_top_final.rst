@@ -140,10 +140,17 @@ spine 125.02 um, die 804.98 x 381.08 um), ``scripts/check_floorplan.tcl``
 (15 of 15), ``scripts/slvt_share.py`` (0.0% of 58,549 cells; R 47,397, L
 11,152), ``scripts/reset_x.py``.
 
-The top's scan shift (``scripts/scan_shift.py``, from 07:03, one core) and
-the spread drop model (``scripts/grid_drop.py`` on the run's
-``power/instances.tsv``, from 08:31) had not ended when this record was
-written.
+The top's scan shift (``scripts/scan_shift.py``, from 07:03, one core)
+passed::
+
+    scan_shift: PASS: 19 chains of store_engine, 5714 s
+
+The spread drop model (``scripts/grid_drop.py`` on the run's
+``power/instances.tsv`` and the lane's 68.49 mW, from 08:31, one thread)::
+
+    PASS  VDD: 10.16 mV (1.45%) = lanes 6.70 mV + cells 3.46 mV, limit 13.30 mV (1.9%)
+    PASS  VSS: 9.23 mV (1.32%) = lanes 5.72 mV + cells 3.50 mV, limit 13.30 mV (1.9%)
+    grid_drop: every net within the limit
 
 Open
 ----

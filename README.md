@@ -55,8 +55,8 @@ into the lanes), and the project's flat timing and clock report fail on it
   power, lvs and macros passed.
   Its drc and routing groups had not ended when this commit was made, so
   the run has no verdict line yet and `runs/signoff.csv` holds no row of it.
-  The project's outline, floorplan, SLVT and reset checks pass; its scan shift and the spread drop model had not ended when
-  this commit was made; its
+  The project's outline, floorplan, SLVT and reset checks and its scan shift (19 chains) pass; the spread drop model reads
+  1.45% VDD and 1.32% VSS against 1.9%; its
   flat timing misses setup by 11.2 ps at SS (the SM response inputs into
   the lanes, 847 endpoints) and hold by 13.3 ps at FF (12 endpoints, the
   SM command inputs), and its clock report misses the core clock's port
@@ -94,7 +94,7 @@ into the lanes), and the project's flat timing and clock report fail on it
 | engine power | | 596.4 mW in the workload run at TT, each lane at run 36's 68.49 mW | run 38, sign-off |
 | top routed timing | 952 ps at SS | sign-off slack **misses** hold: -23.2 ps at FF in both modes on 20 endpoints, the SM command inputs into the lanes (`sm6_cmd_last` the worst); setup passes (+2.1 ps at SS, `sm3_rsp_data[151]` into lane 3). Flat timing **misses**: setup -11.2 ps at SS (847 endpoints, the SM response inputs into the lanes; the reset synchronisers +100.3 ps or more), hold -13.3 ps at FF (12 endpoints) and -11.7 ps in shift (10), the SM command inputs; no pin over a slew limit | run 42 (runs/r42), sign-off and `scripts/flat_timing.sh` |
 | top clock tree | port registers within 5% of the period, clock-pin slew at most 60 ps (TT) | the sign-off clocks check could not run (the command's constraint audit timed out); the project's stricter report **misses**: core_clk port registers with the lanes' (9,600) 33.5 / 39.5 ps from their mean at SS / FF (limit 30), the lanes against the L2 retiming registers 44.4 / 39.1 ps, 4 tree pins over 60 ps at TT (66.6 ps); fab_clk's port registers 4.5 ps | run 42, sign-off clocks check and `scripts/clock_report.tcl` |
-| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.48% VDD, 1.29% VSS on run 38's top (stands in, `tool:` row; not yet ended on run 42's); the command 3.285% and 3.260% at the one node where it sinks each lane's power (run 42), 0.88% and 0.74% at every other node (run 17) | runs/r42, r38 and r17, `scripts/grid_drop.py` and the sign-off ir check |
+| top static IR drop | 1.9% per rail (lane 0.6%) | spread model 1.45% VDD, 1.32% VSS (stands in, `tool:` row); the command 3.285% and 3.260% at the one node where it sinks each lane's power, 0.88% and 0.74% at every other node (run 17) | run 42 (runs/r42) and r17, `scripts/grid_drop.py` and the sign-off ir check |
 | top cells | about 14,000 (limit 28,000) | 17,155 synthesised on this RTL, lanes excluded (10,799 on the earlier RTL); 58,549 standard cells after run 42's final ECO (its tree stage inserted 14,480 hold buffers) | runs/r36, r41, r42 |
 | lane cells | about 22,000 (limit 44,000) | 24,548 synthesised at TRACKED_OPS = 3 (21,929 before the staging write registers and 45-bit totals, runs/r16) | runs/r36 |
 | SLVT share | at most 25% per level | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
