@@ -110,19 +110,30 @@ LANE_VIEW_STAGE ?= final
 ifeq ($(LANE_VIEW_STAGE),place)
 LANE_VIEW_ODB  = $(LANE_RESULTS)/3_place.odb
 LANE_VIEW_SPEF =
+# A placed lane has no clock tree, so its port registers take no insertion
+LANE_FIGURES   = mkdir -p $(LANE_CLOCK_FIGURES) $(foreach corner,slow fast,&& \
+                   printf 'registers 0\ninsertion_mean 0\ninsertion_min 0\ninsertion_max 0\n' \
+                   >$(LANE_CLOCK_FIGURES)/store_lane_$(corner).figures)
 else
 LANE_VIEW_ODB  = $(LANE_RESULTS)/6_final.odb
 LANE_VIEW_SPEF = $(LANE_RESULTS)/6_final.spef
+# The clock report writes the port registers' insertion after the lane's
+# clock pin at each corner; its pass or fail is judged by make signoff, so
+# here only its figures must come out
+LANE_FIGURES   = { env CLOCK_DB=$(LANE_VIEW_ODB) CLOCK_SPEF=$(LANE_VIEW_SPEF) CLOCK_OUT=$(LANE_CLOCK_FIGURES) \
+                   CLOCK_CORNERS='slow fast' openroad -no_init -no_splash -exit -threads 4 \
+                   $(PROJECT_ROOT)/scripts/clock_report.tcl >$(LANE_LOGS)/views_clock.log 2>&1 || true; } && \
+                 test -s $(LANE_SLOW_FIGURES) && test -s $(LANE_FAST_FIGURES)
 endif
 
 .PHONY: lane-views
 lane-views: lane-$(LANE_VIEW_STAGE)
 	$(call stage,store_lane,views,$(LANE_VIEW_ODB) $(LANE_VIEW_SPEF) $(LANE_SDC) \
-	  $(LANE_SETTINGS) flow/common/views.tcl flow/common/bands.tcl, \
+	  $(LANE_SETTINGS) flow/common/views.tcl flow/common/bands.tcl scripts/clock_report.tcl, \
 	  $(foreach corner,slow fast typical,$(LANE_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) LANE_VIEWS=1 \
-	    VIEW_ODB=$(LANE_VIEW_ODB) VIEW_SPEF=$(LANE_VIEW_SPEF) &&) true, \
-	  $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_TYPICAL_LIB))
+	    VIEW_ODB=$(LANE_VIEW_ODB) VIEW_SPEF=$(LANE_VIEW_SPEF) &&) $(LANE_FIGURES), \
+	  $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_TYPICAL_LIB) $(LANE_SLOW_FIGURES) $(LANE_FAST_FIGURES))
 
 # Stage checks; CHECK_ODB and CHECK_SDC may name other files to try them
 CHECK_STAGE ?= gpl
@@ -147,7 +158,13 @@ lane-picture: lane-place
 
 ENGINE_SETTINGS = flow/store_engine/config.mk $(COMMON_SETTINGS)
 ENGINE_TCL      = $(COMMON_TCL) flow/store_engine/setup.tcl
-ENGINE_VIEWS    = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB)
+# The lane's port-register insertion by corner, from its clock report, which
+# the top balances its lane branches with (flow/store_engine/config.mk names
+# the same folder)
+LANE_CLOCK_FIGURES = $(LANE_VIEWS)/clock
+LANE_SLOW_FIGURES  = $(LANE_CLOCK_FIGURES)/store_lane_slow.figures
+LANE_FAST_FIGURES  = $(LANE_CLOCK_FIGURES)/store_lane_fast.figures
+ENGINE_VIEWS    = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_SLOW_FIGURES) $(LANE_FAST_FIGURES)
 
 # The top reads the lane's views and does not build them: make lane-views first
 .PHONY: top-synth

@@ -1,6 +1,11 @@
 include = "signoff/store_engine.limits.toml"
 design = "designs/store_engine.json"
 
+# Every tool's time-out six times over: at three times, the constraint audit
+# at SS in functional mode was stopped after 60 minutes on run 42's top, with
+# the machine loaded, and the four groups that read it could not run
+patience = 6
+
 # Another database can be judged with -D results=FOLDER, other lane views with -D lane_views=FOLDER
 [vars]
 results = "build/store_engine/results/asap7/store_engine/base"

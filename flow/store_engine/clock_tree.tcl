@@ -210,44 +210,6 @@ proc flow::gated_clock_nets {net} {
     return $found
 }
 
-# Clock latency of the lane inside its view at one corner, in ps: the middle
-# of the view's shortest and longest clock tree paths. A view written before
-# the lane's tree has no such paths and gives 0.
-proc flow::lane_clock_latency {liberty pin} {
-    set file [open $liberty]
-    set text [read $file]
-    close $file
-    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-        flow::fail "$liberty states no time unit in ps or ns"
-    }
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        flow::fail "$liberty has no pin $pin"
-    }
-    set latency {}
-    foreach side {min max} {
-        set at [string first "timing_type : ${side}_clock_tree_path;" $text $start]
-        set next_pin [string first "pin(" $text [expr {$start + 1}]]
-        if {$at < 0 || ($next_pin >= 0 && $at > $next_pin)} continue
-        set group_end [string first "timing()" $text $at]
-        if {$group_end < 0 || ($next_pin >= 0 && $next_pin < $group_end)} {
-            set group_end $next_pin
-        }
-        set group [string range $text $at [expr {$group_end < 0 ? "end" : $group_end}]]
-        if {![regexp {cell_rise\([^)]*\)\s*\{[^\}]*?values\(\s*"\s*([-0-9.eE+]+)} $group -> value]} {
-            flow::fail "$liberty: no cell_rise value in the ${side}_clock_tree_path of $pin"
-        }
-        lappend latency [expr {$unit eq "ns" ? $value * 1000.0 : $value}]
-    }
-    if {[llength $latency] == 0} {
-        return 0.0
-    }
-    if {[llength $latency] != 2} {
-        flow::fail "$liberty gives only one side of the clock tree path of $pin"
-    }
-    return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
-}
-
 # Arrival of the clock's rising edge at a pin at one corner, in ps, midway
 # between early and late
 proc flow::clock_arrival {pin corner} {
@@ -558,7 +520,12 @@ proc flow::port_registers {} {
 }
 
 # Lane clock latency by corner, in ps: CLOCK_LANE_LATENCY (slow and fast) when
-# given, else from the lane's views
+# given, else the mean insertion of the lane's port registers after its clock
+# pin, from the lane's clock report (LANE_CLOCK_FIGURES). That is the figure
+# that scripts/clock_report.tcl adds to each lane pin when it measures the
+# top's port registers. The views' clock tree paths are not used: the middle
+# of their shortest and longest path fell 40.5 ps short of it at SS on run
+# 41's lane (296.1 against 336.6 ps).
 proc flow::lane_latencies {} {
     if {[info exists ::env(CLOCK_LANE_LATENCY)] && [string trim $::env(CLOCK_LANE_LATENCY)] ne ""} {
         set given $::env(CLOCK_LANE_LATENCY)
@@ -568,13 +535,19 @@ proc flow::lane_latencies {} {
         }
         set latency [dict create slow [lindex $given 0] fast [lindex $given 1] source "CLOCK_LANE_LATENCY"]
     } else {
-        set latency [dict create source "the lane's views"]
+        set latency [dict create source "the lane's clock report"]
         foreach corner {slow fast} {
-            set views $::env([string toupper $corner]_BLOCK_LIBS)
-            if {[llength $views] != 1} {
-                flow::fail "expected one lane view at $corner, found: $views"
+            set file [file join $::env(LANE_CLOCK_FIGURES) store_lane_$corner.figures]
+            if {![file isfile $file]} {
+                flow::fail "no lane clock figures $file (make lane-views)"
             }
-            dict set latency $corner [flow::lane_clock_latency [lindex $views 0] core_clk]
+            set channel [open $file]
+            set figures [read $channel]
+            close $channel
+            if {[catch {dict get $figures insertion_mean} value] || ![string is double -strict $value]} {
+                flow::fail "$file gives no insertion_mean"
+            }
+            dict set latency $corner $value
         }
     }
     utl::info FLW 944 [format "Lane clock latency from %s: slow %.1f ps, fast %.1f ps" \

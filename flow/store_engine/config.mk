@@ -60,8 +60,8 @@ export LEGALISE_ARGS          = $(DETAIL_PLACEMENT_ARGS)
 # Clock tree
 # The core clock's trunk and branches are built by hand, with a buffer every
 # CLOCK_SEGMENT um, and the tree builder grows the register trees below them.
-# The lanes' clock latency (ps, slow and fast) comes from their views unless
-# CLOCK_LANE_LATENCY gives it.
+# The lanes' clock latency (ps, slow and fast) is their port registers' mean
+# insertion from the lane's clock report, unless CLOCK_LANE_LATENCY gives it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/clock.tcl
@@ -69,6 +69,7 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_SEGMENT          = 90
 export CLOCK_LANE_LATENCY    =
+export LANE_CLOCK_FIGURES    = $(LANE_VIEWS)/clock
 # Hold margin for the routes that follow repair: run 10's routed top missed
 # hold by 31.9 ps at FF where placement had met it, and run 14's by 30.5 ps
 # where global routing had left -5.7 ps at a margin of 10
