@@ -475,3 +475,14 @@ have no figure.
      - 0
      - router 0; deck not ended
      - engine die 804.98 x 381.08 um, 58,549 top cells
+   * - r43, dc8eb71
+     - make signoff from a clean clone; the top balanced to the lane's
+       port-register insertion (runs/r43)
+     - lane: GDS, SIGNOFF PASS, run 41's figures; engine: stopped in global
+       route
+     - lane +31.7; engine tree stage -50.6 (flow, lane 3 scan input)
+     - lane 0
+     - lane +4.1 (FF); engine tree stage -0.8 (FF, flow)
+     - 0
+     - lane router 0, deck 0; engine not routed
+     - lane core 180.41 x 120.96 um; engine 48,039 top cells after the tree

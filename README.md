@@ -26,7 +26,13 @@ writes are qualified by a synchronised copy of the core reset, and
 `TRACKED_OPS` sizes both levels from one define (runs/r36). The lane's
 figures below are run 41's and the top's run 42's: one build folder, both
 levels built from empty by the flow of 57e5a0e, the top's final stage by
-that of 2320c09 (runs/r41, r42).
+that of 2320c09 (runs/r41, r42). Run 42's is the last top that finished
+its layout. This commit's flow (from dc8eb71) balances the top's lane
+branches with the lane's port-register insertion from its clock report in
+place of its views' clock tree paths, and gives the top's sign-off run a
+patience of 6; `make signoff` at dc8eb71 built the lane again (run 41's
+figures, SIGNOFF PASS) and was stopped in the top's global route (runs/r43),
+so no top built by it has a final database or sign-off yet.
 
 The design is **not signed off**: `signoff run signoff/store_engine.toml`
 fails slack on run 42's top (hold at FF, -23.2 ps at the SM command inputs
@@ -114,7 +120,7 @@ count (12) for a local run.
 | command | what it does |
 |---|---|
 | `make lane-place`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-final` | the lane stage by stage, under `build/`; each stage restarts from the database of the one before |
-| `make lane-views` | the routed lane's abstract and one Liberty view per corner (slow, fast, typical), each written in a session of its own; `LANE_VIEW_STAGE=place` takes them from the placed lane instead |
+| `make lane-views` | the routed lane's abstract and one Liberty view per corner (slow, fast, typical), each written in a session of its own, and the lane's port-register insertion at SS and FF from `scripts/clock_report.tcl` (`views/clock/`), which the top balances its lane branches with; `LANE_VIEW_STAGE=place` takes them from the placed lane instead |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the engine on the lane's views, which `make lane-views` must have written; editing `flow/store_engine/config.mk` reruns every top stage |
 | `make signoff` | both levels to GDS from whatever `build/` holds, `signoff run --record` on each (the lane's beside the top's build), the scan shift beside the top's run, then the project's own checks; verdicts in `build/signoff_logs/summary.txt`, figures in `runs/signoff.csv`. The release bars (`signoff run ... --release`) run on their own, since the command refuses them together with `--record` |
 | `make handoff` | from the routed databases of both levels, under `build/handoff/`: GDS, LEF abstract, Liberty at slow, fast and typical (each corner in a session of its own), netlist, SPEF, and SDC for `func` and `shift` |
